@@ -8,6 +8,7 @@ SHELL := /bin/bash
 PMF_COUNT ?= 4
 FLOW_THREADS ?= 8
 CI_JOBS ?= 3
+SIGNOFF_JOBS ?= 12
 export PMF_COUNT FLOW_THREADS
 
 BUILD ?= build
@@ -39,7 +40,7 @@ define openroad_stage
 	@grep -E "^(floorplan|macros|pins|timing|cts|groute|route|finish)[ :]" $(LOGS)/$(1).log || true
 endef
 
-.PHONY: test-mf all synth units floorplan macros pins grid place scan scan-shift cts groute route gds clock-report timing check-floorplan early ci-flow ci clean-flow FORCE
+.PHONY: test-mf all synth units floorplan macros pins grid place scan scan-shift cts groute route eco gds clock-report timing check-floorplan early ci-flow ci clean-flow FORCE
 all: timing check-floorplan views
 
 FORCE:
@@ -138,10 +139,40 @@ $(BUILD)/10_route.odb: $(STAMPS)/route.sha
 	$(call openroad_stage,route,$(BUILD)/9_groute.odb,$@)
 route: $(BUILD)/10_route.odb
 
-$(STAMPS)/finish.sha: $(BUILD)/10_route.odb FORCE
+# ECO on the routed database, with the hold endpoints that only lr and
+# shift constraints find
+$(STAMPS)/extract.sha: $(BUILD)/10_route.odb FORCE
+	$(call stamp,extract,$< flow/extract.tcl $(SETTINGS),)
+$(BUILD)/10_route.spef: $(STAMPS)/extract.sha
+	@echo "make: extract"
+	@IN=$(BUILD)/10_route.odb OUT=$@ $(OPENROAD) -log $(LOGS)/extract.log flow/extract.tcl > /dev/null \
+	|| { tail -20 $(LOGS)/extract.log; exit 1; }
+
+ECO_MODES := lr shift
+$(STAMPS)/eco_hold_%.sha: $(BUILD)/10_route.spef FORCE
+	$(call stamp,eco_hold_$*,$(BUILD)/10_route.odb $< flow/eco_hold.tcl $(CORNER_STAGE) constraints/tcr_$*.sdc $(SDC_COMMON),)
+$(REPORTS)/eco_hold_%.lst: $(STAMPS)/eco_hold_%.sha
+	@echo "make: hold endpoints in $*"
+	@IN=$(BUILD)/10_route.odb OUT=$@ SDC=constraints/tcr_$*.sdc MODE=$* SPEF=$(BUILD)/10_route.spef \
+	$(OPENROAD) -log $(LOGS)/eco_hold_$*.log flow/eco_hold.tcl > /dev/null || { tail -20 $(LOGS)/eco_hold_$*.log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco_hold_$*.log
+	@grep -E "^eco_hold:" $(LOGS)/eco_hold_$*.log
+
+ECO_HOLD_LISTS := $(foreach mode,$(ECO_MODES),$(REPORTS)/eco_hold_$(mode).lst)
+$(STAMPS)/eco.sha: $(BUILD)/10_route.spef $(ECO_HOLD_LISTS) FORCE
+	$(call stamp,eco,$(BUILD)/10_route.odb $(BUILD)/10_route.spef $(ECO_HOLD_LISTS) flow/eco.tcl $(CORNER_STAGE) $(SDC_FLOW),)
+$(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
+	@echo "make: eco"
+	@IN=$(BUILD)/10_route.odb OUT=$@ SDC=$(SDC_HR) SPEF=$(BUILD)/10_route.spef HOLD_LISTS="$(ECO_HOLD_LISTS)" \
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco.log
+	@grep -E "^eco[ :]" $(LOGS)/eco.log
+eco: $(BUILD)/11_eco.odb
+
+$(STAMPS)/finish.sha: $(BUILD)/11_eco.odb FORCE
 	$(call stamp,finish,$< flow/finish.tcl $(CORNER_STAGE) $(SDC_FLOW),)
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/10_route.odb,$@)
+	$(call openroad_stage,finish,$(BUILD)/11_eco.odb,$@)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -171,7 +202,7 @@ check-floorplan: $(BUILD)/7_scan.odb
 
 # Constraints of every mode on the placed design
 early: $(BUILD)/7_scan.odb
-	signoff run signoff/tcr.toml --early $(BUILD)/7_scan.odb --out $(BUILD)/signoff-early
+	signoff run signoff/tcr.toml -D build=$(BUILD) --early $(BUILD)/7_scan.odb --out $(BUILD)/signoff-early
 
 # Continuous integration: synthesis through global placement
 ci-flow:
@@ -179,14 +210,14 @@ ci-flow:
 	@$(MAKE) --no-print-directory early
 
 ci: ci-flow
-	signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/tcr.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Matched filter at PMF_COUNT 3, 4 and 5 against the reference model
 test-mf:
 	tests/mf/run.sh
 
 clean-flow:
-	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/10_*.odb $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
+	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
 
 # Hand-off views, with each corner's timing model written in a session of
 # its own
@@ -237,7 +268,7 @@ outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B
 signoff: gds
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/failed.txt
-	@signoff run signoff/tcr.toml || echo "signoff run" >> $(CHECKS)/failed.txt
+	@signoff run signoff/tcr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tcr || echo "signoff run" >> $(CHECKS)/failed.txt
 	@for check in mode-switch reset-xcheck outline clock-report scan-shift; do \
 	    echo "make: $$check"; \
 	    $(MAKE) --no-print-directory $$check || echo "$$check" >> $(CHECKS)/failed.txt; \

@@ -25,10 +25,10 @@ clock ports        ``sg13g2_buf_8`` at ``clk_hr``,          at the port; one dri
 test mux           ``sg13g2_mux2_2``                        the ``clk_core`` test mux, sized up from
                                                             ``sg13g2_mux2_1`` to drive the trunk root
 trunk root         ``clk_trunk_root`` (``sg13g2_buf_16``)   beside the ``clk_core`` test mux
-trunk              17 ``sg13g2_buf_16``                     along y = 430.6 um, the middle of the band
-                                                            between the macro rows
+trunk              ``clk_trunk_0``, two repeaters and six   along y = 430.6 um, the middle of the band
+                   branch buffers (``sg13g2_buf_16``)       between the macro rows
 taps               ``clk_tap_0`` to ``clk_tap_7``           at the centres of eight slices of the core,
-                                                            418.1 um apart
+                   (``sg13g2_buf_16``)                      418.1 um apart
 leaves             ``sg13g2_buf_4`` and ``sg13g2_buf_8``    built by ``clock_tree_synthesis`` under each
                    at most 8 loads each                     tap, in clusters of at most 60 um
 clock gates        ``sg13g2_slgcp_1`` copies, at most 6     at the centre of their registers
@@ -50,14 +50,15 @@ balancing against each other. A branch longer than 420 um gets a repeater.
 =========  ================  =========  =====================================
 Level      Branch (um)       Buffers    Position
 =========  ================  =========  =====================================
-drop       337               1          from the mux at (1,697.3, 767.3) um
-                                        down to the core centre line
+drop       363               1          from the mux, placed at (1,696.8, 793.8)
+                                        um in the run below, down to the
+                                        core centre line
 1          836.2             2 each     two halves, one repeater each way
 2          418.1             1 each     quarters
 3          209.0             1 each     eighths, the taps
 =========  ================  =========  =====================================
 
-A tap sees six ``sg13g2_buf_16`` from the mux and about 1,800 um of wire.
+A tap sees six ``sg13g2_buf_16`` from the mux and about 1,830 um of wire.
 Each buffer drives one or two branches of about 420 um, which takes about
 0.18 ns at the slow corner.
 
@@ -71,8 +72,8 @@ the glitch-free mux's own flip-flops, which it reaches through the mux
 gates, against the whole tree.
 
 The builder pads each branch by the average arrival of its registers, so
-its padding lifts the latest registers about 0.1 ns above the slowest
-branch that it leaves alone. The stage therefore removes the delay
+its padding lifts the latest registers up to about 0.1 ns above the
+slowest branch that it leaves alone. The stage therefore removes the delay
 buffers on the path of the latest register, one at a time, while that
 lowers the latest arrival and the register skew stays under 0.45 ns.
 
@@ -104,7 +105,7 @@ aclk
 ----
 
 ``aclk`` bypasses the glitch-free mux and its tree is much shorter, so it
-would run about 0.6 ns ahead of ``clk_core``. After the leaves are built,
+would run about 0.5 ns ahead of ``clk_core``. After the leaves are built,
 the stage inserts ``sg13g2_buf_8`` delay buffers between the ``aclk``
 test mux and the aclk trunk while that brings the registers of the
 crossing closer on average, measured at the slow corner in hr.
@@ -115,7 +116,7 @@ Scan shift
 In shift both test muxes pass ``scan_clk`` to the same trees. The
 glitch-free mux delays the functional clocks by its AND and OR cells
 before the ``clk_core`` test mux, but not ``scan_clk``, so in shift the
-``clk_core`` registers would run about 0.25 ns ahead of the ``aclk``
+``clk_core`` registers would run about 0.2 ns ahead of the ``aclk``
 registers at the slow corner. Two ``sg13g2_buf_4`` on the scan input of
 the ``clk_core`` test mux make up for the two cells at both corners, so
 the trees meet in shift as they do in hr and lr. Without them the AXI
@@ -128,11 +129,74 @@ After the tree
 The stage reads the mode constraints again with ``::clock_tree_built``
 set, so that the port budgets count from the registers' mean clock
 arrival, repairs slew, capacitance and fanout, then setup and hold at the
-slow and fast corners with margins of 0.05 ns and 0.1 ns, and legalizes
-the placement. The repair of slew and fanout leaves nets under case
-analysis alone, so ``scan_en``, which every gate copy loads, is released
-from it for that step. ``flow/open_corners.tcl`` loads both corners for
-this and the later stages.
+slow and fast corners with margins of 0.2 ns and 0.1 ns, and legalizes
+the placement. The repairs leave nets under case analysis alone, so
+``scan_en`` is released from it for the design rules, because every gate
+copy loads it, and for hold, so that the scan chains' shift paths are
+repaired too. ``flow/open_corners.tcl`` loads both corners for this and
+the later stages.
+
+Routing and finishing
+---------------------
+
+Three more stages take the tree to a layout. Each reads both corners and
+writes a database. Signals are routed on Metal2 to Metal5 from pins on
+Metal1, and none runs above Metal5.
+
+=========  ======================  =====================================================
+Stage      Script                  Steps
+=========  ======================  =====================================================
+groute     ``flow/groute.tcl``     global routing with the layer adjustments of the
+                                   placement stage, design rules with 40% margin, setup
+                                   and hold on the routed wires, antenna diodes
+                                   (``sg13g2_antennanp``); writes ``build/9_groute.odb``
+route      ``flow/route.tcl``      detailed routing, which fails on an unrouted net and
+                                   counts the router's violations; writes
+                                   ``build/10_route.odb``
+eco        ``flow/extract.tcl``,   parasitics extracted from the detailed routes, the
+           ``flow/eco_hold.tcl``,  hold endpoints of lr and shift listed, then repairs on
+           ``flow/eco.tcl``        the extracted wires (see below); writes
+                                   ``build/11_eco.odb``
+finish     ``flow/finish.tcl``     antennas checked on the detailed routes and repaired
+                                   with another detailed route while any remain, fill
+                                   with ``sg13g2_fill_*`` only, then ``build/final.odb``,
+                                   ``final.def``, ``final.v`` without fill and
+                                   ``final.gds``
+=========  ======================  =====================================================
+
+You run them with ``make groute``, ``make route``, ``make eco`` and
+``make gds``. The
+GDS is streamed from the DEF by KLayout with the platform's layer
+technology, whose LEF paths are written relative to the real folder of
+the DEF, and with the cells' and the SRAMs' own GDS. Decap cells are left
+out of the fill because they break the kit's Metal1 spacing rule (M1.b).
+
+ECO on the routed design
+------------------------
+
+The earlier stages estimate the wires, and the last misses only show on
+the extracted layout. The ECO stage reads the kit's pattern-rule
+extraction of ``build/10_route.odb`` at both corners and repairs, in this
+order:
+
+#. a ``sg13g2_buf_4`` 4 um off the macro edge for every SRAM input whose
+   extracted transition is over half the SRAMs' 0.595 ns limit, because
+   two pins of one net can lie several hundred um apart on the same edge
+   and the repair of the earlier stages buffers such a net only at its
+   driver;
+#. slew, capacitance and fanout with a 20% margin, with ``scan_en`` freed
+   from case analysis as in the tree stage;
+#. setup with a 0.1 ns margin, only when it misses that margin, and hold
+   with a 0.05 ns margin in hr;
+#. one ``sg13g2_dlygate4sd1_1`` ahead of each endpoint that misses hold by
+   less than 0.05 ns in lr or in shift, found by ``flow/eco_hold.tcl`` in a
+   session of each mode, where hr setup leaves at least 1 ns for it.
+
+Cells that the repairs left alone are locked while the new and resized
+cells are legalized, so nothing else moves. The stage then takes up the
+wires of every net whose pins changed or moved, routes those nets
+globally and in detail, and reports the slack and the design-rule misses
+again on a new extraction. The finishing stage reads its database.
 
 Checking the tree
 -----------------
@@ -157,3 +221,67 @@ crossing skew                   largest difference between the launch and captur
 
 ``INSERTION_NS``, ``SKEW_NS`` and ``CROSSING_NS`` override the targets.
 The script was seen to fail with ``SKEW_NS=0.2``.
+
+Results
+-------
+
+The figures below come from one run of ``make gds`` on the flow as
+described here, at PMF_COUNT 4 (46,304 placed cells, 859 clock gates
+after 748 copies). The clock figures are the clock report's, at the slow
+corner with the 5% derate, first on the tree stage's database with
+parasitics estimated from the placement and then on ``build/final.odb``
+extracted with the platform's nominal rules.
+
+=========================  ==========  ===========  ===========  ===========  ===========
+Figure (ns)                Target      hr, tree     hr, routed   lr, tree     lr, routed
+=========================  ==========  ===========  ===========  ===========  ===========
+insertion delay            2.7         2.592        2.392        2.605        2.395
+register skew              0.6         0.268        0.296        0.268        0.296
+crossing skew              0.5         0.239        0.220        0.226        0.217
+SRAM clock pins            \-          1.777 to     1.536 to     1.789 to     1.538 to
+                                       2.530        2.298        2.543        2.300
+=========================  ==========  ===========  ===========  ===========  ===========
+
+Sign-off (``signoff run signoff/tcr.toml --only timing,layout``) on the same
+layout, extracted with 12% more capacitance at the slow corner and 12%
+less at the fast corner, gave the worst slack below. Its clock check
+passed in every mode, with a mean ``clk_core`` arrival of 2.200 ns and an
+``aclk`` arrival of 2.252 ns at the slow corner in hr, a skew of 0.337 ns
+and a clock pin transition of at most 131 ps at the typical corner.
+
+=====  ===============  ==============  ===============  ==============
+Mode   Setup, slow      Hold, slow      Setup, fast      Hold, fast
+=====  ===============  ==============  ===============  ==============
+hr     0.352            0.236           2.881            0.051
+lr     2.437            0.236           3.100            0.051
+shift  1.066            0.125           3.100            0.019
+=====  ===============  ==============  ===============  ==============
+
+The flow's own figures on the way there, from sessions with one corner
+each, were:
+
+============================  ====================  ==============  ==============
+Database                      hr setup, slow (ns)   hold, fast      shift hold,
+                                                    (ns)            fast (ns)
+============================  ====================  ==============  ==============
+tree, placement estimate      0.392                 0.075           -0.089
+global route                  -0.201 (TNS -0.784)   0.055           -0.076
+============================  ====================  ==============  ==============
+
+Global routing ended with no overflow, and its antenna repair cleared 76
+violations. Detailed routing ended with no violation, and the 12 antenna
+violations left on the detailed routes were cleared by one round of
+repair. The stages took 4 minutes for the tree, 12 for global routing, 11
+for detailed routing and 7 for finishing, on 8 threads.
+
+The shift-mode hold miss at the tree stage is on the path from a
+``scan_in`` port to the first register of its chain, which the flow does
+not time because it repairs in hr. It and the global-route setup miss
+passed on the extracted layout. Sign-off still finds 20 data inputs
+(``A_DIN``) of the code store above the SRAM's 0.595 ns transition limit
+at the slow corner, up to 0.706 ns. Each is driven by one buffer over
+several hundred um along the macro's lower edge (``A_DIN[52]`` by an
+``sg13g2_buf_2`` 566 um away). Raising the margin of the repair from 20%
+to 40% brought the count down only from 23 to 20, so these nets need a
+buffer beside the macro, which the flow does not place yet. The rest of
+sign-off (DRC, LVS, crossings, equivalence) was not run on this layout.

@@ -433,14 +433,17 @@ while {$gap > 0.0} {
     puts [format "cts: %d delay buffers on the aclk root, gap %.3f ns" $delays $gap]
 }
 
-# Repair the design rules, then setup and hold at both corners. The repair
-# leaves nets under case analysis alone, so scan_en, which the gate copies
-# load, is freed for it.
+# Repair the design rules, then setup and hold at both corners. Both repairs
+# leave nets under case analysis alone, so scan_en, which the gate copies
+# load, is freed for the first, and for the hold repair, which then also
+# sees the scan chains' shift paths.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

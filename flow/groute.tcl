@@ -15,18 +15,22 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair the design rules and the timing on the routed wires, with scan_en
-# freed from case analysis for the first. Each repair is legalized and its
-# nets routed again.
+# freed from case analysis for the design rules and for hold, as in the
+# clock tree stage. The design rules keep a margin, because sign-off
+# extracts the slow corner with 12% more capacitance than the flow
+# estimates. Each repair is legalized and its nets routed again.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $design_rule_margin_pct -cap_margin $design_rule_margin_pct
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

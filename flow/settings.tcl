@@ -95,10 +95,11 @@ set gate_fanout 6
 set gate_group_um 150.0
 set tree_skew_ns 0.45
 set crossing_buffer sg13g2_buf_8
-set setup_margin 0.05
+set setup_margin 0.2
 set hold_margin 0.1
 
 # Routing
+set design_rule_margin_pct 40
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

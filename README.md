@@ -77,7 +77,7 @@ calls it.
 | Command | Result |
 |---|---|
 | `make` | the flow through GDS and the hand-off views in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
-| `make place`, `make cts`, `make route`, `make gds` | one stage and those before it, each kept as a database in `build/` |
+| `make place`, `make cts`, `make route`, `make eco`, `make gds` | one stage and those before it, each kept as a database in `build/` |
 | `make signoff` | the whole flow, the sign-off command, and the project's own checks: mode-switch simulation, four-state reset check, outline, clock report, scan shift |
 | `make test-mf` | the matched filter against the reference model at PMF_COUNT 3, 4 and 5 |
 
