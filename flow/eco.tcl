@@ -177,6 +177,10 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: $violations router violations"
 
+# Write the database before extraction, which reorders the wires into a
+# form that a later detailed route cannot read (DRT-1010)
+write_db $::env(OUT)
+
 # Report on the new wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -188,5 +192,3 @@ report_state "after the ECO"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.txt
 report_checks -path_delay max -group_path_count 3 -format end -digits 3 > $reports/eco_timing.txt
 report_checks -path_delay min -group_path_count 3 -format end -digits 3 >> $reports/eco_timing.txt
-
-write_db $::env(OUT)
