@@ -36,7 +36,7 @@ root, since it reads ``tb/vectors/``:
    build/tb/obj/tcr_tb +test=workload +period_ns=7.518
 
 ``+period_ns`` sets the ``clk_hr`` period, ``+seed`` the random seed
-(default 1) and ``+watchdog_ns`` the watchdog (default 4 ms of simulated
+(default 1) and ``+watchdog_ns`` the watchdog (default 6 ms of simulated
 time). A run prints a line for each step and ends with ``BENCH PASS``.
 The first mismatch prints ``BENCH FAIL`` with the reason, the time and
 the sample count, and stops the run.
@@ -68,7 +68,9 @@ Uplink generator
 The testbench implements this generator in Verilog and the reference
 model (``model/uplink.py``) in Python. For each scenario below, the first
 18,414 samples (nine blocks) that ``make_vectors.py --samples`` writes
-were compared with the testbench's generator and are equal.
+were compared with the testbench's generator and are equal. This
+comparison was not repeated for ``clean``, which was added later, but
+its first search in ``modeswitch`` gives the model's row exactly.
 
 A scenario gives the code ``c`` (0 to 3), the code phase ``phi0``
 (0 to 2,045), the carrier step (32 bits, signed, in units of 2^-32 cycle
@@ -162,6 +164,7 @@ lowrate       2     1500   36, 12  96    4     dwell 1, level 4 fixed      ``low
 track         0     100    50, 8   64    2     dwell 1, level 4 then auto  five runs
 bankedge      3     1023   10, 1   128   3     dwell 2, level 5 then auto  ``bankedge``
 strong        0     512    120, 2  1023  2     dwell 2, level 4 fixed      ``strong``
+clean         2     400    60, 0   64    2     dwell 1, level 4 then auto  ``modeswitch``
 ============  ====  =====  ======  ====  ====  ==========================  ===============
 
 Each uplink sits at the centre of one bin, so that the Doppler error
@@ -171,6 +174,8 @@ gives its lock bounds. Every uplink but ``strong`` is found in bin 1 or
 2, so that a bin read as 0 cannot pass. The automatic level shift is 4
 in ``workload`` and ``track`` and 1 in ``bankedge``, and ``track`` falls
 to 2 while its signal is removed, so both odd and even shifts are used.
+``clean`` has no noise and no Doppler, so that its soft symbols can be
+predicted exactly.
 
 Checks in every run
 -------------------
@@ -322,21 +327,31 @@ axireset      hr     track       ``aresetn`` alone during random register and co
                                  value, every register must read its reset value,
                                  STATUS must show the idle core, and a new
                                  acquisition from sample 0 must equal the model.
-modeswitch    hr,lr  track       In track, ``sym_ready`` low for six symbol times,
-                                 then a switch to lr. The held beats must come out
+modeswitch    hr,lr  track,      In track, ``sym_ready`` low for six symbol times,
+                     clean       then a switch to lr. The held beats must come out
                                  after it and continue the stream, and STATE must
                                  read 1. The lr set has three bins placed so that
                                  the uplink is in bin 2, and the lr search must
                                  find it there with the SEARCH_CYCLES of three
                                  bins. Then six switches at random times with
                                  register and code store traffic running, read
-                                 back in full at the end. Last, twice in turn,
+                                 back in full at the end. Then, twice in turn,
                                  a switch away from ``clk_lr`` held low and one
                                  away from ``clk_hr`` held low, each clock
                                  restarted once MODE_LR has changed, and then a
                                  switch back. In the two rounds each input takes
                                  over from the stopped clock with its token
-                                 level at each of its two values.
+                                 level at each of its two values. Then ``rst_n``
+                                 alone resets the core, and ``clean`` is acquired
+                                 and tracked in hr. Every soft symbol from the
+                                 ninth after lock must be exactly 58 in magnitude.
+                                 Last, five switches are timed at the symbol port
+                                 with one beat held, four to lr and one to hr.
+                                 Each but the last is followed by an acquisition
+                                 and a track with PULLIN_EPOCHS of 1, in the new
+                                 mode or, from the third on, in hr after an
+                                 untimed switch back. Both checks are derived
+                                 under Mutants below.
 ============  =====  ==========  ==================================================
 
 In every mode switch ``clk_sel`` moves first, and ``aclk`` and the
@@ -346,7 +361,8 @@ the old clock has stopped, and skips the first rising edge of the new
 clock, so that it has no short pulse.
 ``sym_ready`` is held low and no sample is offered from before
 ``clk_sel`` moves until STATUS.MODE_LR shows the new mode, as the
-integration rules ask.
+integration rules ask. The five timed switches at the end of
+``modeswitch`` are the one exception.
 
 Responses around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,44 +378,99 @@ old or its new value, and no other word may change.
 Results
 -------
 
-The figures below are from ``signoff run signoff/tcr.toml --only
-design,bench`` on the RTL. The processor time is Verilator's own report
-for each run, 23.1 s in all.
+The figures below are from ``signoff run signoff/tcr.toml -j 3 --only
+bench`` on the RTL, in which all ten runs passed. The processor time is
+Verilator's own report for each run, 24.1 s in all.
 
 ============  ========  ================================================
 Run           CPU (s)   Result
 ============  ========  ================================================
-workload      3.1       pass, ``sweep_cycles`` 10,230, ``search_cycles``
+workload      2.8       pass, ``sweep_cycles`` 10,230, ``search_cycles``
                         81,844
-lowrate       2.0       pass
-bankedge      1.8       pass
-strong        1.5       pass
+lowrate       1.5       pass
+bankedge      1.3       pass
+strong        1.3       pass
 registers     0.3       pass
-backpressure  2.0       pass
-reacquire     3.8       pass
-corereset     3.3       pass
-axireset      2.5       pass
-modeswitch    2.9       pass
+backpressure  1.8       pass
+reacquire     3.9       pass
+corereset     3.2       pass
+axireset      1.7       pass
+modeswitch    6.4       pass, soft symbols and switch times under Mutants
 ============  ========  ================================================
 
-Every run also passed with ``+seed`` of 2, 3 and 4. Every mark after a
-lock came 10 cycles after the uplink's code epoch, in hr and in lr.
+``modeswitch`` is the longest run at about 4.7 ms of simulated time,
+which is why the watchdog's default is 6 ms. Every mark after a lock came
+10 cycles after the uplink's code epoch, in hr and in lr.
 
-``signoff run signoff/tcr.toml --only coverage`` reached 98.1% of the
-lines (1,432 of 1,459) and 96.3% of the branches (704 of 731), with no
-exclusion. ``coverage/uncovered.txt`` in the run's folder lists the rest,
-most of it the sequencer's handling of a stop in its last states.
+The same build, run by hand with ``+seed`` of 2, 3 and 4, passed every
+run, and ``modeswitch`` also passed with seeds 5 and 6, each time with
+24 soft symbols of exactly 58.
 
-``signoff run signoff/tcr.toml --only mutants`` caught 24 of the 30
+``signoff run signoff/tcr.toml -j 3 --only coverage`` reached 98.3% of
+the lines (1,434 of 1,459) and 96.4% of the branches (705 of 731), with
+no exclusion. ``coverage/uncovered.txt`` in the run's folder lists the
+26 branches missed. Of these, 14 are in ``acq_ctrl``, mostly the
+sequencer's handling of a stop and of blocks that are not consecutive at
+a dwell of two.
+
+Gate-level runs (``signoff run --only gatesim``) have not been made on a
+netlist of the current RTL. On the synthesized netlist of an earlier
+RTL, an earlier version of the ``workload``, ``lowrate``, ``bankedge``,
+``strong`` and ``registers`` runs passed from three random starts and
+from all ones. The final netlist did not exist yet.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/tcr.toml --only mutants`` caught 26 of the 30
 mutants drawn over all modules, against a bar of 26, and 18 of the 20
-drawn in control logic, against a bar of 14. Four of them were caught
-only after the checks and scenarios above were added: the code loop that can no
-longer step (``workload``), the automatic level shift of 1 read as 0
+drawn in control logic, against a bar of 14. Six of them were caught
+only after checks were added for them: the code loop that can no longer
+step (``workload``), the automatic level shift of 1 read as 0
 (``bankedge``), a token level that cannot be toggled when it takes over
-from a stopped clock (``modeswitch``), and an ACQ_RESULT.BIN that changes
-during a later search (``reacquire``). The survivors below change nothing
-that the ports show under the interface document's rules, or nothing
-that the documents give a value for.
+from a stopped clock (``modeswitch``), an ACQ_RESULT.BIN that changes
+during a later search (``reacquire``), and the two described below, which
+the last part of ``modeswitch`` catches.
+
+That part resets the core with ``rst_n`` alone and then runs the
+``clean`` scenario: code 2, phase 400, amplitude 60, noise scale 0, 64
+chips a symbol, and two bins with the uplink at the centre of bin 1. Its
+carrier has no Doppler and stays at 45 degrees, where the uplink's I and
+Q are both 42. Every tracking table index within three steps of 45
+degrees has ``C + S = 22``, so the rotated prompt of every sample is
+``(42 x 22 + 8) >> 4 = 58``, and a symbol of 128 such samples shifted
+right by 7 is 58 again. From the ninth symbol after both lock flags are
+set, every soft symbol must therefore be exactly 58 in magnitude. The
+testbench derives this range from the table of the specification, for
+any scenario with a fixed carrier phase, and the RTL gave 58 on all 24
+symbols checked. A cosine index one step late makes ``C + S`` 21 and
+every symbol 55.
+
+The same part then times five mode switches at the symbol port, to lr,
+back to hr and three more to lr, with a new acquisition and track
+between them. Before each switch the testbench holds ``sym_ready`` low
+until one beat is on the port and stops the samples, so that no other
+beat is made. It raises ``sym_ready`` two cycles of the old clock and one
+of the new after ``clk_sel`` moves. ``clk_core`` is stopped between the
+two inputs at that time, so the beat leaves on the first ``clk_core``
+edge of the new clock. The beat must stay until then, leave on a rising
+edge of the new clock, and leave no later than three cycles of each
+clock after ``clk_sel`` (52.554 ns either way). The specification gives
+four cycles for each step of a switch, one of them for a first stage that
+resolves late, which never happens in a simulation without delays. Note
+that raising ``sym_ready`` during a switch departs from the integration
+rule on purpose, and the testbench records the beat as taken. On the RTL
+the five switches took 40.5 to 48.2 ns in the sign-off run, and 36.2 to
+50.4 ns over seeds 1 to 6. With the first stage of the low-rate side's
+watch synchronizer stuck at 1, that side takes the token from a running
+``clk_hr`` and the two sides pass it back and forth. In the sign-off
+draw the second switch to lr then took 52.909 ns, and in a trial of
+twelve switches to lr, six took 53.5 to 57.9 ns. The margin of the first
+failing switch is small, which is why four switches to lr are timed.
+
+The survivors below change nothing that the ports show under the
+interface document's rules, or nothing that the documents give a value
+for.
 
 =====================================  ==============================================
 Survivor                               Why the ports do not show it
@@ -412,19 +483,10 @@ no reset of the CORDIC's done flag     Tracking is held in reset until the secon
 no reset of ``mode_lr``                The flag copies the low-rate enable on every
                                        ``clk_core`` edge, and the units that read it
                                        are in reset or idle until CONFIG_READY.
-first stage of the low-rate side's     The low-rate side then treats ``clk_hr`` as
-watch synchronizer stuck at 1          stopped and takes the token as soon as it
-                                       waits for it, which only changes the length
-                                       of a switch. ``clk_core`` is not a port, and
-                                       samples and symbols wait across a switch.
-tracking table's cosine index one      The rotation is off by up to one table step
-step late                              on one axis, which the carrier loop absorbs.
-                                       Only the low bits of soft symbols change, and
-                                       tracking is not specified bit-exactly.
 test enable of bank 0's clock gate     It only swaps the value of ``scan_en`` that
 inverted                               gates the bank clock. A clock left on does
-                                       not change the bank, whose own enables hold
-                                       its contents.
+                                       not change the bank, whose read data holds
+                                       while its own enables are low.
 every segment taken as strong          A segment cut by a data transition then
 (control)                              steers the loops too. With 64 chips or more
                                        a symbol, lock, marks and symbols stayed
@@ -436,20 +498,18 @@ two extra CORDIC steps in a division   The extra steps cancel wherever the quoti
                                        beyond 2, and the lock ratio never does.
 =====================================  ==============================================
 
-Gate-level runs (``signoff run --only gatesim``) have not been made on a
-netlist of the current RTL. On the synthesized netlist of an earlier
-RTL, an earlier version of the ``workload``, ``lowrate``, ``bankedge``,
-``strong`` and ``registers`` runs passed from three random starts and
-from all ones. The final netlist did not exist yet.
-
 What is not covered
 -------------------
 
 - The testbench does not toggle ``scan_mode`` or ``scan_en``, so scan
   shift is left to the scan simulation.
 - Only four switches away from a stopped clock are made, all with the
-  clock held low, and the time that a switch takes is not measured. The
-  narrowest ``clk_core`` pulse and the switch times belong to the
+  clock held low.
+- Five switches are timed, without delays and against three cycles of
+  each clock rather than the specification's four, so a first stage that
+  resolves late is never seen. Only the time at which the held beat
+  leaves is checked, not the width of any ``clk_core`` pulse. The
+  narrowest pulse, over switches at random clock phases, belongs to the
   mode-switch simulation.
 - A command written before a core reset and replayed in the cycles right
   after it would have no visible effect, because the core is idle until
@@ -459,8 +519,11 @@ What is not covered
   ENABLE is clear.
 - PMF_COUNT of 3 and 5 is not simulated here, because the testbench keeps
   the design's parameters. The matched filter's unit test covers it.
-- Soft symbol values are checked for sign only, and the bit timing only
-  through the symbols' data.
+- Soft symbol magnitudes are checked only in ``clean``, which has no
+  noise, a carrier fixed at 45 degrees and 64 chips a symbol. Every other
+  scenario has its soft symbols checked for sign only. The bit timing is
+  checked only through the symbols' data and, in ``clean``, their exact
+  magnitude.
 - DOPPLER_BINS above 32 and SYMBOL_CHIPS below 16 are not tried, and
   neither are the order of a symbol and a mark that end on the same
   sample nor a drop in the same cycle as COMMAND.CLEAR.

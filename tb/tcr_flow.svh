@@ -451,3 +451,154 @@ task automatic switch_mode(input bit to_lr, input bit in_flight, input bit old_s
     end
     $display("[%0t] switched to %s", $time, to_lr ? "lr" : "hr");
 endtask
+
+// One entry of the tracking table, 16 cos or 16 sin of k/64 cycle, rounded half away from zero
+function automatic int table_entry(input int k, input bit sine);
+    real angle;
+    real value;
+    angle = 2.0 * 3.141592653589793 * k / 64.0;
+    value = 16.0 * (sine ? $sin(angle) : $cos(angle));
+    if (value < 0.0)
+        return -int'($floor(-value + 0.5));
+    return int'($floor(value + 0.5));
+endfunction
+
+function automatic int min_int(input int a, input int b);
+    return a < b ? a : b;
+endfunction
+
+function automatic int max_int(input int a, input int b);
+    return a > b ? a : b;
+endfunction
+
+// Soft-symbol magnitudes that a noise-free uplink at a fixed carrier phase can give, with the table
+// index of the carrier NCO within SOFT_STEPS steps of the uplink's phase
+localparam int SOFT_STEPS = 3;
+
+task automatic soft_range(output int low, output int high);
+    int angle;
+    int centre;
+    int order;
+    int product;
+    int plus;
+    int minus;
+    angle = int'(up_phase0 >> 22);
+    centre = (angle + 8) / 16;
+    order = 4;
+    while ((2 << order) <= up_symbol_chips)
+        order++;
+    low = 1 << 30;
+    high = 0;
+    for (int k = centre - SOFT_STEPS; k <= centre + SOFT_STEPS; k++) begin
+        product = carrier_cos[angle] * table_entry(k, 0) + carrier_sin[angle] * table_entry(k, 1);
+
+        // the rounding of I' differs for the two signs of a chip
+        plus = (product + 8) >>> 4;
+        minus = -((-product + 8) >>> 4);
+
+        // a symbol adds 2L prompt products and is shifted right by b + 1
+        low = min_int(low, ((2 * up_symbol_chips * min_int(plus, minus)) >> (order + 1)));
+        high = max_int(high, -((-2 * up_symbol_chips * max_int(plus, minus)) >>> (order + 1)));
+    end
+endtask
+
+// Every soft symbol from the ninth after lock must have a magnitude that the table allows
+task automatic check_soft_values(input int first, input int last);
+    int low;
+    int high;
+    int value;
+    int skipped;
+    int checked;
+    soft_range(low, high);
+    skipped = 0;
+    checked = 0;
+    for (int n = first; n < last; n++) begin
+        if (beats[n].mark)
+            continue;
+        if (skipped < LOCK_SYMBOLS) begin
+            skipped++;
+            continue;
+        end
+        value = int'($signed(beats[n].data));
+        if (value < 0)
+            value = -value;
+        if (value < low || value > high) begin
+            bench_fail($sformatf("soft symbol %0d at sample %0d, a noise-free uplink gives %0d to %0d",
+                                 $signed(beats[n].data), beats[n].sample, low, high));
+            return;
+        end
+        checked++;
+    end
+    if (checked < 8)
+        bench_fail($sformatf("%0d soft symbols to compare with the table", checked));
+    $display("[%0t] %0d soft symbols within %0d to %0d", $time, checked, low, high);
+endtask
+
+// Hold one beat on the port with sym_ready low, and stop the samples so that no other is made
+task automatic hold_one_beat();
+    int cycles;
+    ready_mode = 2;
+    @(negedge bench_clk);
+    cycles = 0;
+    while (!sym_valid) begin
+        @(negedge bench_clk);
+        cycles++;
+        if (cycles > 8 * 4 * up_symbol_chips)
+            bench_fail("no beat within two symbol times");
+    end
+    stop_samples();
+endtask
+
+// step of the port polling while a switch is timed
+localparam realtime POLL_NS = 0.25;
+
+// Time a switch at the symbol port. With one beat held, sym_ready rises while clk_core is stopped
+// between the two inputs, so the beat leaves on the first clk_core edge of the new clock. The old
+// input's last edge comes within two of its cycles of clk_sel, and the new input's first edge no
+// sooner than two cycles of each clock after clk_sel. In a simulation without delays no first stage
+// resolves late, so each of the two steps of a switch takes at most three cycles of its clock.
+task automatic timed_switch(input bit to_lr);
+    realtime old_period;
+    realtime new_period;
+    realtime start;
+    realtime raised;
+    realtime taken;
+    logic [9:0] held;
+    old_period = to_lr ? 2.0 * hr_half_ns : 2.0 * lr_half_ns;
+    new_period = to_lr ? 2.0 * lr_half_ns : 2.0 * hr_half_ns;
+    if (!sym_valid)
+        bench_fail("no beat held for a timed switch");
+    held = {sym_valid, sym_mark, sym_data};
+    fork
+        switch_mode(to_lr, 0, 0);
+        begin
+            @(clk_sel);
+            start = $realtime;
+
+            // the beat must stay while clk_core stops
+            while ($realtime - start < 2.0 * old_period + new_period) begin
+                #(POLL_NS);
+                if ({sym_valid, sym_mark, sym_data} !== held)
+                    bench_fail("the held beat changed before clk_core had stopped");
+            end
+            raised = $realtime;
+            sym_ready = 1;
+            sym_prev_ready = 1;
+            ready_mode = 0;
+
+            // poll for the beat to leave, then find the edge that took it
+            while ({sym_valid, sym_mark, sym_data} === held && $realtime - start < 200.0)
+                #(POLL_NS);
+            if ({sym_valid, sym_mark, sym_data} === held)
+                bench_fail("the held beat did not leave within 200 ns of clk_sel");
+            taken = to_lr ? lr_rise_time : hr_rise_time;
+            if (taken < raised || $realtime - taken > POLL_NS)
+                bench_fail("the held beat did not leave on a rising edge of the new clock");
+            if (taken - start > 3.0 * (old_period + new_period) + 0.001)
+                bench_fail($sformatf("first clk_core edge of the new clock %0.3f ns after clk_sel, bound %0.3f ns",
+                                     taken - start, 3.0 * (old_period + new_period)));
+            $display("[%0t] first clk_core edge of the new clock %0.3f ns after clk_sel", $time, taken - start);
+        end
+    join
+    drain_beats();
+endtask

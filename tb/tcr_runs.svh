@@ -732,4 +732,51 @@ task automatic run_mode_switch();
     read_status();
     ready_mode = 0;
     drain_beats();
+    run_clean_switches();
+endtask
+
+// After a core reset, a noise-free uplink at a fixed carrier phase of 45 degrees gives exact soft
+// symbols. Then five switches, four of them to lr, are timed at the symbol port with one beat held.
+task automatic run_clean_switches();
+    $display("[%0t] mode switch: core reset, then a noise-free uplink", $time);
+    assert_reset(1);
+    release_core_reset();
+    wait_config_ready();
+    load_scenario("clean");
+
+    // the traffic above left random loop gains in both sets
+    reg_write(SET_HR + LOOP, 32'h0000_4622);
+    reg_write(SET_LR + LOOP, 32'h0000_4622);
+    reg_write(SET_LR + DOPPLER_START, 32'(sc_dopp_start & 16'hffff));
+    reg_write(SET_LR + DOPPLER_STEP, 32'(sc_dopp_step & 16'hffff));
+    reg_write(SET_LR + DOPPLER_BINS, 32'(sc_bins));
+    reg_write(SET_LR + SYMBOL, 32'(up_symbol_chips));
+    acquire_first(TRACK_SETTING);
+    follow_track(2);
+    check_soft_values(lock_beat, beats.size());
+
+    // one code period of pull-in is enough to reach track again after a switch
+    reg_write(TRACK, 32'h0004_3001);
+    pullin_epochs = 1;
+    for (int n = 0; n < 5; n++) begin
+        $display("[%0t] mode switch: timed switch to %s with one beat held", $time, n == 1 ? "hr" : "lr");
+        hold_one_beat();
+        timed_switch(n != 1);
+        if (n == 4)
+            break;
+
+        // the later rounds go back to hr at once, with no beat held
+        if (n >= 2)
+            switch_mode(0, 0, 0);
+
+        // acquire in the new mode and wait for the first beat of the track
+        @(negedge bench_clk);
+        smp_on = 1;
+        wait_handover(8 * BLOCK * 4, 0);
+        if ((hand_phase != up_phi0 && hand_phase != (up_phi0 + 1) % BLOCK) || hand_bin != row_bin(0))
+            bench_fail($sformatf("acquisition after the switch at phase %0d bin %0d, expected phase %0d bin %0d",
+                                 hand_phase, hand_bin, up_phi0, row_bin(0)));
+        ready_mode = 2;
+        wait_track();
+    end
 endtask

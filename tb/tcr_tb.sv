@@ -186,6 +186,16 @@ module tcr_tb;
     // clock of the sample and symbol interfaces, as the chip selects it
     wire bench_clk = core_on_lr ? clk_lr : clk_hr;
 
+    // Last rising edge of each clock, to time a mode switch
+    realtime hr_rise_time;
+    realtime lr_rise_time;
+
+    always @(posedge clk_hr)
+        hr_rise_time = $realtime;
+
+    always @(posedge clk_lr)
+        lr_rise_time = $realtime;
+
     // Samples, one offered every 8 cycles, with the cycle of the uplink's last code epoch
     int unsigned bench_cycle;
     int unsigned epoch_cycle;
@@ -510,7 +520,7 @@ module tcr_tb;
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
-        watchdog_ns = 4.0e6;
+        watchdog_ns = 6.0e6;
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
         $display("[%0t] test %s, seed %0d", $time, test, seed);
         fork
