@@ -119,6 +119,14 @@ foreach list [split $::env(HOLD_LISTS)] {
 }
 puts "eco: $delayed delay cells for hold in other modes"
 
+# Free the SRAM buffers again, because global_connect leaves the supply
+# pins of cells marked dont_touch unconnected
+foreach inst [$block getInsts] {
+    if {[string match eco_sram* [$inst getName]]} {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -166,6 +174,19 @@ foreach net [$block getNets] {
 puts "eco: $moved cells new, resized or moved, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
+
+# Stop on any supply pin that is still open
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+if {$open_supply} {
+    utl::error FLW 31 "$open_supply supply pins left open"
+}
 
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
