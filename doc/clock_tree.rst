@@ -225,63 +225,58 @@ The script was seen to fail with ``SKEW_NS=0.2``.
 Results
 -------
 
-The figures below come from one run of ``make gds`` on the flow as
-described here, at PMF_COUNT 4 (46,304 placed cells, 859 clock gates
-after 748 copies). The clock figures are the clock report's, at the slow
-corner with the 5% derate, first on the tree stage's database with
-parasitics estimated from the placement and then on ``build/final.odb``
-extracted with the platform's nominal rules.
+The figures below come from run 3 (``runs/03_eco_and_signoff.rst``), one
+run of ``make gds`` on the flow as described here, at PMF_COUNT 4 (859
+clock gates after 748 copies). The clock figures are the clock report's,
+at the slow corner with the 5% derate, first on the tree stage's database
+with parasitics estimated from the placement and then on
+``build/final.odb`` extracted with the platform's nominal rules.
 
 =========================  ==========  ===========  ===========  ===========  ===========
 Figure (ns)                Target      hr, tree     hr, routed   lr, tree     lr, routed
 =========================  ==========  ===========  ===========  ===========  ===========
 insertion delay            2.7         2.592        2.392        2.605        2.395
-register skew              0.6         0.268        0.296        0.268        0.296
-crossing skew              0.5         0.239        0.220        0.226        0.217
-SRAM clock pins            \-          1.777 to     1.536 to     1.789 to     1.538 to
-                                       2.530        2.298        2.543        2.300
+register skew              0.6         0.268        0.293        0.268        0.293
+crossing skew              0.5         0.239        0.219        0.226        0.217
+SRAM clock pins            \-          1.777 to     1.539 to     1.789 to     1.541 to
+                                       2.530        2.299        2.543        2.301
 =========================  ==========  ===========  ===========  ===========  ===========
 
-Sign-off (``signoff run signoff/tcr.toml --only timing,layout``) on the same
-layout, extracted with 12% more capacitance at the slow corner and 12%
-less at the fast corner, gave the worst slack below. Its clock check
-passed in every mode, with a mean ``clk_core`` arrival of 2.200 ns and an
-``aclk`` arrival of 2.252 ns at the slow corner in hr, a skew of 0.337 ns
-and a clock pin transition of at most 131 ps at the typical corner.
+The tree columns come from ``make clock-report
+CLOCK_DB=build/8_cts.odb`` on run 3's tree database.
+
+The whole sign-off run on the same layout, extracted with 12% more
+capacitance at the slow corner and 12% less at the fast corner, passed
+its clock check in every mode and gave the worst slack below (ns).
 
 =====  ===============  ==============  ===============  ==============
 Mode   Setup, slow      Hold, slow      Setup, fast      Hold, fast
 =====  ===============  ==============  ===============  ==============
-hr     0.352            0.236           2.881            0.051
-lr     2.437            0.236           3.100            0.051
-shift  1.066            0.125           3.100            0.019
+hr     0.352            0.241           2.881            0.041
+lr     2.437            0.241           3.100            0.041
+shift  1.056            0.241           3.100            0.041
 =====  ===============  ==============  ===============  ==============
 
-The flow's own figures on the way there, from sessions with one corner
-each, were:
+The flow's own figures on the way there, with the kit's pattern-rule
+extraction from the ECO stage on, were:
 
 ============================  ====================  ==============  ==============
-Database                      hr setup, slow (ns)   hold, fast      shift hold,
-                                                    (ns)            fast (ns)
+Database                      hr setup, slow (ns)   hold (ns)       slew misses
 ============================  ====================  ==============  ==============
-tree, placement estimate      0.392                 0.075           -0.089
-global route                  -0.201 (TNS -0.784)   0.055           -0.076
+tree, placement estimate      0.392                 0.075           not counted
+global route                  -0.201 (TNS -0.784)   0.055           not counted
+detailed route, extracted     0.388                 -0.004          7
+ECO, extracted                0.388                 0.040           0
 ============================  ====================  ==============  ==============
 
-Global routing ended with no overflow, and its antenna repair cleared 76
-violations. Detailed routing ended with no violation, and the 12 antenna
-violations left on the detailed routes were cleared by one round of
-repair. The stages took 4 minutes for the tree, 12 for global routing, 11
-for detailed routing and 7 for finishing, on 8 threads.
+Global routing ended with no overflow, detailed routing and the ECO's
+route with no violation, and the 16 antenna violations left on the
+detailed routes were cleared by one round of repair. The stages took 4
+minutes for the tree, 12 for global routing, 11 for detailed routing,
+about 15 for the ECO and 7 for finishing, on 8 threads.
 
-The shift-mode hold miss at the tree stage is on the path from a
-``scan_in`` port to the first register of its chain, which the flow does
-not time because it repairs in hr. It and the global-route setup miss
-passed on the extracted layout. Sign-off still finds 20 data inputs
-(``A_DIN``) of the code store above the SRAM's 0.595 ns transition limit
-at the slow corner, up to 0.706 ns. Each is driven by one buffer over
-several hundred um along the macro's lower edge (``A_DIN[52]`` by an
-``sg13g2_buf_2`` 566 um away). Raising the margin of the repair from 20%
-to 40% brought the count down only from 23 to 20, so these nets need a
-buffer beside the macro, which the flow does not place yet. The rest of
-sign-off (DRC, LVS, crossings, equivalence) was not run on this layout.
+The global-route setup miss is the estimate's, which reads about 0.6 ns
+worse than the extracted layout. The seven slew misses on the detailed
+routes were code store data inputs, each on a net that reaches two pins
+about 430 um apart along the macro's lower edge. The ECO stage's
+buffers beside the SRAM inputs cleared them.

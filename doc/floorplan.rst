@@ -88,7 +88,8 @@ Macros                          Row    Orientation  Place (x, um)
 The sample buffers stand side by side from the west edge with their pins
 facing south. They are 2.88 um apart, because two abutted copies of this
 SRAM break the Metal1 (M1.b) and n-well (NW.b1) spacing rules with their
-edge shapes, as the DRC of run 2 showed. They face south
+edge shapes, as the DRC of run 2 showed. With the gap, the deck found
+neither in run 3. They face south
 because the input unit writes them and the replay unit, at the west end of
 the filter row, reads them. The code store follows the clock window. From
 there its tap broadcast reaches both ends of the filter row, and tracking

@@ -12,45 +12,42 @@ clock gating, and the modes hr, lr and shift on one layout.
 
 ![Routed layout: sample buffers and code store in the north row, the four partial-sum banks in the south row](doc/images/tcr_layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 2 in
-[runs/runs.rst](runs/runs.rst)) passed design, bench, coverage, gatesim,
-rtl, structure, placement, macros, grid, antenna, routing, parasitics,
-power, IR drop, corners, clocks, sdc, constraints, exceptions and LVS,
-and missed slack (one setup and one hold endpoint), electrical (scan-enable
-slew), crossings (a stale configuration entry, since removed), mutants
-and DRC (markers on one macro seam, which the floorplan now avoids). Two
-of the kit's extra DRC rule groups had not finished after an hour when
-this was written. Every open item is listed with its figure and cause in
-[signoff/pending](signoff/pending).
+**Status: not signed off.** The last whole sign-off run (run 3 in
+[runs/runs.rst](runs/runs.rst)) passed 28 checks, and its DRC deck, the
+kit's extra rules included, found no marker. Its verdict was FAIL only
+because the two pending rows for run 2's DRC markers had nothing left
+under them. Those rows are removed and [signoff/pending](signoff/pending)
+is empty, but no whole run has yet ended with the list in this state.
 
 ## Targets and results
 
-Figures come from run 2, the first routed database, made from the RTL of
-commit 82aac1f and judged by a whole `signoff run signoff/tcr.toml` and
-the project's own checks ([runs/02_first_full_pass.rst](runs/02_first_full_pass.rst)).
-Timing figures are the worst over the slow, typical and fast corners
-unless the row names one.
+Figures come from run 3, made from the RTL of commit 82aac1f and the
+flow of commit dd3ddef, and judged by a whole `signoff run
+signoff/tcr.toml` and the project's own checks
+([runs/03_eco_and_signoff.rst](runs/03_eco_and_signoff.rst)). Timing
+figures are the worst over the slow, typical and fast corners unless the
+row names one.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr -0.028 ns (one endpoint, pending), lr +2.380 ns, shift +1.669 ns | sign-off slack |
-| Hold at the slow and fast corners | slack at least 0 | hr and lr +0.030 ns, shift -0.030 ns at fast (one endpoint, pending) | sign-off slack |
+| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +0.352 ns, lr +2.437 ns, shift +1.056 ns | sign-off slack |
+| Hold at the slow and fast corners | slack at least 0 | +0.041 ns at fast in every mode, +0.241 ns at slow | sign-off slack |
 | Uncertainty | setup 3% of each period, hold 50 ps | in every mode's SDC | sign-off sdc |
 | North inputs, south outputs, AXI | 3.4 / 4.5, 3.0 / 4.0, 7.5 / 10.0 ns (hr / lr) | budgets met from the mean clock arrival | sign-off sdc, clocks |
-| clk_core insertion delay through the mux | under 2.7 ns | hr 2.578 ns, lr 2.609 ns | `scripts/clock_report.tcl` |
-| clk_core skew | under 0.6 ns | 0.438 ns in hr and lr | `scripts/clock_report.tcl` |
-| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.211 ns, lr 0.181 ns | `scripts/clock_report.tcl` |
-| Narrowest clk_core pulse in a mode switch | at least 3.383 ns (45% of 7.518 ns) | 3.699 ns over 108 switches and 4 from stopped clocks | mode-switch simulation, slow-corner SDF |
-| Switch time | four cycles of each clock | 3.05 old and 3.03 new cycles | mode-switch simulation |
-| Outline | 4:1 at 53% starting utilization | 3,371.52 x 842.94 um, 4.000:1, 53.1% (57.0% final) | `scripts/outline.tcl` |
+| clk_core insertion delay through the mux | under 2.7 ns | hr 2.392 ns, lr 2.395 ns | `scripts/clock_report.tcl` |
+| clk_core skew | under 0.6 ns | 0.293 ns in hr and lr | `scripts/clock_report.tcl` |
+| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.219 ns, lr 0.217 ns | `scripts/clock_report.tcl` |
+| Narrowest clk_core pulse in a mode switch | at least 3.383 ns (45% of 7.518 ns) | 3.689 ns over 108 switches, 4 of them from stopped clocks | mode-switch simulation, slow-corner SDF |
+| Switch time | four cycles of each clock | 3.06 old and 3.02 new cycles; 12.42 cycles from a stopped clock (bound 15) | mode-switch simulation |
+| Outline | 4:1 at 53% starting utilization | 3,371.52 x 842.94 um, 4.000:1, 53.1% (57.2% final) | `scripts/outline.tcl` |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | sign-off routing, grid |
-| Static IR drop | under 2.5% per rail | VDD 0.09%, VSS 0.06% (estimate: every TopMetal1 pin shape taken as an ideal source) | sign-off ir |
-| Slew, capacitance, fanout | Liberty and SDC limits | 360 scan-enable pins of clock gates over the slew limit (pending) | sign-off electrical |
+| Static IR drop | under 2.5% per rail | VDD 0.06%, VSS 0.07% at 75.6 mW (estimate: the sign-off tool feeds the grid at its TopMetal1 pin shapes as ideal sources) | sign-off ir |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
 | Sweep of one hypothesis | at most 10,500 cycles | 10,230 cycles | bench workload, `FIGURE sweep_cycles` |
 | Size | about 32,000 cells | 31,505 logic cells, 7 SRAMs | sign-off size |
-| DRC, LVS | clean, no waiver | DRC: 101 M1.b and 2 NW.b1 markers on the seam of the two abutted sample buffers (pending); LVS clean | sign-off drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (pending), 18 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.3% of branches | sign-off coverage |
+| DRC, LVS | clean, no waiver | DRC: no marker, extra rules included (density rules not run); LVS clean | sign-off drc, lvs |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.3% of lines, 96.4% of branches | sign-off coverage |
 
 ## What you need
 
