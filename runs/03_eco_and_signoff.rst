@@ -96,6 +96,12 @@ the SRAMs as the kit's black boxes. The mutant check caught 26 of 30 and
 18 of 20 in control logic, with the survivors listed in
 ``doc/verification.rst``.
 
+A second whole run on the same layout, at commit 4b49ed3 with the pending
+list empty, ended in a pass::
+
+    PASS  drc          3 of 3 items passed, 6554 s
+    SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 

@@ -12,12 +12,11 @@ clock gating, and the modes hr, lr and shift on one layout.
 
 ![Routed layout: sample buffers and code store in the north row, the four partial-sum banks in the south row](doc/images/tcr_layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 3 in
-[runs/runs.rst](runs/runs.rst)) passed 28 checks, and its DRC deck, the
-kit's extra rules included, found no marker. Its verdict was FAIL only
-because the two pending rows for run 2's DRC markers had nothing left
-under them. Those rows are removed and [signoff/pending](signoff/pending)
-is empty, but no whole run has yet ended with the list in this state.
+**Status: signed off.** A whole `signoff run signoff/tcr.toml` on the
+run-3 layout, with [signoff/pending](signoff/pending) empty, ended in
+SIGNOFF PASS: every check in every mode and corner, the DRC deck with the
+kit's extra rules, LVS and the mutant bars
+([runs/03_eco_and_signoff.rst](runs/03_eco_and_signoff.rst)).
 
 ## Targets and results
 
