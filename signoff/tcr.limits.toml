@@ -117,3 +117,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 10500
+
+# Outline fixed at RTL freeze: 4:1 die from 53% starting utilization, 3,371.52 x 842.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 2842000
