@@ -93,13 +93,24 @@ SRAM clock pins
 ---------------
 
 The sample buffers and the code store are taken off the tree while the
-leaves are built, and are then driven straight from their tap. They are
-clocked about 0.6 ns ahead of the registers on purpose. Every SRAM read
-goes into a register at the macro in a cycle of which the access takes
-70%, so that head start adds to the margin of the read, while the address and
-write data, which have several ns to spare, lose it. The partial-sum
-banks are clocked by their own copy of the bank clock gate and arrive
-with the registers.
+leaves are built, because the tree builder would give them a macro tree of
+their own. Once the leaves are built and trimmed, each is clocked from the
+tap of its slice through a chain of ``sg13g2_buf_4`` placed at its clock
+pin. The stage adds buffers one at a time while the pin's arrival at the
+slow corner lies below the mean arrival at the registers, and keeps the
+last one only if it brings the pin closer to that mean. The SRAM clock
+pins then lie inside the registers' spread, and the skew over every sink
+of ``clk_core`` stays under the 0.6 ns target.
+
+An SRAM read takes about 5.2 to 5.5 ns from A_CLK to A_DOUT at the slow
+corner (the kit's Liberty) and goes straight into a register at the
+macro. At balanced clocks that leaves about 1.3 ns of the 7.518 ns cycle
+after the derate, the setup uncertainty and the register's setup, so the
+reads need no head start. The address, write data and enables lose the
+head start's hold margin instead, and the hold repair of the tree and
+routing stages buffers them where needed. The partial-sum banks are
+clocked by their own copy of the bank clock gate and arrive with the
+registers.
 
 aclk
 ----
@@ -213,14 +224,19 @@ Figure                          Definition                                      
 insertion delay                 latest arrival of the rising ``clk_core`` edge at    2.7 ns
                                 any register or SRAM clock pin, counted from the
                                 ``clk_hr`` or ``clk_lr`` pin
-register skew                   latest minus earliest arrival at the registers       0.6 ns
+skew                            latest minus earliest arrival over every sink of     0.6 ns
+                                ``clk_core``: registers, registers behind clock
+                                gates, lock-up latches and SRAM clock pins
 crossing skew                   largest difference between the launch and capture    0.5 ns
                                 arrivals of any timed path between ``aclk`` and
                                 ``clk_core``
 ==============================  ===================================================  ==========
 
-``INSERTION_NS``, ``SKEW_NS`` and ``CROSSING_NS`` override the targets.
-The script was seen to fail with ``SKEW_NS=0.2``.
+The script also prints the skew over the registers alone and the range of
+the SRAM clock pins. ``INSERTION_NS``, ``SKEW_NS`` and ``CROSSING_NS``
+override the targets. The script was seen to fail with ``SKEW_NS=0.2``,
+and on the routed database of run 3, whose SRAM clock pins ran up to
+0.56 ns ahead of the registers: skew over every sink 0.853 ns in hr.
 
 Results
 -------

@@ -5,8 +5,12 @@ The plan of Rainbowfish-TCR was reviewed against the requirements before
 design work began, by working concrete cases through it and recomputing
 its budgets. Cases R1 to R11 are the faults found there. Cases C1 to C6
 are further hazards that the interface document and the specification
-settle. A serious case gives a wrong result, a hang or a missed target
-in normal use, and a minor one costs margin or needs an unusual input.
+settle. Cases I1 to I5 were found later in the implementation, by
+reading the scripts, the documents and the layout of run 3 against the
+specification. A serious case gives a wrong result, a hang or a missed
+target in normal use, a moderate one departs from the specification's
+plan without a failure, and a minor one costs margin or needs an unusual
+input.
 Every fix below is part of the plan, and the last column names the test
 or run that covers it.
 
@@ -169,3 +173,46 @@ or run that covers it.
      - The mixer saturates each component to 7 (specification, "Carrier
        mixer").
      - bench run ``strong``, unit test ``tests/mf``
+   * - I1
+     - The clock report left the SRAM clock pins out of the skew. The
+       sample buffers and the code store were clocked from their trunk
+       tap, up to 0.56 ns ahead of the registers, so the skew over every
+       sink of ``clk_core`` was 0.853 ns in hr against the 0.6 ns target.
+     - serious
+     - Each of those SRAM clock pins is delayed by a chain of buffers to
+       the registers' mean arrival. The clock report takes its skew over
+       every sink and fails at 0.6 ns or more.
+     - clock report in hr and lr, sign-off timing of the SRAM inputs
+       (run 4)
+   * - I2
+     - Across the logic band the grid was Metal1 rails joined straight to
+       the TopMetal1 straps, with Metal5 straps only over the SRAMs.
+     - moderate
+     - Metal5 straps over one rail pair of every eighth row, joined to
+       TopMetal1 at the crossings and to the rails halfway between them
+       (floorplan document, "Power grid").
+     - global route and sign-off ``ir`` and ``layout`` checks (run 4)
+   * - I3
+     - The mode-switch simulation used the slow corner's delays only,
+       while rise and fall imbalance narrows pulses differently at each
+       corner.
+     - minor
+     - The simulation runs at the slow and the fast corner and holds
+       each to the pulse and switch-time targets.
+     - mode-switch simulation at both corners (run 4)
+   * - I4
+     - Four mutants survived the testbench, two of them (the inverted test
+       enable of bank 0's clock gate, no reset of ``mode_lr``) with a
+       visible effect.
+     - minor
+     - New testbench checks, listed with the remaining survivors in the
+       verification document, "Mutants".
+     - sign-off ``mutants``
+   * - I5
+     - The hand-off constraints sourced the sign-off command's procedure
+       file by its install path, and timing models existed for hr only.
+     - minor
+     - Stand-alone SDC files with resolved numbers, and nine timing
+       models, hr, lr and shift at three corners, each checked for its
+       mode's arcs (integration document).
+     - ``make views`` and the sign-off ``rebuilt`` check

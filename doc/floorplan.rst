@@ -144,26 +144,54 @@ Power grid
 Layer          Width (um)   Pitch (um)  Role
 =============  ===========  ==========  ==============================================
 Metal1         0.44         3.78        rails along every row
+Metal5         0.8          30.24       straps over one VDD and one VSS rail of every
+                                        eighth row, outside the SRAMs and their halos
 Metal5         1.6          10.0        straps over each SRAM, crossing its VDD!,
                                         VDDARRAY! and VSS! pins on Metal4
 TopMetal1      3.0          60.0        straps over the whole core, to the die edge;
                                         they are the block's VDD and VSS pins
 =============  ===========  ==========  ==============================================
 
-The rails join the TopMetal1 straps through via stacks, and the SRAM
-straps join them where they cross. VDDARRAY! is tied to VDD. The SRAMs'
-supply pins cover only part of each macro (VDD! the periphery near the
-pins, VDDARRAY! the array), so the SRAM straps stand 10 um apart to cross
-both. Nothing is drawn on TopMetal2, which belongs to the chip, and
-signals are routed on Metal2 to Metal5. The placement stage ends with
-``check_power_grid`` on both nets.
+The TopMetal1 straps of the two nets alternate 30 um apart, so each net has
+a strap every 60 um. Every rail joins the TopMetal1 straps of its net
+through a via stack (Via1 to TopVia1, 3.0 x 0.44 um) where it crosses them.
+A core Metal5 strap lies on the rail of its net and takes in those stacks,
+which join it to TopMetal1 and to the rail. It also has stacks of its own
+(Via1 to Via4) down to the rail halfway between them, where the other net's
+TopMetal1 straps stand. The rails under the straps are therefore fed every
+30 um, and the straps carry current along the row between the TopMetal1
+crossings. VDDARRAY! is tied to VDD. The SRAMs' supply pins cover only
+part of each macro (VDD! the periphery near the pins, VDDARRAY! the array),
+so the SRAM straps stand 10 um apart to cross both. Nothing is drawn on
+TopMetal2, which belongs to the chip, and signals are routed on Metal2 to
+Metal5. The placement stage ends with ``check_power_grid`` on both nets.
 
-A Metal1 rail has 0.307 ohm/um (0.135 ohm/sq over 0.44 um), and no point
-is more than 30 um from a strap. If you assume 100 mW over the core, only
-to size the grid, a rail carries about 0.12 uA/um and drops
-i R L^2 / 8 = 0.02 mV between straps of 60 um, far below 2.5% of 1.2 V.
-The static drop itself is judged by the sign-off ``ir`` check on the
-routed layout, which has not been run yet.
+pdngen joins two parallel layers only with one via array along their whole
+overlap, which would close Metal2 to Metal4 over the rail, and with Metal5
+in the core grid it reports channels between the macros that it cannot
+repair. The grid stage therefore draws the core Metal5 straps and their
+midpoint stacks itself, with the vias that pdngen built for the rails.
+
+The straps are sized from the current that they carry. At the 75.6 mW of
+the power estimate (1.2 V, 63 mA) spread over the 108 rails of each net
+and the 3,345 um core width, a rail carries 0.17 uA/um. A Metal1 rail has
+0.307 ohm/um (0.135 ohm/sq over 0.44 um), so between feeds L apart it drops
+i R L^2 / 8, which is 0.02 mV at 60 um and 0.006 mV at 30 um, far below
+2.5% of 1.2 V (30 mV). A midpoint stack feeds 30 um of rail on each side,
+about 10 uA, and a strap segment between a crossing and a midpoint carries
+at most half of that. The kit allows 2 mA per um of Metal5 width, so
+current sets no width. The 0.8 um width is chosen instead to land the
+stacks' 0.44 um Metal5 pads with margin while taking few signal tracks.
+Each strap, with the 0.21 um spacing and half a signal wire on each side,
+covers 1.42 um, or about 3.4 of the 0.42 um Metal5 tracks, so a pair takes
+7 of the 72 tracks in every 30.24 um, about 10% of Metal5 across the logic
+band. The midpoint stacks add 2,207 pads of 3.0 x 0.44 um on Metal2 to
+Metal4 at the rails. Global routing of run 4 gave Metal5 a capacity of
+561,711 against 589,255 in run 3 (4.7% less over the whole core, the SRAM
+areas included), with 9.0% of it used and no overflow on any layer.
+
+The static drop is judged by the sign-off ``ir`` check on the routed
+layout, which feeds the grid at its TopMetal1 pins.
 
 Placement
 ---------

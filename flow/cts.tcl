@@ -138,8 +138,8 @@ foreach index {0 1} {
 }
 
 # Hold the sample buffers and the code store off the tree builder, which
-# would delay them to the registers' arrival. They are clocked from their
-# trunk tap once the leaves are built.
+# would give them a macro tree of its own. They are clocked from their trunk
+# tap through a delay chain once the leaves are built.
 set core_root [[$block findITerm u_clk_ctrl.u_core_test_mux.u_cell/X] getNet]
 set sram_pins {}
 foreach iterm [loads $core_root] {
@@ -279,7 +279,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer -sink_clust
     -distance_between_buffers $tree_buffer_um -repair_clock_nets -apply_ndr none
 delete_clock [get_clocks *]
 
-# Clock each SRAM from the tap of its slice, ahead of the leaves
+# Clock each SRAM from the tap of its slice for now
 foreach iterm $sram_pins {
     lassign [location $iterm] x y
     set index [expr {max(0, min(int(($x - $core_x) / $slice), [llength $taps] - 1))}]
@@ -395,6 +395,36 @@ while {1} {
 set arrivals [register_arrivals]
 set times [lsort -real [dict values $arrivals]]
 puts [format "cts: %d balancing buffers removed, registers from %.3f to %.3f ns" $trimmed [lindex $times 0] [lindex $times end]]
+
+# Delay each SRAM clock pin on its tap to the registers' mean arrival with a
+# chain of buffers at the pin, stopping at the buffer that comes closest
+set mean_arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+foreach iterm $sram_pins {
+    set name [[$iterm getInst] getName]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set arrival [clock_arrival $pin clk_core slow]
+    set index 0
+    while {$arrival < $mean_arrival} {
+        set prefix [string map {. _} $name]_clock_delay_$index
+        insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -buffer_name $prefix \
+            -net_name $prefix -location [location $iterm]
+        estimate_parasitics -placement
+        set next [clock_arrival $pin clk_core slow]
+        if {$next - $mean_arrival > $mean_arrival - $arrival} {
+            set inserted [get_cells -quiet ${prefix}*]
+            if {[llength $inserted] != 1} {
+                utl::error FLW 80 "expected one cell named ${prefix}*, found [llength $inserted]"
+            }
+            remove_buffers [get_full_name $inserted]
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $next
+        incr index
+    }
+    puts [format "cts: %s clocked at %.3f ns after %d delay buffers, registers' mean %.3f ns" \
+        [get_full_name $pin] [clock_arrival $pin clk_core slow] $index $mean_arrival]
+}
 
 # Mean gap between the clk_core and aclk registers of the register crossing
 proc crossing_gap {} {

@@ -63,6 +63,8 @@ set south_window_um 80.0
 set rail_width 0.44
 set sram_strap_width 1.6
 set sram_strap_pitch 10.0
+set core_strap_width 0.8
+set core_strap_rows 8
 set top_width 3.0
 set top_pitch 60.0
 
@@ -95,6 +97,7 @@ set gate_fanout 6
 set gate_group_um 150.0
 set tree_skew_ns 0.45
 set crossing_buffer sg13g2_buf_8
+set sram_clock_buffer sg13g2_buf_4
 set setup_margin 0.2
 set hold_margin 0.1
 

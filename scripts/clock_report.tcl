@@ -52,21 +52,25 @@ foreach sink [clock_sinks clk_core ""] {
 }
 puts "clock report $mode: clk_core reaches [llength $registers] registers and [llength $srams] SRAM clock pins"
 
-# Insertion delay from the clk_hr or clk_lr pin through the mux
+# Insertion delay from the clk_hr or clk_lr pin through the mux, and skew
+# over every sink of clk_core: registers, gated registers, lock-up latches
+# and SRAM clock pins
 set insertion ""
 set skew ""
+set sinks [lsort -real [concat $registers $srams]]
 if {[llength $registers]} {
     set registers [lsort -real $registers]
-    set insertion [tcl::mathfunc::max [lindex $registers end] {*}$srams]
-    set skew [expr {[lindex $registers end] - [lindex $registers 0]}]
-    puts [format "clock report %s: clk_core registers from %.3f to %.3f ns" $mode [lindex $registers 0] [lindex $registers end]]
+    set insertion [lindex $sinks end]
+    set skew [expr {[lindex $sinks end] - [lindex $sinks 0]}]
+    puts [format "clock report %s: clk_core registers from %.3f to %.3f ns, skew %.3f ns" \
+        $mode [lindex $registers 0] [lindex $registers end] [expr {[lindex $registers end] - [lindex $registers 0]}]]
 }
 if {[llength $srams]} {
-    puts [format "clock report %s: SRAM clock pins from %.3f to %.3f ns, ahead of the registers on purpose" \
+    puts [format "clock report %s: SRAM clock pins from %.3f to %.3f ns" \
         $mode [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
 }
 figure "clk_core insertion delay" $insertion $insertion_target
-figure "clk_core register skew" $skew $skew_target
+figure "clk_core skew, every sink" $skew $skew_target
 
 # Skew between launch and capture registers of every path across the
 # register crossing, both ways
