@@ -4,10 +4,26 @@ source flow/settings.tcl
 set out $::env(OUT)
 file mkdir $out
 
-# Read the cell and SRAM timing
-foreach lib [concat [list $cell_lib] $sram_libs] {
+# Read the cell and SRAM timing of one corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+switch $corner {
+    slow {
+        set libs [concat [list $cell_lib] $sram_libs]
+    }
+    fast {
+        set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+        foreach master $sram_masters {
+            lappend libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+        }
+    }
+    default {
+        utl::error FLW 61 "unknown corner $corner, expected slow or fast"
+    }
+}
+foreach lib $libs {
     read_liberty $lib
 }
+puts "mode switch: $corner corner, [llength $libs] Liberty files read"
 
 # Open the database, or link the synthesized netlist
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : ""}]
@@ -58,7 +74,9 @@ if {$odb eq ""} {
 }
 
 # Take the parasitics from a SPEF, from an extraction of the routing, or
-# from an estimate for a database that is only placed
+# from an estimate for a database that is only placed. The kit's extraction
+# rules are nominal, so every corner takes the same parasitics, as the
+# flow's own extraction does.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -92,4 +110,4 @@ unset_case_analysis [get_pins u_clk_ctrl.u_gfmux.u_lr.enable*/Q]
 set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8}
 write_verilog -remove_cells $physical_only $out/netlist.v
 write_sdf -no_timestamp $out/tcr_top.sdf
-puts "mode switch: netlist and SDF written from $odb at the slow corner"
+puts "mode switch: netlist and SDF written from $odb at the $corner corner"

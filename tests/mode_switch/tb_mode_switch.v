@@ -741,6 +741,8 @@ module tb_mode_switch;
                  register_writes, register_reads, code_writes, code_reads, core_reads, commands, data_errors, axi_timeouts);
         $display("narrowest clk_core high %0.3f ns at %0.3f ns, low %0.3f ns at %0.3f ns (limit %0.3f ns)",
                  min_high, min_high_at, min_low, min_low_at, min_pulse);
+        $display("summary: narrowest high %0.3f ns, low %0.3f ns, switch %0.2f old and %0.2f new cycles, %0.2f new cycles from a stopped clock",
+                 min_high, min_low, worst_old_cycles, worst_new_cycles, worst_loss_cycles);
         check(min_high >= min_pulse, "clk_core high pulse too short");
         check(min_low >= min_pulse, "clk_core low pulse too short");
         check(code_reads > 0 && register_reads > 0 && core_reads > 0, "traffic did not cover every kind");
