@@ -422,15 +422,18 @@ from all ones. The final netlist did not exist yet.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/tcr.toml --only mutants`` caught 26 of the 30
-mutants drawn over all modules, against a bar of 26, and 18 of the 20
-drawn in control logic, against a bar of 14. Six of them were caught
-only after checks were added for them: the code loop that can no longer
-step (``workload``), the automatic level shift of 1 read as 0
-(``bankedge``), a token level that cannot be toggled when it takes over
+``signoff run signoff/tcr.toml --only bench,coverage,mutants -j 4``, on
+the testbench with every check described here, caught 26 of the 30
+mutants drawn over all modules, against a bar of 26, and all 20 drawn in
+control logic, against a bar of 14. Its bench and coverage checks passed
+too, with 98.3% of the lines and 96.4% of the branches. Eight mutants
+were caught only after checks were added for them: the code loop that
+can no longer step (``workload``), the automatic level shift of 1 read as
+0 (``bankedge``), a token level that cannot be toggled when it takes over
 from a stopped clock (``modeswitch``), an ACQ_RESULT.BIN that changes
-during a later search (``reacquire``), and the two described below, which
-the last part of ``modeswitch`` catches.
+during a later search (``reacquire``), every segment taken as strong
+(``reacquire``), and the three described below, which the last part of
+``modeswitch`` catches.
 
 That part resets the core with ``rst_n`` alone and then runs the
 ``clean`` scenario: code 2, phase 400, amplitude 60, noise scale 0, 64
@@ -445,6 +448,22 @@ testbench derives this range from the table of the specification, for
 any scenario with a fixed carrier phase, and the RTL gave 58 on all 24
 symbols checked. A cosine index one step late makes ``C + S`` 21 and
 every symbol 55.
+
+The ``clean`` track starts with LOCK_THRESHOLD at 200 instead of 48. By
+the formula of the lock detector, a segment of 128 prompts of 58 gives a
+magnitude of about 6,106 against ``|I| + |Q|`` of 84 a sample, so ``r``
+is about 291, and the specification's table gives 310 to 329 for a
+noise-free uplink of amplitude 60. Both lock flags must therefore still
+come within PULLIN_EPOCHS + 4 code periods, and the RTL locked 6,054
+samples after the hand-over. The mutant caught here, listed before as
+two extra steps in a division, inverts the step at which the vectoring
+engine starts, for both of its uses. A division then starts at the first
+step, and a rotation starts at the third, without its two 45 degree
+steps. The rotation's gain falls from 3.29 to 1.65, and a prompt in the
+left half-plane, which half of the data symbols give, comes out with a
+small magnitude and a wrong angle. Tracking still locks on the other
+segments at a threshold of 48, but at 200 CODE_LOCK is never set and
+``modeswitch`` fails.
 
 The same part then times five mode switches at the symbol port, to lr,
 back to hr and three more to lr, with a new acquisition and track
@@ -468,6 +487,28 @@ draw the second switch to lr then took 52.909 ns, and in a trial of
 twelve switches to lr, six took 53.5 to 57.9 ns. The margin of the first
 failing switch is small, which is why four switches to lr are timed.
 
+When ``reacquire`` removes the signal, every later segment holds noise
+alone, whose prompt magnitude at the noise scale of ``track`` is about
+4% of the locked one. The running average falls by an eighth of the
+difference a segment, so after eight segments it is still above a third
+of its locked value, and none of those segments is strong. Neither loop
+may move then, so CARRIER_FREQ must read the same 2.25 segments after
+the loss, once the segment that the loss cuts has been used, and at the
+end of the eighth segment. The RTL held 0x000049B0. With the average's
+valid flag stuck at 0, every segment counts as strong, and CARRIER_FREQ
+moved from 0x00010280 to 0xFFFDC8A0 between the two reads.
+
+``lowrate`` ends with ``rst_n`` alone while MODE_LR is 1. During the
+reset ``clk_sel`` and ``aclk`` go back to hr, the lr set is given two
+bins against the four of the hr set, and the hr set, THRESHOLD, TRACK and
+CONTROL are written. A STATUS read made in the first cycle after the
+reset must respond SLVERR or show CONFIG_READY with MODE_LR clear, STATUS
+must then read 0x21, and the first search must hand over from block 0
+with the SEARCH_CYCLES of four bins. The RTL passed, with SLVERR in the
+first cycle. With ``clk_sel`` left high while the testbench expected hr,
+the run failed on STATUS 0x31. The check does not catch the mutant
+without the reset of ``mode_lr``, which is listed below.
+
 The survivors below change nothing that the ports show under the
 interface document's rules, or nothing that the documents give a value
 for.
@@ -481,21 +522,27 @@ no reset of the CORDIC's done flag     Tracking is held in reset until the secon
                                        ``clk_core`` edge after a reset, and the
                                        first edge already rewrites the flag.
 no reset of ``mode_lr``                The flag copies the low-rate enable on every
-                                       ``clk_core`` edge, and the units that read it
-                                       are in reset or idle until CONFIG_READY.
+                                       ``clk_core`` edge, during a core reset too,
+                                       so it differs only until the first edge
+                                       after the reset. The units that read it are
+                                       in reset or idle until CONFIG_READY, and the
+                                       two mode sets have equal reset values. The
+                                       mutant passes the reset with a mode change
+                                       in ``lowrate``. The mutants run on a
+                                       flattened netlist in which the flag has no
+                                       name, and the design check fails a testbench
+                                       that reaches inside the design, so the flag
+                                       itself cannot be checked.
 test enable of bank 0's clock gate     It only swaps the value of ``scan_en`` that
 inverted                               gates the bank clock. A clock left on does
                                        not change the bank, whose read data holds
-                                       while its own enables are low.
-every segment taken as strong          A segment cut by a data transition then
-(control)                              steers the loops too. With 64 chips or more
-                                       a symbol, lock, marks and symbols stayed
-                                       within their bounds all the same.
-two extra CORDIC steps in a division   The extra steps cancel wherever the quotient
-(control)                              is below 2, the range of the division, and
-                                       delay the result by four cycles. Only a code
-                                       discriminator on a vanishing prompt goes
-                                       beyond 2, and the lock ratio never does.
+                                       while its own enables are low. A check bound
+                                       to the kit's clock gate cell, that no gated
+                                       clock pulses while its enable and ``scan_en``
+                                       are low, caught this mutant in the first
+                                       idle cycle. The design check fails a
+                                       testbench with such a ``bind``, so the check
+                                       was not kept.
 =====================================  ==============================================
 
 What is not covered
@@ -527,6 +574,42 @@ What is not covered
 - DOPPLER_BINS above 32 and SYMBOL_CHIPS below 16 are not tried, and
   neither are the order of a symbol and a mark that end on the same
   sample nor a drop in the same cycle as COMMAND.CLEAR.
+
+Mode-switch simulation
+----------------------
+
+``make mode-switch`` checks the mode-switch targets of the specification
+("Glitch-free multiplexer" and "Clock-loss clear") on the final netlist
+with its delays. ``scripts/mode_switch.sh`` writes the netlist and SDF of
+``build/final.odb``, and the testbench ``tests/mode_switch/tb_mode_switch.v``
+makes 108 switches in Icarus while AXI traffic runs. The first 100 are
+between running clocks at random phases of both inputs, and the last
+eight are away from a clock stopped high or low. The testbench measures
+every ``clk_core`` phase at the output of the scan test multiplexer, and
+the steps of each switch in cycles of the old and of the new clock.
+
+The simulation runs at the slow corner (1.08 V, 125 C) and again at the
+fast corner (1.32 V, -40 C, with the SRAMs at -55 C). The rise and fall
+delays of the mux cells and the clock tree differ between the corners,
+so a phase can narrow at one corner and not at the other. Both corners
+read the same parasitics, extracted once from the routing with the kit's
+nominal rules. The slow corner takes the late delay of each SDF entry and
+the fast corner the early one.
+
+A corner passes when no phase is under 3.383 ns, every step of a switch
+between running clocks stays within four cycles of its clock, every
+switch away from a stopped clock meets its bound, and every other check
+of the testbench holds. The script prints one line for each corner with
+its narrowest high and low phase and its worst switch times, then
+``mode switch: PASS`` or ``mode switch: FAIL``, and exits non-zero on a
+failure. A corner that cannot run, because its query or compile fails,
+fails too. Until the final database exists, the script runs once on the
+synthesized netlist with unit delays. The notes beside the testbench list
+every check and option, and show the check failing on a stricter pulse
+limit and on a broken netlist.
+
+The typical corner is not simulated, conditional delays are replaced by
+the unconditional delay of their arc, and only seed 1 is run.
 
 Scan shift simulation
 ---------------------

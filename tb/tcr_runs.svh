@@ -266,13 +266,46 @@ task automatic run_workload();
     check_track(6);
 endtask
 
-// Low-rate mode from reset
+// Low-rate mode from reset, then a core reset during which clk_sel goes back to hr
 task automatic run_lowrate();
     load_scenario("lowrate");
     release_resets();
     wait_config_ready();
     acquire_first(TRACK_SETTING);
     follow_track(3);
+    reset_into_hr();
+endtask
+
+// The mode flag is set when rst_n falls and the core leaves the reset on clk_hr. A search on the lr
+// set, which is given fewer bins than the hr set, would show in SEARCH_CYCLES.
+task automatic reset_into_hr();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    $display("[%0t] lowrate: rst_n with clk_sel moved to hr during the reset", $time);
+    assert_reset(1);
+    beats_allowed = 0;
+    reg_write(SET_LR + DOPPLER_BINS, 32'(sc_bins / 2));
+
+    // switch the clocks as the chip does, with the core held in reset
+    clk_sel = 0;
+    repeat ($urandom_range(6, 1))
+        @(posedge clk_hr);
+    wait (aclk == 0);
+    aclk_skip = 1;
+    aclk_on_lr = 0;
+    core_on_lr = 0;
+    configure(0, TRACK_SETTING, 1);
+
+    // STATUS in the first cycle after the reset either waits for the core or fails
+    release_core_reset();
+    axi_read(STATUS, value, resp);
+    if (!(resp === SLVERR && value === 0) && !(resp === OKAY && value[5] && !value[4]))
+        bench_fail($sformatf("STATUS read in the first cycle after rst_n: 0x%08x response %0d", value, resp));
+    $display("[%0t] STATUS read in the first cycle after rst_n: 0x%08x response %0d", $time, value, resp);
+    wait_config_ready();
+    if (status !== (32'h20 | STATE_ACQUIRE))
+        bench_fail($sformatf("STATUS 0x%08x after rst_n in hr, expected acquisition with MODE_LR clear", status));
+    acquire_again();
 endtask
 
 // True peak at a bank edge at a dwell of two, after earlier bins with strong sums at the same phase
@@ -412,6 +445,27 @@ task automatic check_results_kept();
     read_expect(ACQ_BLOCK, 32'(hand_block), OKAY);
 endtask
 
+// With the signal gone, a segment holds noise alone, a small fraction of the locked prompt
+// magnitude, while the running average falls by only an eighth of the difference a segment. None of
+// the first eight segments after the loss is strong, so neither loop moves, and CARRIER_FREQ must
+// hold from after the segment that the loss cuts until the eighth segment ends.
+localparam int SEGMENT = 128;
+
+task automatic check_loops_hold(input int unsigned removed);
+    logic [31:0] first;
+    logic [31:0] last;
+    while (up_k < removed + 2 * SEGMENT + 32)
+        @(negedge aclk);
+    reg_read(CARRIER_FREQ, first);
+    while (up_k < removed + 8 * SEGMENT)
+        @(negedge aclk);
+    reg_read(CARRIER_FREQ, last);
+    if (last !== first)
+        bench_fail($sformatf("CARRIER_FREQ moved from 0x%08x to 0x%08x on segments of noise alone", first, last));
+    else
+        $display("[%0t] CARRIER_FREQ held at 0x%08x on segments of noise alone", $time, first);
+endtask
+
 // Loss of lock when the signal goes, no hand-over on noise, reacquisition when it comes back
 task automatic run_reacquire();
     int searches;
@@ -430,6 +484,7 @@ task automatic run_reacquire();
     up_signal_on = 0;
     removed = up_k;
     reg_read(EPOCHS, epochs);
+    check_loops_hold(removed);
     forever begin
         wait_aclk(32);
         read_status();
@@ -735,6 +790,10 @@ task automatic run_mode_switch();
     run_clean_switches();
 endtask
 
+// LOCK_THRESHOLD of 200 for the noise-free uplink. Its lock ratio is about 290, from prompts of 58
+// against |I| + |Q| of 84 a sample, so CODE_LOCK must still be set within the usual bound.
+localparam logic [31:0] CLEAN_TRACK_SETTING = 32'h0004_C802;
+
 // After a core reset, a noise-free uplink at a fixed carrier phase of 45 degrees gives exact soft
 // symbols. Then five switches, four of them to lr, are timed at the symbol port with one beat held.
 task automatic run_clean_switches();
@@ -751,7 +810,7 @@ task automatic run_clean_switches();
     reg_write(SET_LR + DOPPLER_STEP, 32'(sc_dopp_step & 16'hffff));
     reg_write(SET_LR + DOPPLER_BINS, 32'(sc_bins));
     reg_write(SET_LR + SYMBOL, 32'(up_symbol_chips));
-    acquire_first(TRACK_SETTING);
+    acquire_first(CLEAN_TRACK_SETTING);
     follow_track(2);
     check_soft_values(lock_beat, beats.size());
 
