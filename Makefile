@@ -9,6 +9,7 @@ PMF_COUNT ?= 4
 FLOW_THREADS ?= 8
 CI_JOBS ?= 3
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 export PMF_COUNT FLOW_THREADS
 
 BUILD ?= build
@@ -219,28 +220,87 @@ test-mf:
 clean-flow:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
 
-# Hand-off views, with each corner's timing model written in a session of
-# its own
+# Hand-off views. One session writes the layout, abstract, netlists and
+# parasitics. Each mode then gets a timing model at each corner, each in a
+# session of its own, and constraints with every port delay resolved to a
+# number, from the clock arrivals that a session at each corner measures.
 VIEWS := $(BUILD)/views
+VIEW_MODES := hr lr shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-.PHONY: views
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+VIEW_MODEL_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_model_$(mode).sdc)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(mode)_$(corner).lib))
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_top_$(mode).sdc)
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(REPORTS)/check_view_sdc_$(mode).txt) $(REPORTS)/check_view_pins.txt
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+.PHONY: views views-commit
 
 $(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
-	$(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS) constraints/tcr_lr.sdc constraints/tcr_shift.sdc $(SDC_FLOW),)
+	$(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS),)
 $(VIEWS)/tcr_top.lef: $(STAMPS)/views.sha
 	@echo "make: views"
 	@IN=$(BUILD)/final.odb GDS=$(BUILD)/final.gds OUT=$(VIEWS) $(OPENROAD) -log $(LOGS)/views.log flow/views.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/views.log; exit 1; }
+$(VIEWS)/tcr_top.gds $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top.pg.v: $(VIEWS)/tcr_top.lef
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(corner).spef): $(VIEWS)/tcr_top.lef
 
-$(STAMPS)/views_%.sha: $(VIEWS)/tcr_top.lef FORCE
-	$(call stamp,views_$*,$(BUILD)/final.odb $(VIEWS)/tcr_top_$*.spef $(VIEWS)/tcr_model_hr.sdc flow/timing_model.tcl $(SETTINGS),)
-$(VIEWS)/tcr_top_%.lib: $(STAMPS)/views_%.sha
-	@echo "make: timing model at $*"
-	@IN=$(BUILD)/final.odb VIEWS=$(VIEWS) CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/timing_model.tcl \
-	| grep --line-buffered "^views" || { tail -20 $(LOGS)/views_$*.log; exit 1; }
-	@! grep -m3 -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/views_$*.log
+# Constraints of one mode's timing models
+$(STAMPS)/view_model_sdc_%.sha: FORCE
+	$(call stamp,view_model_sdc_$*,constraints/tcr_$*.sdc flow/model_sdc.tcl,)
+$(VIEWS)/tcr_model_%.sdc: $(STAMPS)/view_model_sdc_%.sha
+	@mkdir -p $(VIEWS)
+	@MODE=$* OUT=$@ tclsh flow/model_sdc.tcl
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(corner).lib)
+# Timing model of one mode at one corner, named MODE_CORNER
+$(STAMPS)/view_lib_%.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODEL_SDC) FORCE
+	$(call stamp,view_lib_$*,$(BUILD)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef $(VIEWS)/tcr_model_$(call view_mode,$*).sdc flow/timing_model.tcl $(SETTINGS),)
+$(VIEWS)/tcr_top_%.lib: $(STAMPS)/view_lib_%.sha
+	@echo "make: timing model $*"
+	@IN=$(BUILD)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	$(OPENROAD) -log $(LOGS)/timing_model_$*.log flow/timing_model.tcl \
+	| grep --line-buffered "^views" || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
+
+# Mean clock arrival at the registers of one mode at one corner
+$(STAMPS)/view_arrival_%.sha: $(VIEWS)/tcr_top.lef FORCE
+	$(call stamp,view_arrival_$*,$(BUILD)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl $(SETTINGS),)
+$(REPORTS)/view_arrival_%.txt: $(STAMPS)/view_arrival_%.sha
+	@echo "make: clock arrival $*"
+	@IN=$(BUILD)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	$(OPENROAD) -log $(LOGS)/view_arrival_$*.log flow/views_arrival.tcl \
+	| grep --line-buffered "^views" || { tail -20 $(LOGS)/view_arrival_$*.log; exit 1; }
+
+# Hand-off constraints of one mode
+$(STAMPS)/view_sdc_%.sha: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/view_arrival_%_$(corner).txt) FORCE
+	$(call stamp,view_sdc_$*,$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/view_arrival_$*_$(corner).txt) constraints/tcr_$*.sdc $(SDC_COMMON) flow/views_sdc.tcl,)
+$(VIEWS)/tcr_top_%.sdc: $(STAMPS)/view_sdc_%.sha
+	@echo "make: hand-off constraints $*"
+	@MODE=$* ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
+
+# Read each mode's hand-off constraints on the hand-off netlist
+$(STAMPS)/check_view_sdc_%.sha: $(VIEWS)/tcr_top_%.sdc FORCE
+	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_slow_1p08V_125C.spef scripts/check_view_sdc.tcl $(SETTINGS),)
+$(REPORTS)/check_view_sdc_%.txt: $(STAMPS)/check_view_sdc_%.sha
+	@echo "make: hand-off constraints $* on the netlist"
+	@SDC=$(VIEWS)/tcr_top_$*.sdc VIEWS=$(VIEWS) $(OPENROAD) -log $(LOGS)/check_view_sdc_$*.log scripts/check_view_sdc.tcl > /dev/null \
+	; status=$$?; grep -E "^(check view sdc|worst slack|PASS|FAIL)" $(LOGS)/check_view_sdc_$*.log > $@; grep -E "^(check view sdc: [0-9]|PASS|FAIL)" $@; exit $$status
+
+# Compare the abstract's pins with every model's
+$(STAMPS)/check_view_pins.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODELS) FORCE
+	$(call stamp,check_view_pins,$(VIEWS)/tcr_top.lef $(VIEW_MODELS) scripts/check_view_pins.tcl,)
+$(REPORTS)/check_view_pins.txt: $(STAMPS)/check_view_pins.sha
+	@echo "make: abstract pins against the timing models"
+	@tclsh scripts/check_view_pins.tcl $(VIEWS)/tcr_top.lef $(VIEW_MODELS) > $@ || { cat $@; exit 1; }
+	@tail -1 $@
+
+views: $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(VIEW_CHECKS)
+
+# Copy the views that an integrator reads first into the repository. Each
+# begins with the same header line in the build, so both copies are equal.
+views-commit: views
+	@mkdir -p views
+	@cp $(VIEWS)/tcr_top.lef $(VIEW_MODELS) $(VIEW_CONSTRAINTS) views/
+	@echo "make: copied the abstract, $(words $(VIEW_MODELS)) timing models and $(words $(VIEW_CONSTRAINTS)) constraint files to views/"
 
 # Project checks that the sign-off command does not make
 CHECKS := $(BUILD)/checks
@@ -262,13 +322,14 @@ outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B
 	@START=$< DB=$(lastword $^) $(OPENROAD) -log $(CHECKS)/outline.log scripts/outline.tcl > /dev/null \
 	; status=$$?; grep "^outline" $(CHECKS)/outline.log; exit $$status
 
-# Build through GDS, run the sign-off command and then every project check.
+# Build through GDS and the views, run the sign-off command and then every
+# project check.
 # Every step runs even when an earlier one fails, and any failure fails.
 # The sign-off command has a line of its own, so that make -n only prints it.
-signoff: gds
+signoff: gds views
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/failed.txt
-	@signoff run signoff/tcr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tcr || echo "signoff run" >> $(CHECKS)/failed.txt
+	@signoff run signoff/tcr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tcr || echo "signoff run" >> $(CHECKS)/failed.txt
 	@for check in mode-switch reset-xcheck outline clock-report scan-shift; do \
 	    echo "make: $$check"; \
 	    $(MAKE) --no-print-directory $$check || echo "$$check" >> $(CHECKS)/failed.txt; \

@@ -15,31 +15,72 @@ edge, the AXI4-Lite port on the west edge and scan on the east edge.
 Views
 -----
 
-``make views`` writes the hand-off views of ``build/final.odb`` into
-``build/views/``. Plain ``make`` builds them too, after the whole flow
-when the final database is missing. ``BUILD=FOLDER`` moves the
-build, and ``FLOW_THREADS`` sets the threads of each session.
+``make views`` writes the hand-off views of ``build/final.odb`` and
+``build/final.gds`` into ``build/views/``. Plain ``make`` builds them too,
+after the whole flow when the final database is missing. ``BUILD=FOLDER``
+moves the build, and ``FLOW_THREADS`` sets the threads of each session.
+``make views-commit`` builds the views and copies the ones that you read
+first into ``views/``: the abstract, the nine timing models and the three
+hand-off constraint files. Each of these begins with a line that says that
+``make views`` generated it, so the committed copy equals the built one.
 
-========================  ====================================================
-File                      Contents
-========================  ====================================================
-``tcr_top.gds``           layout, a copy of ``build/final.gds``
-``tcr_top.lef``           abstract with the signal and supply pins
-``tcr_top.v``             netlist without supply pins, fill cells left out
-``tcr_top.pg.v``          netlist with ``VDD`` and ``VSS``, fill cells left out
-``tcr_top_CORNER.lib``    timing model of the hr mode at one corner
-``tcr_top_CORNER.spef``   parasitics at one corner
-``tcr_hr.sdc``            constraints of the high-rate mode
-``tcr_lr.sdc``            constraints of the low-rate mode
-``tcr_shift.sdc``         constraints of scan shift
-``tcr_model_hr.sdc``      constraints from which the timing models are written
-========================  ====================================================
+===========================  =====================================================
+File                         Contents
+===========================  =====================================================
+``tcr_top.gds``              layout, a copy of ``build/final.gds``
+``tcr_top.lef``              abstract with the signal and supply pins
+``tcr_top.v``                netlist without supply pins, fill cells left out
+``tcr_top.pg.v``             netlist with ``VDD`` and ``VSS``, fill cells left out
+``tcr_top_CORNER.spef``      parasitics at one corner
+``tcr_top_MODE_CORNER.lib``  timing model of one mode at one corner
+``tcr_top_MODE.sdc``         constraints of one mode, every port delay a number
+``tcr_model_MODE.sdc``       constraints from which the mode's models are written
+===========================  =====================================================
 
-``flow/views.tcl`` writes everything but the timing models in one
-OpenROAD session. ``flow/timing_model.tcl`` then writes each model in a
-session of its own. Each step runs again only when the content of its
-inputs changes, as the flow's stages do. On the present layout the whole
-target took about two minutes with four threads.
+MODE is ``hr``, ``lr`` or ``shift``, and CORNER is ``slow_1p08V_125C``,
+``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The library in each model file
+has the file's name and holds the cell ``tcr_top``.
+
+``flow/views.tcl`` writes the layout, abstract, netlists and parasitics in
+one OpenROAD session. ``flow/model_sdc.tcl`` derives the models'
+constraints, and ``flow/timing_model.tcl`` writes each model in a session
+of its own. ``flow/views_arrival.tcl`` measures the clock arrivals of each
+mode at each corner, again in a session of its own, and
+``flow/views_sdc.tcl`` writes the hand-off constraints from them. Each step
+runs again only when the content of its inputs changes, as the flow's
+stages do. ``make -j3 views`` runs three sessions at a time. On the run-3
+database it took between four and six minutes that way, with one thread
+per session.
+
+Two checks close the target:
+
+- ``scripts/check_view_sdc.tcl`` reads each hand-off constraint file in a
+  fresh session with ``tcr_top.v``, the kit's slow Liberty and the slow
+  parasitics. The kit's LEF is read as well, because OpenROAD links a
+  netlist only against LEF masters. The check fails on a name that matches
+  nothing and on an endpoint that a path reaches which nothing times.
+  ``check_setup`` also lists endpoints that ``set_max_delay`` alone bounds
+  and endpoints that only false paths reach. These are printed and pass.
+- ``scripts/check_view_pins.tcl`` compares the pins of the abstract with
+  those of every model, both ways, by name and direction. The supply pins
+  are compared by name alone, because the model writer gives ``VDD`` and
+  ``VSS`` as plain input pins.
+
+On the run-3 database the constraint check found these, at the slow
+corner:
+
+=====  ===========  ===========  ===========================================
+Mode   Worst setup  Worst hold   Listed by ``check_setup`` and passed
+       slack (ns)   slack (ns)
+=====  ===========  ===========  ===========================================
+hr     0.223        0.204        3 bounded, 8 reached by false paths alone
+lr     2.403        0.204        3 bounded, 8 reached by false paths alone
+shift  0.992        0.204        3 bounded
+=====  ===========  ===========  ===========================================
+
+The bounded endpoints are the first synchronizer stages behind ``clk_sel``
+(two) and ``rst_n`` (one). The others are the scan inputs of the first
+flip-flop of each of the eight chains, which only ``scan_in`` reaches.
 
 Corners and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -65,53 +106,123 @@ Timing models
 
 Each model is written by ``write_timing_model`` with only its own corner
 loaded. With several corners in one session, every model would get the
-slow corner's clock-to-output delays and hide hold misses at the chip.
+slow corner's clock-to-output delays and hide hold misses at the chip. The
+models of one mode at the three corners can be read together, one per
+corner. Models of different modes hold different arcs, so read one mode
+at a time.
 
-The models are read from ``tcr_model_hr.sdc``, not from the hr
-constraints. It holds the clocks, the uncertainties and the case analysis
-of ``constraints/tcr_hr.sdc`` and sets every clock propagated, and it
-leaves out these parts of the hr file:
+A model's constraints, ``tcr_model_MODE.sdc``, hold the clocks, the
+uncertainties and the case analysis at the head of the mode's file in
+``constraints/``, and in shift the disabled functional inputs of the two
+test muxes. They set every clock propagated and leave out these parts of
+the mode's constraints:
 
 - ``clk_core``. ``write_timing_model`` drops every arc of a clock defined
   on an inner pin, so with ``clk_core`` defined at the glitch-free mux the
-  ``smp_*`` and ``sym_*`` ports got no arc at all. Without it, ``clk_hr``
-  reaches the registers through the mux, which the case analysis holds on
-  its high-rate input, and every such arc is on ``clk_hr``.
+  ``smp_*`` and ``sym_*`` ports got no arc at all. Without it, the input
+  clock that the case analysis passes through the mux reaches the
+  registers, so these arcs are on ``clk_hr`` in hr and on ``clk_lr`` in lr.
 - ``set_driving_cell``. The outside driver would be counted into every arc.
 - The port delays, loads and derates, which ``write_timing_model`` sets
-  aside anyway, and with them the ``at_mean_arrival`` procedure.
-- The exceptions. The asynchronous inputs (``clk_sel``, ``rst_n``,
-  ``aresetn``) therefore have setup and hold arcs to the clocks that
-  sample them, and ``scan_in`` and ``scan_out`` have arcs on ``clk_hr``.
-  Your SDC must treat those ports as the block's SDC does.
+  aside anyway.
+- The exceptions, so the asynchronous inputs and, in hr and lr, the scan
+  ports have arcs as well (see below).
 
-A model has setup and hold arcs for the inputs and clock-to-output arcs
-for the outputs, on ``clk_hr`` for the ``smp_*`` and ``sym_*`` ports and
-on ``aclk`` for the ``s_axi_*`` ports, and the clock tree paths of
-``clk_hr``, ``clk_lr`` and ``aclk``. The arcs include the insertion
-delay, and carry no derate and no uncertainty. Your own constraints
-apply both. A port that no register reads or drives in hr has no arc:
-``scan_clk``, ``scan_en``, ``scan_mode``, bits 1 and 0 of both AXI
-addresses and bit 0 of both responses. ``VDD`` and ``VSS`` appear as
-pins without arcs, because ``write_timing_model`` writes no supply pins.
+A model holds setup and hold arcs for the inputs, clock-to-output arcs for
+the outputs, and minimum and maximum clock tree paths for each clock that
+reaches a register. The arcs include the insertion delay. They carry no
+derate, no uncertainty and no exception, and your constraints must apply
+all three. The arc counts are the same at every corner:
 
-A model session fails when the SPEF or the model's constraints name
-something that the database lacks, since the model would then miss
-parasitics, and when a sample input, a symbol output or an AXI port has
-no arc to its clock.
+=====  =====  ==============================================================
+Mode   Arcs   By clock
+=====  =====  ==============================================================
+hr     255    76 on ``clk_hr``, 165 on ``aclk``, 4 on ``clk_lr``, 10 clock tree paths
+lr     255    76 on ``clk_lr``, 165 on ``aclk``, 4 on ``clk_hr``, 10 clock tree paths
+shift  253    235 on ``scan_clk``, 4 on ``clk_hr``, 4 on ``clk_lr``, 10 clock tree paths
+=====  =====  ==============================================================
+
+The clock tree paths give the insertion delay from each clock pin to the
+registers, without derates. These are the rising-edge figures of the
+run-3 models in ns, minimum to maximum:
+
+=====  ============  ===============  ===============  ===============
+Mode   Clock         slow             typ              fast
+=====  ============  ===============  ===============  ===============
+hr     ``clk_hr``    0.211 to 2.265   0.134 to 1.436   0.093 to 0.978
+lr     ``clk_lr``    0.229 to 2.265   0.145 to 1.436   0.099 to 0.977
+hr/lr  ``aclk``      2.085 to 2.314   1.317 to 1.474   0.897 to 1.010
+shift  ``scan_clk``  1.442 to 2.359   0.904 to 1.498   0.617 to 1.027
+=====  ============  ===============  ===============  ===============
+
+The minimum of the selected clock belongs to the glitch-free mux's own
+flip-flops next to the pin, and the maximum to the registers behind the
+tree. The clock that the mode does not select reaches only its side of the
+mux, 0.25 ns at most at slow.
+
+A model session fails when the parasitics or the model's constraints name
+something that the database lacks, and when a port lacks an arc that its
+mode gives it. Every port of these groups is checked:
+
+=====  =====================================  ============
+Mode   Ports                                  Clock
+=====  =====================================  ============
+hr     ``smp_*``, ``sym_*``                   ``clk_hr``
+hr     ``s_axi_*``                            ``aclk``
+lr     ``smp_*``, ``sym_*``                   ``clk_lr``
+lr     ``s_axi_*``                            ``aclk``
+shift  ``scan_in``, ``scan_out``, ``smp_*``,  ``scan_clk``
+       ``sym_*``, ``s_axi_*``
+=====  =====================================  ============
+
+An input needs a setup and a hold arc, and an output a clock-to-output
+arc. A port that the netlist leaves open or ties to a constant has no arc
+in any mode: bits 1 and 0 of both AXI addresses and bit 0 of both
+responses. ``scan_clk``, ``scan_en`` and ``scan_mode`` have no arc in hr
+and lr, ``aclk``, ``scan_en`` and ``scan_mode`` none in shift, and ``VDD``
+and ``VSS`` none in any mode.
+
+Asynchronous inputs and scan ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the models leave out the exceptions, these ports carry arcs that
+your constraints must override as the block's constraints do:
+
+=====  ==========================  ====================================  ==================================
+Mode   Port                        Arcs in the model                     Treatment at the chip
+=====  ==========================  ====================================  ==================================
+hr     ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to 7.518 ns, no hold check
+hr     ``rst_n``                   ``aclk``, ``clk_hr``                  bound to 7.518 ns, no hold check
+hr     ``aresetn``                 ``aclk``, ``clk_hr``, ``clk_lr``      bound to 7.518 ns, no hold check
+hr     ``scan_in``, ``scan_out``   ``clk_hr``                            false path
+hr     ``scan_en``, ``scan_mode``  none                                  held at 0
+lr     ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to 7.518 ns, no hold check
+lr     ``rst_n``                   ``aclk``, ``clk_lr``                  bound to 7.518 ns, no hold check
+lr     ``aresetn``                 ``aclk``, ``clk_hr``, ``clk_lr``      bound to 7.518 ns, no hold check
+lr     ``scan_in``, ``scan_out``   ``clk_lr``                            false path
+lr     ``scan_en``, ``scan_mode``  none                                  held at 0
+shift  ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to 7.518 ns, no hold check
+shift  ``rst_n``                   ``scan_clk``                          bound to 7.518 ns, no hold check
+shift  ``aresetn``                 ``scan_clk``, ``clk_hr``, ``clk_lr``  bound to 7.518 ns, no hold check
+shift  ``scan_in``, ``scan_out``   ``scan_clk``                          10.0 ns budget, as every data port
+shift  ``scan_en``, ``scan_mode``  none                                  held at 1
+=====  ==========================  ====================================  ==================================
+
+Bound an asynchronous input with ``set_max_delay 7.518
+-ignore_clock_latency`` and ``set_false_path -hold``, so that the setup and
+hold arcs of its synchronizers and clears are never taken as a synchronous
+interface. In hr and lr the chain ports carry nothing while ``scan_en`` is
+low, and the shift models time them.
 
 Modes and constraints
 ---------------------
 
-``tcr_hr.sdc``, ``tcr_lr.sdc`` and ``tcr_shift.sdc`` are copies of the
-mode files in ``constraints/``, with ``constraints/tcr_common.sdc``
-written in where each mode file sources it. They serve a flat timing
-run of the block from its netlist and SPEF. Each of them sources
-``/opt/signoff/sdc.tcl``, the sign-off command's procedure file, whose
-``at_mean_arrival`` takes the register nearest the mean clock arrival as
-the reference of every port delay. That file must be installed where
-you read them. The constraints document gives the reasons for every
-clock, case analysis and exception.
+``tcr_top_hr.sdc``, ``tcr_top_lr.sdc`` and ``tcr_top_shift.sdc`` are the
+mode files in ``constraints/`` with ``constraints/tcr_common.sdc`` written
+in where each mode file sources it. They source no file and call no
+procedure, and serve a flat timing run of the block from ``tcr_top.v`` and
+the SPEF. The constraints document gives the reasons for every clock, case
+analysis and exception.
 
 =========  ===============================  ======================================
 Mode       ``clk_core`` from                Held by case analysis
@@ -122,6 +233,44 @@ lr         ``clk_lr``, 10.0 ns              ``scan_mode``, ``scan_en`` at 0,
                                             mux enables on the low-rate input
 shift      ``scan_clk``, 40.0 ns            ``scan_mode``, ``scan_en`` at 1
 =========  ===============================  ======================================
+
+In ``constraints/``, each port delay counts from a reference register that
+``at_mean_arrival``, a procedure of the sign-off command, picks next to the
+mean clock arrival at the block's registers. In the hand-off files every
+port delay is a plain number against its clock instead. An input's number
+is its budget plus the clock's mean arrival, and an output's number its
+budget less the mean arrival. The procedure also propagated every clock,
+which a ``set_propagated_clock`` command now does. The numbers are those
+of the slow corner, and each group of delays is headed by a comment with
+the figures of all three corners.
+
+These are the mean clock arrivals at the block's registers on the run-3
+database, in ns, each measured in a session of its own corner as sign-off
+does:
+
+=====  ============  =====  =====  =====
+Mode   Clock         slow   typ    fast
+=====  ============  =====  =====  =====
+hr     ``clk_core``  2.198  1.387  0.939
+hr     ``aclk``      2.251  1.427  0.974
+lr     ``clk_core``  2.197  1.386  0.937
+lr     ``aclk``      2.251  1.427  0.974
+shift  ``scan_clk``  2.216  1.394  0.948
+=====  ============  =====  =====  =====
+
+``clk_core`` is defined at the output of the glitch-free mux, and the
+timer adds its arrival there to every port delay on ``clk_core``. The
+numbers on ``clk_core`` therefore hold the mean arrival less that arrival:
+1.819 ns at slow, 1.152 ns at typ and 0.781 ns at fast, in hr and in lr.
+To time the block at typ or fast with the hand-off files, replace the
+amount in each port delay by that corner's.
+
+With a reference register, the timer took that register's late arrival
+for ``-max`` and its early arrival for ``-min``, while the plain numbers
+count from the mean itself. In hr at the slow corner, a port path timed
+with ``tcr_top_hr.sdc`` therefore had 0.11 ns to 0.16 ns more slack than
+with ``constraints/tcr_hr.sdc`` at an input, and as much less at an
+output.
 
 To time both copies flat, read the netlist once, link the chip, and read
 each corner's SPEF once for each copy with ``read_spef -path INSTANCE``.
@@ -218,6 +367,4 @@ then the views come from the latest routed database. These points have
 not been checked:
 
 - No model was compared with flat timing of the block.
-- The models are of hr only. No model has been written for lr, in which
-  ``clk_core`` comes from ``clk_lr``.
 - No chip-level run has read the abstract, the models or the SPEF.
