@@ -107,3 +107,16 @@ reason = "every response is OKAY (0) or SLVERR (2), so bit 0 is always low"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers and code store halves are 32-bit words, so the byte offset within a word is not decoded"
+
+# Hand-off views that are committed, against the ones that make views builds
+[[rebuilt]]
+committed = "views/tcr_top.lef"
+built = "$build/views/tcr_top.lef"
+
+[[rebuilt]]
+committed = "views/tcr_top_*_*.lib"
+built = "$build/views/tcr_top_*_*.lib"
+
+[[rebuilt]]
+committed = "views/tcr_top_*.sdc"
+built = "$build/views/tcr_top_*.sdc"
