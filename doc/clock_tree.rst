@@ -241,25 +241,29 @@ and on the routed database of run 3, whose SRAM clock pins ran up to
 Results
 -------
 
-The figures below come from run 3 (``runs/03_eco_and_signoff.rst``), one
-run of ``make gds`` on the flow as described here, at PMF_COUNT 4 (859
-clock gates after 748 copies). The clock figures are the clock report's,
-at the slow corner with the 5% derate, first on the tree stage's database
-with parasitics estimated from the placement and then on
-``build/final.odb`` extracted with the platform's nominal rules.
+The figures below come from run 4 (``runs/04_clean_signoff.rst``), one
+``make signoff`` from a clean checkout on the flow as described here, at
+PMF_COUNT 4 (859 clock gates after 748 copies). The clock figures are the
+clock report's, at the slow corner with the 5% derate, first on the tree
+stage's database with parasitics estimated from the placement and then
+on ``build/final.odb`` extracted with the platform's nominal rules.
 
 =========================  ==========  ===========  ===========  ===========  ===========
 Figure (ns)                Target      hr, tree     hr, routed   lr, tree     lr, routed
 =========================  ==========  ===========  ===========  ===========  ===========
-insertion delay            2.7         2.592        2.392        2.605        2.395
-register skew              0.6         0.268        0.293        0.268        0.293
-crossing skew              0.5         0.239        0.219        0.226        0.217
-SRAM clock pins            \-          1.777 to     1.539 to     1.789 to     1.541 to
-                                       2.530        2.299        2.543        2.301
+insertion delay            2.7         2.592        2.397        2.605        2.400
+skew, every sink           0.6         0.272        0.269        0.272        0.269
+crossing skew              0.5         0.245        0.231        0.233        0.228
+registers alone            \-          2.320 to     2.128 to     2.333 to     2.132 to
+                                       2.592        2.394        2.605        2.397
+SRAM clock pins            \-          2.381 to     2.196 to     2.394 to     2.199 to
+                                       2.590        2.397        2.602        2.400
 =========================  ==========  ===========  ===========  ===========  ===========
 
-The tree columns come from ``make clock-report
-CLOCK_DB=build/8_cts.odb`` on run 3's tree database.
+The tree columns come from the clock report on run 4's tree database
+(``make clock-report CLOCK_DB=build/8_cts.odb``). In run 3, before the
+SRAM clock pins were balanced, the routed layout gave a skew over every
+sink of 0.853 ns in hr, with the SRAM clock pins from 1.539 ns.
 
 The whole sign-off run on the same layout, extracted with 12% more
 capacitance at the slow corner and 12% less at the fast corner, passed
@@ -268,10 +272,22 @@ its clock check in every mode and gave the worst slack below (ns).
 =====  ===============  ==============  ===============  ==============
 Mode   Setup, slow      Hold, slow      Setup, fast      Hold, fast
 =====  ===============  ==============  ===============  ==============
-hr     0.352            0.241           2.881            0.041
-lr     2.437            0.241           3.100            0.041
-shift  1.056            0.241           3.100            0.041
+hr     0.170            0.285           2.865            0.071
+lr     2.437            0.285           3.100            0.071
+shift  1.102            0.285           3.100            0.071
 =====  ===============  ==============  ===============  ==============
+
+The worst hr setup path is a carry chain of the partial-sum accumulation
+(run record). The SRAM paths were read in an OpenROAD session of their
+own on run 4's layout, with the sign-off run's slow-corner parasitics and
+the hr constraints. The reads into their registers, which lost the head
+start, kept 1.45 ns of setup slack (code store) and 1.35 and 1.23 ns
+(sample buffers), against 2.12 and 2.02 ns in run 3. The SRAM inputs
+(address, write data and enables) gained the same time and kept at least
+0.63 ns, on the write port of partial-sum bank 0, whose clock did not
+move. Hold got tighter on those inputs instead. The worst hold path of
+the sign-off run, in every mode, is a write data input of sample buffer 1
+at the fast corner, with 0.071 ns left after the repair buffers.
 
 The flow's own figures on the way there, with the kit's pattern-rule
 extraction from the ECO stage on, were:
@@ -279,20 +295,19 @@ extraction from the ECO stage on, were:
 ============================  ====================  ==============  ==============
 Database                      hr setup, slow (ns)   hold (ns)       slew misses
 ============================  ====================  ==============  ==============
-tree, placement estimate      0.392                 0.075           not counted
-global route                  -0.201 (TNS -0.784)   0.055           not counted
-detailed route, extracted     0.388                 -0.004          7
-ECO, extracted                0.388                 0.040           0
+tree, placement estimate      0.059                 0.075           not counted
+global route                  -0.115 (TNS -0.194)   0.088           not counted
+detailed route, extracted     0.285                 0.020           6
+ECO, extracted                0.238                 0.063           0
 ============================  ====================  ==============  ==============
 
 Global routing ended with no overflow, detailed routing and the ECO's
-route with no violation, and the 16 antenna violations left on the
-detailed routes were cleared by one round of repair. The stages took 4
-minutes for the tree, 12 for global routing, 11 for detailed routing,
-about 15 for the ECO and 7 for finishing, on 8 threads.
+route with no violation, and the 12 antenna violations left on the
+detailed routes were cleared by two rounds of repair. On 8 threads the
+stages took 6 minutes for the tree, 14 for global routing, 17 for
+detailed routing, 13 for the ECO and 19 for finishing.
 
-The global-route setup miss is the estimate's, which reads about 0.6 ns
-worse than the extracted layout. The seven slew misses on the detailed
-routes were code store data inputs, each on a net that reaches two pins
-about 430 um apart along the macro's lower edge. The ECO stage's
-buffers beside the SRAM inputs cleared them.
+The global-route setup miss is the estimate's, which reads worse than the
+extracted layout. The six slew misses on the detailed routes were SRAM
+inputs on long nets, which the ECO stage's buffers beside the SRAM inputs
+cleared.

@@ -11,6 +11,31 @@ block is 3,371.52 um by 842.94 um, as its abstract gives it.
 Place each copy in R0, which keeps the pin sides of the floorplan
 document: samples and clocks on the north edge, symbols on the south
 edge, the AXI4-Lite port on the west edge and scan on the east edge.
+The copies can stand side by side or one above the other. Leave a channel
+between them wide enough for the chip's nets to the west and east edges,
+and keep the north and south pin windows facing the down-converter and
+the decoder of the copy's own channel.
+
+Pins
+----
+
+The abstract holds 159 signal pins, on Metal2 on the north and south
+edges and on Metal3 on the west and east edges, each 0.2 um wide. The
+positions below are measured along the edge from the block's lower left
+corner.
+
+=====  =====  =============================  ===============================================
+Edge   Pins   Window (um)                    Ports
+=====  =====  =============================  ===============================================
+north  23     x 1,600.2 to 1,710.1           ``clk_hr``, ``clk_lr``, ``aclk``, ``scan_clk``,
+                                             ``clk_sel``, ``rst_n``, ``smp_i[7:0]``,
+                                             ``smp_q[7:0]``, ``smp_valid``
+south  11     x 1,660.7 to 1,710.6           ``sym_data[7:0]``, ``sym_valid``, ``sym_mark``,
+                                             ``sym_ready``
+west   107    y 167.1 to 694.2               ``aresetn`` and every ``s_axi_*`` port
+east   18     y 190.2 to 670.6               ``scan_in[7:0]``, ``scan_out[7:0]``,
+                                             ``scan_en``, ``scan_mode``
+=====  =====  =============================  ===============================================
 
 Views
 -----
@@ -339,8 +364,9 @@ The block's supply pins are its TopMetal1 straps, which run north to
 south over the whole height of the block, 3 um wide. VDD and VSS
 alternate 30 um apart, and each net has a strap every 60 um (55 of VDD
 and 56 of VSS on this layout). Join them from TopMetal2 with TopVia2
-onto the straps. The Metal1 rails and the Metal5 straps over the SRAMs
-join the TopMetal1 straps inside the block.
+onto the straps. The Metal1 rails, the Metal5 straps across the logic
+band and the Metal5 straps over the SRAMs join the TopMetal1 straps inside
+the block.
 
 Signals are routed on Metal2 to Metal5 inside the block. The signal pins
 lie on the outline, on Metal2 on the north and south edges and on Metal3
@@ -357,6 +383,50 @@ block can therefore break the antenna rule in the GDS while the chip's
 router reports none. On every chip net that enters the block, place an antenna
 diode (``sg13g2_antennanp``) next to the block's input pin, and one next
 to each gate that a block output drives.
+
+Power and static drop
+---------------------
+
+The sign-off power figure is 75.7 mW at the slow corner in hr (run 4):
+30.9 mW in the clock network, 38.4 mW in the registers, 4.1 mW in the
+logic and 2.4 mW in the SRAMs, with 13 uW of leakage. The activity comes
+from the testbench's workload run, which sweeps Doppler hypotheses over
+stored sample blocks at the stated throughput, simulated without cell
+delays, so glitch power is left out. Treat the
+figure as an estimate for the chip's supply budget.
+
+The sign-off ``ir`` check feeds the grid as ideal supplies at the block's
+TopMetal1 pin shapes (165 of VDD and 168 of VSS) and found 0.89 mV of
+static drop on the worst rail at that power, 0.074% of 1.2 V (run 4). Of
+the specification's 2.5% per rail (30 mV), the block therefore takes less
+than 1 mV and leaves 29.1 mV, about 97%, to the chip's grid between its
+bumps and the block's TopMetal1 pins. That figure assumes that every
+TopMetal1 strap is fed along its length from TopMetal2, as the chip's grid
+must do.
+
+Scan
+----
+
+In shift, ``scan_mode`` and ``scan_en`` are held at 1 and ``scan_clk``
+drives both trees through the test muxes. The eight chains are stitched
+by placement and are 1,029 flip-flops long, the last one 1,028 (8,231
+scan flip-flops in all, 43 kept out: the glitch-free mux and the first
+synchronizer stages). Two lock-up latches (``sg13g2_dllrq_1``) sit in
+chain 4 where it passes between the ``clk_core`` and ``aclk`` trees.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` on the east edge.
+Shift at 40 ns with the 10 ns port budget of every data port. The scan
+shift simulation of the project flushes a pattern through all eight
+chains of the final netlist.
+
+What was not checked on the block
+---------------------------------
+
+- The kit's density rules. Metal fill is the chip's, so the block's GDS
+  holds no fill and the sign-off DRC runs without the density deck.
+- No model was compared with flat timing of the block, and no chip-level
+  run has read the abstract, the models or the SPEF.
+- The block's own drop assumes ideal supplies at its TopMetal1 pins, so
+  the chip's drop to those pins is not in it.
 
 Status
 ------

@@ -266,7 +266,13 @@ workload      hr     workload    Sustained traffic: four bins at a dwell of two,
                                  the activity run for power.
 lowrate       lr     lowrate     ``clk_sel`` high from time 0, ``clk_lr`` at 10 ns,
                                  ``aclk`` at 20 ns. Acquisition at a dwell of one
-                                 with four bins, then three marks in track.
+                                 with four bins, then three marks in track. Then
+                                 ``rst_n`` alone, with the lr set cut to two bins
+                                 and ``clk_sel`` moved back to hr during the reset.
+                                 The STATUS read in the first cycle must be SLVERR
+                                 or show the idle core with MODE_LR clear, STATUS
+                                 must then read 0x21, and the first search must
+                                 give the model's row with the time of four bins.
 bankedge      hr     bankedge    True peak at phase 1,023, the last of bank 1,
                                  at an automatic level shift of 1,
                                  found in bin 2 of 3 at a dwell of two, after
@@ -305,8 +311,11 @@ reacquire     hr     track       Removes the signal (amplitude 0, noise goes on)
                                  kept, and two more searches must end without a
                                  hand-over, while ACQ_RESULT, ACQ_PEAK and
                                  ACQ_BLOCK keep the values of the first one,
-                                 read every 256 ``aclk`` cycles. With the
-                                 signal back, the hand-over
+                                 read every 256 ``aclk`` cycles.
+                                 CARRIER_FREQ must not move from the third to
+                                 the end of the eighth segment after the loss,
+                                 since no segment of noise alone is strong.
+                                 With the signal back, the hand-over
                                  must give the uplink's phase (or the next
                                  sample) and bin, and a new track must follow.
 corereset     hr     track       ``rst_n`` alone three times. In track, during a
@@ -343,7 +352,9 @@ modeswitch    hr,lr  track,      In track, ``sym_ready`` low for six symbol time
                                  over from the stopped clock with its token
                                  level at each of its two values. Then ``rst_n``
                                  alone resets the core, and ``clean`` is acquired
-                                 and tracked in hr. Every soft symbol from the
+                                 and tracked in hr with LOCK_THRESHOLD at 200,
+                                 and must still lock within PULLIN_EPOCHS + 4
+                                 code periods. Every soft symbol from the
                                  ninth after lock must be exactly 58 in magnitude.
                                  Last, five switches are timed at the symbol port
                                  with one beat held, four to lr and one to hr.
@@ -574,6 +585,13 @@ What is not covered
 - DOPPLER_BINS above 32 and SYMBOL_CHIPS below 16 are not tried, and
   neither are the order of a symbol and a mark that end on the same
   sample nor a drop in the same cycle as COMMAND.CLEAR.
+- At a hand-over, STATE reads 0 (idle) for one ``clk_core`` cycle,
+  because the sequencer leaves acquisition one cycle before tracking
+  enters pull-in. In a trial run a STATUS poll landed on that cycle and
+  the hand-over wait of the testbench failed on STATUS 0x120. The kept
+  runs never poll in that cycle, so they do not show it, and the
+  interface document does not say whether STATE may pass through 0 there.
+  A poll at another seed or time could fail the same way.
 
 Mode-switch simulation
 ----------------------
