@@ -73,9 +73,10 @@ of its own. ``flow/views_arrival.tcl`` measures the clock arrivals of each
 mode at each corner, again in a session of its own, and
 ``flow/views_sdc.tcl`` writes the hand-off constraints from them. Each step
 runs again only when the content of its inputs changes, as the flow's
-stages do. ``make -j3 views`` runs three sessions at a time. On the run-3
-database it took between four and six minutes that way, with one thread
-per session.
+stages do. ``make -j3 views`` runs three sessions at a time, and took
+between four and six minutes that way on the run-3 database, with one
+thread per session. Run by ``make signoff`` one session at a time, the
+views of run 4 took 11 minutes.
 
 Two checks close the target:
 
@@ -91,16 +92,16 @@ Two checks close the target:
   are compared by name alone, because the model writer gives ``VDD`` and
   ``VSS`` as plain input pins.
 
-On the run-3 database the constraint check found these, at the slow
+On the run-4 database the constraint check found these, at the slow
 corner:
 
 =====  ===========  ===========  ===========================================
 Mode   Worst setup  Worst hold   Listed by ``check_setup`` and passed
        slack (ns)   slack (ns)
 =====  ===========  ===========  ===========================================
-hr     0.223        0.204        3 bounded, 8 reached by false paths alone
-lr     2.403        0.204        3 bounded, 8 reached by false paths alone
-shift  0.992        0.204        3 bounded
+hr     0.017        0.243        3 bounded, 8 reached by false paths alone
+lr     2.402        0.243        3 bounded, 8 reached by false paths alone
+shift  1.038        0.243        3 bounded
 =====  ===========  ===========  ===========================================
 
 The bounded endpoints are the first synchronizer stages behind ``clk_sel``
@@ -169,15 +170,15 @@ shift  253    235 on ``scan_clk``, 4 on ``clk_hr``, 4 on ``clk_lr``, 10 clock tr
 
 The clock tree paths give the insertion delay from each clock pin to the
 registers, without derates. These are the rising-edge figures of the
-run-3 models in ns, minimum to maximum:
+run-4 models in ns, minimum to maximum:
 
 =====  ============  ===============  ===============  ===============
 Mode   Clock         slow             typ              fast
 =====  ============  ===============  ===============  ===============
-hr     ``clk_hr``    0.211 to 2.265   0.134 to 1.436   0.093 to 0.978
-lr     ``clk_lr``    0.229 to 2.265   0.145 to 1.436   0.099 to 0.977
-hr/lr  ``aclk``      2.085 to 2.314   1.317 to 1.474   0.897 to 1.010
-shift  ``scan_clk``  1.442 to 2.359   0.904 to 1.498   0.617 to 1.027
+hr     ``clk_hr``    0.211 to 2.260   0.135 to 1.438   0.094 to 0.982
+lr     ``clk_lr``    0.229 to 2.261   0.146 to 1.438   0.100 to 0.982
+hr/lr  ``aclk``      2.086 to 2.304   1.318 to 1.466   0.898 to 1.004
+shift  ``scan_clk``  2.003 to 2.349   1.257 to 1.491   0.855 to 1.021
 =====  ============  ===============  ===============  ===============
 
 The minimum of the selected clock belongs to the glitch-free mux's own
@@ -269,30 +270,32 @@ which a ``set_propagated_clock`` command now does. The numbers are those
 of the slow corner, and each group of delays is headed by a comment with
 the figures of all three corners.
 
-These are the mean clock arrivals at the block's registers on the run-3
+These are the mean clock arrivals at the block's registers on the run-4
 database, in ns, each measured in a session of its own corner as sign-off
 does:
 
 =====  ============  =====  =====  =====
 Mode   Clock         slow   typ    fast
 =====  ============  =====  =====  =====
-hr     ``clk_core``  2.198  1.387  0.939
-hr     ``aclk``      2.251  1.427  0.974
-lr     ``clk_core``  2.197  1.386  0.937
-lr     ``aclk``      2.251  1.427  0.974
-shift  ``scan_clk``  2.216  1.394  0.948
+hr     ``clk_core``  2.216  1.398  0.946
+hr     ``aclk``      2.252  1.426  0.973
+lr     ``clk_core``  2.215  1.397  0.945
+lr     ``aclk``      2.252  1.426  0.973
+shift  ``scan_clk``  2.233  1.404  0.954
 =====  ============  =====  =====  =====
 
 ``clk_core`` is defined at the output of the glitch-free mux, and the
 timer adds its arrival there to every port delay on ``clk_core``. The
 numbers on ``clk_core`` therefore hold the mean arrival less that arrival:
-1.819 ns at slow, 1.152 ns at typ and 0.781 ns at fast, in hr and in lr.
+1.836 ns at slow, 1.163 ns at typ and 0.788 ns at fast in hr, and within
+1 ps of those in lr.
 To time the block at typ or fast with the hand-off files, replace the
 amount in each port delay by that corner's.
 
 With a reference register, the timer took that register's late arrival
 for ``-max`` and its early arrival for ``-min``, while the plain numbers
-count from the mean itself. In hr at the slow corner, a port path timed
+count from the mean itself. In hr at the slow corner on the run-3
+database, a port path timed
 with ``tcr_top_hr.sdc`` therefore had 0.11 ns to 0.16 ns more slack than
 with ``constraints/tcr_hr.sdc`` at an input, and as much less at an
 output.
@@ -431,10 +434,8 @@ What was not checked on the block
 Status
 ------
 
-The block is not signed off. It is signed off when a run of ``make
-signoff`` gives SIGNOFF PASS and every project check passes, and until
-then the views come from the latest routed database. These points have
-not been checked:
-
-- No model was compared with flat timing of the block.
-- No chip-level run has read the abstract, the models or the SPEF.
+The views of Release 1.0 come from run 4, one ``make signoff`` from a
+clean checkout that ended in SIGNOFF PASS with every project check
+passing. ``signoff run --release`` on the same build ended in SIGNOFF
+PASS too. The committed text views in ``views/`` equal the ones that run
+built, which the sign-off ``rebuilt`` check confirms on every run.

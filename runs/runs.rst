@@ -14,4 +14,5 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
 1    7cafc57  placement  -0.281       -1.178       not judged         not run   not run             831,636          01_trial_placement.rst
 2    4223295  GDS        -0.028       -0.028       -0.030 shift fast  not kept  0 router, 103 deck  927,659          02_first_full_pass.rst
 3    dd3ddef  GDS        +0.352       0.000        +0.041 fast        0         0 router, 0 deck    933,474          03_eco_and_signoff.rst
+4    1f3db6d  GDS        +0.170       0.000        +0.071 fast        0         0 router, 0 deck    934,674          04_clean_signoff.rst
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================

@@ -10,43 +10,80 @@ behind a 32-bit AXI4-Lite slave. The block is hardened flat in IHP SG13G2:
 about 31,500 logic cells and seven SRAMs in a 4:1 bar, with full scan and
 clock gating, and the modes hr, lr and shift on one layout.
 
-![Routed layout: sample buffers and code store in the north row, the four partial-sum banks in the south row](doc/images/tcr_layout.png)
+![Layout of run 4 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
 
-**Status: signed off.** A whole `signoff run signoff/tcr.toml` on the
-run-3 layout, with [signoff/pending](signoff/pending) empty, ended in
-SIGNOFF PASS: every check in every mode and corner, the DRC deck with the
-kit's extra rules, LVS and the mutant bars
-([runs/03_eco_and_signoff.rst](runs/03_eco_and_signoff.rst)).
+**Status: signed off, Release 1.0.** One `make signoff` from a clean
+checkout (run 4) ended in SIGNOFF PASS with every project check passing,
+and `signoff run signoff/tcr.toml --release` on its build ended in
+SIGNOFF PASS ([runs/04_clean_signoff.rst](runs/04_clean_signoff.rst)).
 
 ## Targets and results
 
-Figures come from run 3, made from the RTL of commit 82aac1f and the
-flow of commit dd3ddef, and judged by a whole `signoff run
-signoff/tcr.toml` and the project's own checks
-([runs/03_eco_and_signoff.rst](runs/03_eco_and_signoff.rst)). Timing
-figures are the worst over the slow, typical and fast corners unless the
-row names one.
+Figures come from run 4, one `make signoff` from a clean checkout of
+commit 1f3db6d with an empty build folder, at 8 flow threads
+([runs/04_clean_signoff.rst](runs/04_clean_signoff.rst)). The RTL is that
+of commit 82aac1f. Timing figures are the worst over the slow, typical and
+fast corners unless the row names one.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +0.352 ns, lr +2.437 ns, shift +1.056 ns | sign-off slack |
-| Hold at the slow and fast corners | slack at least 0 | +0.041 ns at fast in every mode, +0.241 ns at slow | sign-off slack |
+| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +0.170 ns, lr +2.437 ns, shift +1.102 ns | sign-off slack |
+| Hold at the slow and fast corners | slack at least 0 | +0.071 ns at fast in every mode, +0.285 ns at slow | sign-off slack |
 | Uncertainty | setup 3% of each period, hold 50 ps | in every mode's SDC | sign-off sdc |
 | North inputs, south outputs, AXI | 3.4 / 4.5, 3.0 / 4.0, 7.5 / 10.0 ns (hr / lr) | budgets met from the mean clock arrival | sign-off sdc, clocks |
-| clk_core insertion delay through the mux | under 2.7 ns | hr 2.392 ns, lr 2.395 ns | `scripts/clock_report.tcl` |
-| clk_core skew | under 0.6 ns | 0.293 ns in hr and lr | `scripts/clock_report.tcl` |
-| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.219 ns, lr 0.217 ns | `scripts/clock_report.tcl` |
-| Narrowest clk_core pulse in a mode switch | at least 3.383 ns (45% of 7.518 ns) | 3.689 ns over 108 switches, 4 of them from stopped clocks | mode-switch simulation, slow-corner SDF |
-| Switch time | four cycles of each clock | 3.06 old and 3.02 new cycles; 12.42 cycles from a stopped clock (bound 15) | mode-switch simulation |
-| Outline | 4:1 at 53% starting utilization | 3,371.52 x 842.94 um, 4.000:1, 53.1% (57.2% final) | `scripts/outline.tcl` |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | sign-off routing, grid |
-| Static IR drop | under 2.5% per rail | VDD 0.06%, VSS 0.07% at 75.6 mW (estimate: the sign-off tool feeds the grid at its TopMetal1 pin shapes as ideal sources) | sign-off ir |
+| clk_core insertion delay through the mux | under 2.7 ns | hr 2.397 ns, lr 2.400 ns | `scripts/clock_report.tcl` |
+| clk_core skew over every sink (registers, gated registers, lock-up latches, SRAM clock pins) | under 0.6 ns | hr 0.269 ns, lr 0.269 ns | `scripts/clock_report.tcl` |
+| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.231 ns, lr 0.228 ns | `scripts/clock_report.tcl` |
+| Narrowest clk_core pulse in a mode switch | at least 3.383 ns (45% of 7.518 ns) | slow 3.829 / 3.689 ns, fast 3.789 / 3.729 ns (high / low) over 108 switches each | mode-switch simulation at the slow and fast corners |
+| Switch time | four cycles of each clock | slow 3.06 / 3.02, fast 3.01 / 3.01 old / new cycles; from a stopped clock 12.42 and 12.62 cycles (bound 15) | mode-switch simulation |
+| Outline | 4:1 at 53% starting utilization, die area at most 2,842,000 um2 | 3,371.52 x 842.94 um (2,841,989 um2), 4.000:1, 53.1% (57.3% final) | `scripts/outline.tcl`, sign-off goals |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps across the logic band and over the SRAMs, TopMetal1 straps | sign-off routing, grid |
+| Static IR drop | under 2.5% per rail | 0.074% (0.89 mV) on the worst rail at 75.7 mW (estimate: the sign-off tool feeds the grid at its TopMetal1 pin shapes as ideal sources) | sign-off ir |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
 | Sweep of one hypothesis | at most 10,500 cycles | 10,230 cycles | bench workload, `FIGURE sweep_cycles` |
 | Size | about 32,000 cells | 31,505 logic cells, 7 SRAMs | sign-off size |
-| DRC, LVS | clean, no waiver | DRC: no marker, extra rules included (density rules not run); LVS clean | sign-off drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
+| DRC, LVS, antennas | clean, no waiver | DRC: no marker, the kit's extra rules included (density rules not run); LVS clean; no antenna violation | sign-off drc, lvs, antenna |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.3% of lines, 96.4% of branches | sign-off coverage |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for every mode | 9 timing models (hr, lr, shift at three corners), 3 stand-alone SDC files, LEF, GDS, netlists, SPEF per corner; committed text views equal the built ones | `make views`, sign-off rebuilt |
+
+## Release 1.0
+
+Release 1.0 is commit 26cd82e. It holds the RTL, flow, constraints and
+views of commit 1f3db6d, from which run 4 was built, and adds run 4's
+figures in [runs/signoff.csv](runs/signoff.csv), so `make signoff` from a
+clean checkout of either commit rebuilds the same database.
+
+| Run | Command | Verdict |
+|---|---|---|
+| run 4 | `make signoff FLOW_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 1f3db6d, empty build folder | SIGNOFF PASS tcr: 30 passed; not applicable: frozen, levels, faults, record, and every project check passed |
+| release | `signoff run signoff/tcr.toml --release` on run 4's build, at 26cd82e | SIGNOFF PASS tcr: 31 passed; not applicable: frozen, levels, faults |
+
+The release bars leave the kit's extra DRC rules out for a block of over
+10,000 cells, and run 4's whole run included them. The committed views in
+[views/](views/) (abstract, nine timing models, three stand-alone SDC
+files) equal the ones that run 4 built. The integration notes
+([doc/integration.rst](doc/integration.rst)) describe every view.
+
+Closed in this release: clk_core skew over every sink, the Metal5 tier of
+the grid, the mode-switch simulation at both corners, timing models and
+stand-alone constraints for hr, lr and shift.
+
+Open, with reasons in the documents named:
+
+- Two mutants survive for lack of a port-visible effect (inverted test
+  enable of bank 0's clock gate, no reset of `mode_lr`), and two more
+  have no effect at all ([doc/verification.rst](doc/verification.rst),
+  "Mutants").
+- STATE reads idle for one clk_core cycle at a hand-over. No run checks
+  it, and the interface document does not settle it
+  ([doc/verification.rst](doc/verification.rst), "What is not covered").
+- The kit's density rules are not run, since metal fill is the chip's.
+- No model was compared with flat timing of the block, and no chip-level
+  run has read the views.
+- The hr setup margin is +0.170 ns, on a carry chain behind two hold delay
+  cells (run record).
+
 
 ## What you need
 
@@ -72,9 +109,10 @@ calls it.
 
 | Command | Result |
 |---|---|
-| `make` | the flow through GDS and the hand-off views in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
+| `make` | the flow through GDS and the hand-off views in `build/views/` (GDS, LEF, a timing model for each mode and corner, netlists, SPEF per corner, a stand-alone SDC per mode) |
+| `make views`, `make views-commit` | the hand-off views alone, and a copy of the text views into [views/](views/) |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | one stage and those before it, each kept as a database in `build/` |
-| `make signoff` | the whole flow, the sign-off command, and the project's own checks: mode-switch simulation, four-state reset check, outline, clock report, scan shift |
+| `make signoff` | the whole flow and views, the sign-off command, and the project's own checks: mode-switch simulation at two corners, four-state reset check, outline, clock report, scan shift (`SIGNOFF_FLAGS=--record` renews [runs/signoff.csv](runs/signoff.csv)) |
 | `make test-mf` | the matched filter against the reference model at PMF_COUNT 3, 4 and 5 |
 
 A stage reruns when the content of its inputs changes. `build/` may be a
