@@ -51,8 +51,9 @@ fast corners unless the row names one.
 
 Release 1.0 is commit 26cd82e. It holds the RTL, flow, constraints and
 views of commit 1f3db6d, from which run 4 was built, and adds run 4's
-figures in [runs/signoff.csv](runs/signoff.csv), so `make signoff` from a
-clean checkout of either commit rebuilds the same database.
+figures in [runs/signoff.csv](runs/signoff.csv). `make signoff` from a
+clean checkout of 1f3db6d rebuilt the released database (run 4), and the
+release commit changes no file that the flow or the views read.
 
 | Run | Command | Verdict |
 |---|---|---|
