@@ -92,6 +92,17 @@ Two checks close the target:
   are compared by name alone, because the model writer gives ``VDD`` and
   ``VSS`` as plain input pins.
 
+Each check, and each model session's refusal, was seen to fail on a bad
+input on the run-3 database. An hr constraint file with ``smp_*`` changed
+to ``smpx_*`` gave ``port 'smpx_*' not found`` and 17 unconstrained
+endpoints, and an lr file without the south output delays gave 10. A
+model with ``smp_valid`` renamed gave ``smp_valid is missing`` and a
+second fault for the new name, and an abstract with ``sym_valid`` made an
+input gave a direction fault. A model session with the hr mux case
+analysis swapped stopped with FLW-0073 (46 arcs lacking), and one whose
+constraints named a port ``a_clk`` stopped with FLW-0074. Each ended with
+a non-zero exit.
+
 On the run-4 database the constraint check found these, at the slow
 corner:
 
