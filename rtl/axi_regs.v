@@ -45,6 +45,7 @@ module axi_regs (
     output wire        cmd_clear,
 
     input  wire        acq_active,
+    input  wire        acq_done,
     input  wire [1:0]  trk_state,
     input  wire        st_carrier_lock,
     input  wire        st_code_lock,
@@ -417,6 +418,7 @@ module axi_regs (
         .cmd_restart        (cmd_restart),
         .cmd_clear          (cmd_clear),
         .acq_active         (acq_active),
+        .acq_done           (acq_done),
         .trk_state          (trk_state),
         .st_carrier_lock    (st_carrier_lock),
         .st_code_lock       (st_code_lock),

@@ -35,6 +35,7 @@ module axi_regs_core (
     output reg          cmd_clear,
 
     input  wire         acq_active,
+    input  wire         acq_done,
     input  wire [1:0]   trk_state,
     input  wire         st_carrier_lock,
     input  wire         st_code_lock,
@@ -254,7 +255,7 @@ module axi_regs_core (
     // status word
     always @(*) begin
         trk_status = (trk_state == 2'd0) ? 2'd0 : trk_state + 2'd1;
-        run_state  = acq_active ? 2'd1 : trk_status;
+        run_state  = (acq_active | acq_done) ? 2'd1 : trk_status;
         case (xfer_index[2:0])
             3'd0:    status_word = {16'h0000, st_searches, 1'b0, st_overflow, cfg_ready, mode_lr, st_code_lock, st_carrier_lock, run_state};
             3'd1:    status_word = {10'h000, st_acq_bin, 5'h00, st_acq_phase};

@@ -218,6 +218,7 @@ module tcr_top #(
         .cmd_restart        (cmd_restart),
         .cmd_clear          (cmd_clear),
         .acq_active         (acq_active),
+        .acq_done           (acq_done),
         .trk_state          (trk_state),
         .st_carrier_lock    (st_carrier_lock),
         .st_code_lock       (st_code_lock),
