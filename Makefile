@@ -41,17 +41,29 @@ define openroad_stage
 	@grep -E "^(floorplan|macros|pins|timing|cts|groute|route|finish)[ :]" $(LOGS)/$(1).log || true
 endef
 
-.PHONY: test-mf all synth units floorplan macros pins grid place scan scan-shift cts groute route eco gds clock-report timing check-floorplan early ci-flow ci clean-flow FORCE
+.PHONY: test-mf all synth units floorplan macros pins grid place scan scan-shift cts groute route eco eco-state gds clock-report timing check-floorplan early ci-flow ci clean-flow FORCE
 all: timing check-floorplan views
 
 FORCE:
 
-# Synthesis
+# The layout of Release 1.1 is Release 1.0's, changed by the functional ECO
+# below. Its synthesis reads Release 1.0's RTL, which is rtl/ with the
+# change in eco/ taken back. NEW_LAYOUT=1 lays out rtl/ as it stands.
+NEW_LAYOUT ?= 0
+ECO_PATCH := eco/state_handover.patch
+RELEASE_RTL := $(BUILD)/release_1_0
+LAYOUT_RTL := $(if $(filter 1,$(NEW_LAYOUT)),rtl,$(RELEASE_RTL)/rtl)
+FINAL := $(if $(filter 1,$(NEW_LAYOUT)),$(BUILD),$(BUILD)/eco)
+FINAL_SYNTH := $(FINAL)/1_synth.v
+
+# Synthesis of the layout's RTL
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,$(RTL) flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT))
+	$(call stamp,synth,$(RTL) $(ECO_PATCH) flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT) NEW_LAYOUT=$(NEW_LAYOUT))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
-	@echo "make: synthesis with PMF_COUNT=$(PMF_COUNT)"
-	@NETLIST=$@ REPORTS=$(REPORTS) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	@echo "make: synthesis of $(LAYOUT_RTL) with PMF_COUNT=$(PMF_COUNT)"
+	@if [ "$(NEW_LAYOUT)" != 1 ]; then rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)/rtl \
+	&& cp $(RTL) $(RELEASE_RTL)/rtl/ && patch -s -R -p1 -d $(RELEASE_RTL) < $(ECO_PATCH); fi
+	@RTL_DIR=$(LAYOUT_RTL) NETLIST=$@ REPORTS=$(REPORTS) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 	@python3 flow/units.py $(REPORTS)/synth_stat.json $(PMF_COUNT) | tee $(REPORTS)/synth_cells.txt
 synth: $(BUILD)/1_synth.v
 
@@ -175,10 +187,51 @@ $(STAMPS)/finish.sha: $(BUILD)/11_eco.odb FORCE
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call openroad_stage,finish,$(BUILD)/11_eco.odb,$@)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
+
+# Release 1.1: the STATE change as a functional ECO on Release 1.0's routed
+# database. The ECO starts only from the layout whose DEF has the digest
+# that Release 1.0's flow gives.
+ECO := $(BUILD)/eco
+ECO_STAGE := flow/eco_state.tcl $(CORNER_STAGE) $(SDC_FLOW)
+
+$(STAMPS)/eco_synth.sha: FORCE
+	$(call stamp,eco_synth,$(RTL) flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT))
+$(ECO)/1_synth.v: $(STAMPS)/eco_synth.sha
+	@echo "make: synthesis of rtl with PMF_COUNT=$(PMF_COUNT)"
+	@mkdir -p $(ECO)/reports
+	@RTL_DIR=rtl NETLIST=$@ REPORTS=$(ECO)/reports yosys -q -l $(LOGS)/eco_synth.log -c flow/synth.tcl
+	@python3 flow/units.py $(ECO)/reports/synth_stat.json $(PMF_COUNT) > $(ECO)/reports/synth_cells.txt
+	@tail -1 $(ECO)/reports/synth_cells.txt
+
+$(STAMPS)/eco_state.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,eco_state,$(BUILD)/final.def eco/release_1_0.sha256 $(ECO_STAGE),)
+$(ECO)/12_eco_state.odb: $(STAMPS)/eco_state.sha
+	@echo "make: eco_state"
+	@digest=$$(sha256sum < $(BUILD)/final.def | cut -d " " -f 1); \
+	if [ "$$digest" != "$$(cut -d " " -f 1 eco/release_1_0.sha256)" ]; then \
+	echo "make: $(BUILD)/final.def is not Release 1.0's layout (sha256 $$digest)"; exit 1; fi; \
+	echo "make: start is Release 1.0's layout, final.def sha256 $$digest"
+	@mkdir -p $(ECO)/reports
+	@IN=$(BUILD)/final.odb OUT=$@ SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/eco_state.log flow/eco_state.tcl > /dev/null \
+	|| { tail -20 $(LOGS)/eco_state.log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco_state.log
+	@grep -E "^eco_state:" $(LOGS)/eco_state.log | cut -c 1-300
+
+$(STAMPS)/eco_finish.sha: $(ECO)/12_eco_state.odb FORCE
+	$(call stamp,eco_finish,$< flow/finish.tcl $(CORNER_STAGE) $(SDC_FLOW),)
+$(ECO)/final.odb: $(STAMPS)/eco_finish.sha
+	@echo "make: finish after the ECO"
+	@IN=$(ECO)/12_eco_state.odb OUT=$@ SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/eco_finish.log flow/finish.tcl > /dev/null \
+	|| { tail -20 $(LOGS)/eco_finish.log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco_finish.log
+	@grep -E "^finish[ :]" $(LOGS)/eco_finish.log
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds: $(ECO)/final.odb
+eco-state: $(ECO)/final.gds $(ECO)/1_synth.v
+
+gds: $(FINAL)/final.gds $(FINAL_SYNTH)
 
 # Clock tree targets in hr and lr
-CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_DB ?= $(FINAL)/final.odb
 clock-report: $(CLOCK_DB)
 	@status=0; for mode in hr lr; do \
 	DB=$(CLOCK_DB) MODE=$$mode $(OPENROAD) -log $(LOGS)/clock_report_$$mode.log scripts/clock_report.tcl > /dev/null \
@@ -218,7 +271,7 @@ test-mf:
 	tests/mf/run.sh
 
 clean-flow:
-	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
+	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early $(ECO) $(RELEASE_RTL)
 
 # Hand-off views. One session writes the layout, abstract, netlists and
 # parasitics. Each mode then gets a timing model at each corner, each in a
@@ -304,17 +357,17 @@ views-commit: views
 
 # Project checks that the sign-off command does not make
 CHECKS := $(BUILD)/checks
-FINAL_ODB := $(BUILD)/final.odb
+FINAL_ODB := $(FINAL)/final.odb
 .PHONY: mode-switch reset-xcheck outline signoff
 
 # Mode switches on the final netlist with its SDF, or on the synthesized
 # netlist with unit delays until the final database exists
-mode-switch: $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/1_synth.v)
-	@OUT=$(CHECKS)/mode_switch FINAL_ODB=$(FINAL_ODB) SYNTH=$(BUILD)/1_synth.v scripts/mode_switch.sh
+mode-switch: $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(FINAL_SYNTH))
+	@OUT=$(CHECKS)/mode_switch FINAL_ODB=$(FINAL_ODB) SYNTH=$(FINAL_SYNTH) scripts/mode_switch.sh
 
 # No control output unknown after reset, on the RTL and the synthesized netlist
-reset-xcheck: $(BUILD)/1_synth.v
-	@OUT=$(CHECKS)/reset_xcheck NETLIST=$(BUILD)/1_synth.v scripts/reset_xcheck.sh
+reset-xcheck: $(FINAL_SYNTH)
+	@OUT=$(CHECKS)/reset_xcheck NETLIST=$(FINAL_SYNTH) scripts/reset_xcheck.sh
 
 # Outline and utilization, on the final database or else the placed one
 outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/7_scan.odb)

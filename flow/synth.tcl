@@ -12,7 +12,8 @@ file mkdir $reports
 read_liberty -overwrite -setattr liberty_cell -lib $cell_lib {*}$sram_libs
 
 # Read the RTL
-foreach file [lsort [glob rtl/*.v]] {
+set rtl_folder [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+foreach file [lsort [glob $rtl_folder/*.v]] {
     read_verilog -defer $file
 }
 hierarchy -check -top $top -chparam PMF_COUNT $pmf_count

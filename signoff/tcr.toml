@@ -5,10 +5,23 @@ design = "design.json"
 [vars]
 build = "build"
 
+# Release 1.1 is Release 1.0's routed layout with the STATE change made by
+# a functional ECO. The ECO's netlist is compared with the synthesis of rtl/.
 [files]
-synth = "$build/1_synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+synth = "$build/eco/1_synth.v"
+odb = "$build/eco/final.odb"
+gds = "$build/eco/final.gds"
+
+[frozen]
+start = "$build/final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells are taken out before the new cells are legalized and put back in the free sites after routing"
+
+# The STATE term of Release 1.0, which the bench must catch
+[[fault]]
+patch = "tests/faults/state_idle_at_handover.patch"
+fails = "bench"
 
 # Modes, main first
 [[mode]]
