@@ -90,7 +90,8 @@
       "+test=reacquire",
       "+test=corereset",
       "+test=axireset",
-      "+test=modeswitch"
+      "+test=modeswitch",
+      "+test=state"
     ]
   },
   "spec": "doc/specification.rst",

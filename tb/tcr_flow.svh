@@ -602,3 +602,131 @@ task automatic timed_switch(input bit to_lr);
     join
     drain_beats();
 endtask
+
+// Land a STATUS read on one clk_core cycle. The core takes the word in the cycle that begins on the
+// second rising aclk edge after the AR handshake, so ARVALID rises in the middle of the cycle seven
+// before, and the slave must take it at once.
+task automatic status_in_cycle(input int unsigned cycle, output logic [31:0] value);
+    int waited;
+    bus_take();
+    if (cycle[0] != aclk_cycle_parity)
+        bench_fail($sformatf("cycle %0d does not begin on a rising aclk edge", cycle));
+    if (bench_cycle + 8 > cycle)
+        bench_fail($sformatf("cycle %0d comes too soon to land a read on it", cycle));
+    wait (bench_cycle == cycle - 7);
+    if (bench_cycle - axi_busy_cycle < 32)
+        bench_fail("an access came too close before a timed STATUS read");
+    status_timed = 1;
+    s_axi_araddr = STATUS;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
+
+    // the handshake comes on the edge that begins cycle - 4
+    wait (bench_cycle == cycle - 5);
+    if (!s_axi_arready)
+        bench_fail("a timed STATUS read was not taken at once");
+    wait (bench_cycle == cycle - 4);
+    s_axi_arvalid = 0;
+
+    waited = 0;
+    while (!s_axi_rvalid) begin
+        @(negedge aclk);
+        waited++;
+        if (waited > AXI_TIMEOUT)
+            bench_fail("a timed STATUS read has no response");
+    end
+    if (s_axi_rresp !== OKAY)
+        bench_fail($sformatf("a timed STATUS read: response %0d", s_axi_rresp));
+    value = s_axi_rdata;
+    @(negedge aclk);
+    s_axi_rready = 0;
+    status_timed = 0;
+    axi_idle_lines();
+    bus_give();
+endtask
+
+// A search that starts as its block is complete hands over in the cycle that begins
+// 5 + SEARCH_CYCLES + BIN cycles after the rising edge that takes the block's last sample
+int          handover_delay;
+int unsigned handover_cycle;
+int          handover_reads [0:2];
+
+task automatic time_handover();
+    if (hand_block >= BLOCK_RECORDS)
+        bench_fail($sformatf("no record of the end of block %0d", hand_block));
+    handover_delay = 5 + search_cycles + hand_bin;
+    handover_cycle = block_end_cycle[hand_block] + 1 + handover_delay;
+endtask
+
+// RESTART in pull-in, then read STATE in one cycle around the next hand-over, offset from it
+task automatic land_on_handover(input int offset);
+    logic [31:0] value;
+    int block;
+    int state;
+    int expected;
+    int delay;
+
+    reg_write(COMMAND, 32'h1);
+    read_status();
+    if (status_state(status) != STATE_ACQUIRE)
+        bench_fail($sformatf("STATUS 0x%08x after RESTART in pull-in", status));
+
+    // the capture starts with the next block, which is searched as soon as it is complete
+    if (up_k % BLOCK < 16 || up_k % BLOCK > BLOCK - 16)
+        bench_fail($sformatf("RESTART at sample %0d, too close to a block boundary", up_k));
+    block = (up_k + BLOCK - 1) / BLOCK;
+    if (block >= BLOCK_RECORDS)
+        bench_fail($sformatf("no record of the end of block %0d", block));
+
+    // Hold one sample back when the cycle would not begin on a rising aclk edge. Blocks take an
+    // even number of cycles, so without it the hand-over keeps the parity of the last one.
+    if (((handover_cycle + offset) & 1) != aclk_cycle_parity)
+        smp_slip = 1;
+    while (up_k < (block + 1) * BLOCK)
+        @(negedge aclk);
+    delay = handover_delay;
+    handover_cycle = block_end_cycle[block] + 1 + delay;
+    status_in_cycle(handover_cycle + offset, value);
+    if (!value[5] || value[4] !== core_on_lr)
+        bench_fail($sformatf("a timed STATUS read returned 0x%08x", value));
+
+    // acquisition up to the hand-over cycle, pull-in after it, and never idle between
+    state = status_state(value);
+    expected = offset <= 0 ? STATE_ACQUIRE : STATE_PULLIN;
+    $display("[%0t] STATE %0d in cycle %0d, %0d from the hand-over of block %0d", $time, state,
+             handover_cycle + offset, offset, block);
+    if (state == STATE_IDLE)
+        bench_fail($sformatf("STATE 0 read in cycle %0d of the hand-over of block %0d, between acquisition and pull-in",
+                             offset, block));
+    else if (state != expected)
+        bench_fail($sformatf("STATE %0d read in cycle %0d of the hand-over of block %0d, expected %0d",
+                             state, offset, block, expected));
+    if (offset >= -1 && offset <= 1)
+        handover_reads[offset + 1] = state;
+
+    // the hand-over must be the one that was timed
+    wait_handover(4 * BLOCK * 4, 0);
+    if (hand_block != block || 5 + search_cycles + hand_bin != delay)
+        bench_fail($sformatf("hand-over of block %0d after %0d search cycles in bin %0d, timed for block %0d and a delay of %0d",
+                             hand_block, search_cycles, hand_bin, block, delay));
+endtask
+
+// One polled hand-over, then reads on the cycle before, of and after the hand-over, on both parities
+task automatic land_around_handovers(input int max_cycles);
+    int order [0:2];
+    wait_handover(max_cycles, 0);
+    if (hand_phase != up_phi0 && hand_phase != (up_phi0 + 1) % BLOCK)
+        bench_fail($sformatf("hand-over at phase %0d, the uplink is at %0d", hand_phase, up_phi0));
+    time_handover();
+    handover_reads = '{-1, -1, -1};
+    if (handover_cycle[0] == aclk_cycle_parity)
+        order = '{0, -1, 1};
+    else
+        order = '{-1, 1, 0};
+    for (int n = 0; n < 3; n++)
+        land_on_handover(order[n]);
+    if (handover_reads[1] != STATE_ACQUIRE || handover_reads[2] != STATE_PULLIN)
+        bench_fail("no STATE 1 and STATE 2 read on adjacent cycles of a hand-over");
+    $display("[%0t] STATE %0d, %0d and %0d read on the cycles before, of and after the hand-over",
+             $time, handover_reads[0], handover_reads[1], handover_reads[2]);
+endtask

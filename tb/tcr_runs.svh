@@ -839,3 +839,54 @@ task automatic run_clean_switches();
         wait_track();
     end
 endtask
+
+// STATE around hand-overs in hr and lr, RESTART in pull-in and in track, and a mode change in
+// acquisition. One bin at the uplink's step keeps each search short.
+task automatic run_state();
+    int uplink_step;
+    logic [11:0] base;
+    load_scenario("track");
+    release_resets();
+    wait_config_ready();
+    load_codes();
+    configure(0, TRACK_SETTING, 0);
+    uplink_step = sc_dopp_start + row_bin(0) * sc_dopp_step;
+    for (int set = 0; set < 2; set++) begin
+        base = set == 0 ? SET_HR : SET_LR;
+        reg_write(base + DOPPLER_START, 32'(uplink_step & 16'hffff));
+        reg_write(base + DOPPLER_STEP, 32'(sc_dopp_step & 16'hffff));
+        reg_write(base + DOPPLER_BINS, 32'd1);
+        reg_write(base + SYMBOL, 32'(up_symbol_chips));
+    end
+    search_bins = 1;
+    reg_write(CONTROL, control_value(1));
+    read_status();
+    if (status !== (32'h20 | STATE_ACQUIRE))
+        bench_fail($sformatf("STATUS 0x%08x after ENABLE", status));
+
+    $display("[%0t] state: hand-overs in hr", $time);
+    start_samples();
+    land_around_handovers(handover_limit());
+
+    // pull-in to track, then RESTART in track
+    wait_track();
+    $display("[%0t] state: RESTART in track", $time);
+    reg_write(COMMAND, 32'h1);
+    read_status();
+    if (status_state(status) != STATE_ACQUIRE)
+        bench_fail($sformatf("STATUS 0x%08x after RESTART in track", status));
+    drain_beats();
+
+    // a mode change in acquisition stays in acquisition
+    $display("[%0t] state: switch to lr in acquisition", $time);
+    stop_samples();
+    switch_mode(1, 0, 0);
+    read_status();
+    if (status_state(status) != STATE_ACQUIRE)
+        bench_fail($sformatf("STATUS 0x%08x after a mode change in acquisition", status));
+
+    $display("[%0t] state: hand-overs in lr", $time);
+    @(negedge bench_clk);
+    smp_on = 1;
+    land_around_handovers(8 * BLOCK * 4);
+endtask

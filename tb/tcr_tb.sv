@@ -200,23 +200,38 @@ module tcr_tb;
     int unsigned bench_cycle;
     int unsigned epoch_cycle;
 
+    // Cycles count at the falling edge of clk_core, and the cycles of one parity begin on a rising
+    // aclk edge. smp_slip holds the next sample back by one cycle, which moves the stream's parity.
+    localparam int BLOCK_RECORDS = 128;
+    int unsigned block_end_cycle [0:BLOCK_RECORDS-1];
+    bit          aclk_cycle_parity;
+    bit          smp_slip;
+
     always @(negedge bench_clk) begin
         logic [7:0] value_i;
         logic [7:0] value_q;
         bench_cycle++;
-        if (smp_on && smp_slot == 0) begin
+        aclk_cycle_parity = bench_cycle[0] ^ !aclk;
+        if (smp_on && smp_slot == 0 && !smp_slip) begin
             if (up_t == 0)
                 epoch_cycle = bench_cycle;
             uplink_next(value_i, value_q);
             smp_i = value_i;
             smp_q = value_q;
             smp_valid = 1;
+
+            // the next rising edge takes the last sample of a block
+            if (up_k % BLOCK == 0 && up_k / BLOCK <= BLOCK_RECORDS)
+                block_end_cycle[up_k / BLOCK - 1] = bench_cycle;
         end else begin
             smp_i = 8'($urandom);
             smp_q = 8'($urandom);
             smp_valid = 0;
         end
-        smp_slot = (smp_slot == 7) ? 0 : smp_slot + 1;
+        if (smp_on && smp_slot == 0 && smp_slip)
+            smp_slip = 0;
+        else
+            smp_slot = (smp_slot == 7) ? 0 : smp_slot + 1;
     end
 
     // Symbol stream monitor
@@ -286,6 +301,30 @@ module tcr_tb;
         if (status[4] !== core_on_lr)
             bench_fail($sformatf("STATUS.MODE_LR is %0d, expected %0d", status[4], core_on_lr));
     endtask
+
+    // STATE never reads 0 while ENABLE is set, and the cycle of the last AXI activity. A timed read
+    // makes its own, sharper check.
+    bit          enable_written;
+    bit          status_timed;
+    logic [11:0] monitor_read_addr;
+    int unsigned axi_busy_cycle;
+
+    always @(negedge aclk) begin
+        if (!aresetn) begin
+            enable_written = 0;
+        end else begin
+            if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_awaddr[11:2] == CONTROL[11:2] &&
+                s_axi_wstrb[0])
+                enable_written = s_axi_wdata[0];
+            if (s_axi_arvalid && s_axi_arready)
+                monitor_read_addr = s_axi_araddr;
+            if (checks_on && !status_timed && s_axi_rvalid && s_axi_rready && s_axi_rresp === OKAY &&
+                monitor_read_addr[11:2] == STATUS[11:2] && enable_written && s_axi_rdata[1:0] == 2'(STATE_IDLE))
+                bench_fail($sformatf("STATUS 0x%08x reads STATE 0 while ENABLE is set", s_axi_rdata));
+        end
+        if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || s_axi_bvalid || s_axi_rvalid)
+            axi_busy_cycle = bench_cycle;
+    end
 
     task automatic wait_aclk(input int cycles);
         repeat (cycles)
@@ -496,6 +535,10 @@ module tcr_tb;
         up_code_hold = 0;
         bench_cycle = 0;
         epoch_cycle = 0;
+        smp_slip = 0;
+        enable_written = 0;
+        status_timed = 0;
+        axi_busy_cycle = 0;
         aclk_on_lr = 0;
         aclk_skip = 0;
         core_on_lr = 0;
@@ -536,7 +579,7 @@ module tcr_tb;
 
         case (test)
             "registers", "workload", "lowrate", "bankedge", "strong", "backpressure", "reacquire",
-            "corereset", "axireset", "modeswitch": run_go = 1;
+            "corereset", "axireset", "modeswitch", "state": run_go = 1;
             default: bench_fail({"unknown test ", test});
         endcase
     end
@@ -625,6 +668,14 @@ module tcr_tb;
         wait (run_go);
         if (test == "modeswitch") begin
             run_mode_switch();
+            bench_pass();
+        end
+    end
+
+    initial begin
+        wait (run_go);
+        if (test == "state") begin
+            run_state();
             bench_pass();
         end
     end
