@@ -239,7 +239,84 @@ Offset   Name             Access  Reset         Fields
 
 STATE: 0 idle, 1 acquisition, 2 pull-in, 3 track. MODE_LR is 1 while
 ``clk_core`` runs from ``clk_lr``. SEARCHES counts completed searches
-modulo 256.
+modulo 256. "Channel state" below gives STATE cycle by cycle.
+
+Channel state
+~~~~~~~~~~~~~
+
+A STATUS read returns the status word of one ``clk_core`` cycle, the
+cycle that begins on the second rising edge of ``aclk`` after the edge
+that completes the AR handshake (ARVALID and ARREADY high). This holds
+when no other access has been made in the 16 ``aclk`` cycles before the
+read, so that the register crossing is idle. Otherwise the read waits
+for the crossing and returns a later cycle. Because ``aclk`` is half of
+``clk_core`` and edge-aligned with it, a read can only return a cycle
+that begins on a rising ``aclk`` edge, which is every other cycle.
+
+The table gives STATE in the ``clk_core`` cycles around each of its
+changes. Cycle n is the cycle named in the second column, and ``s`` is
+the value before the change. A read landed on a cycle returns the value
+shown for it, unless a note below says that the cycle cannot be read.
+
+===========================  ============================  =====  =====  =====  =====
+Change                       Cycle n                       n - 1  n      n + 1  n + 2
+===========================  ============================  =====  =====  =====  =====
+acquisition starts           the configuration with        0      0      1      1
+                             ENABLE set reaches the core
+hand-over                    the hand-over cycle           1      1      2      2
+pull-in ends                 the last cycle of pull-in     2      2      3      3
+loss of lock                 tracking decides the loss     3      3      1      1
+RESTART in acquisition       the core acts on RESTART      1      1      1      1
+RESTART in pull-in           the core acts on RESTART      2      2      1      1
+RESTART in track             the core acts on RESTART      3      3      1      1
+mode change                  the first cycle on the new    ``s``  ``s``  1      1
+(from pull-in or track)      clock
+mode change                  the first cycle on the new    1      1      1      1
+(from acquisition)           clock
+``rst_n`` asserted           ``rst_n`` falls               ``s``  0      0      0
+``rst_n`` released,          the first cycle with          0      0      1      1
+ENABLE set                   CONFIG_READY
+``aresetn`` asserted         ``aresetn`` falls             ``s``  0      \-     \-
+===========================  ============================  =====  =====  =====  =====
+
+At a hand-over, STATE goes from 1 to 2 with no cycle of 0 between. The
+hand-over cycle is the last cycle of acquisition. When the search starts
+as soon as its block is complete, that cycle begins ``5 + SEARCH_CYCLES +
+BIN`` ``clk_core`` cycles after the rising edge that takes the last
+sample of the searched block (of the later block at a dwell of two).
+SEARCH_CYCLES and BIN are the values that the hand-over leaves in those
+registers. Pull-in then ends at a code period boundary, as the
+specification describes, and STATE goes from 2 to 3.
+
+On a loss of lock, acquisition starts on the same edge on which tracking
+stops, so STATE goes from 3 to 1 directly. CARRIER_LOCK and CODE_LOCK are
+clear from cycle n + 1.
+
+The core acts on COMMAND.RESTART in the cycle after the one in which it
+takes the write, and the write's response comes after cycle n + 1. A
+STATUS read made after the response therefore returns 1, unless a new
+hand-over has come since. In acquisition, RESTART gives up the search and
+STATE stays at 1. A RESTART that the core acts on in the hand-over cycle,
+or before it, also leaves STATE at 1 throughout, although tracking enters
+pull-in for one cycle, because acquisition has started again and takes
+precedence in STATE.
+
+After a mode change, STATE keeps its value in the first cycle on the new
+clock, in which MODE_LR already shows the new mode, and reads 1 from the
+next cycle. A read made during a switch can therefore return the new
+MODE_LR with STATE 2 or 3, and a later read returns 1. From idle, STATE
+stays 0.
+
+While ``rst_n`` holds the core in reset, a STATUS read responds SLVERR
+with data 0. A read answered within three ``aclk`` cycles of the
+assertion can still return ``s`` (see "Resets"). After the release, a
+STATUS read waits for the configuration, so the 0 of cycle n cannot be
+read, and the first read that responds OKAY returns STATE 1, or 0 if
+ENABLE is clear. The same holds when the configuration with ENABLE set
+reaches the core after a CONTROL write, so a STATUS read that follows
+that write returns 1. ``aresetn`` stops ``clk_core``, so no cycle follows
+cycle n until the release, and the slave answers nothing meanwhile.
+It also clears ENABLE, so after it STATE reads 0 until ENABLE is written.
 
 Mode sets
 ~~~~~~~~~

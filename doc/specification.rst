@@ -405,6 +405,22 @@ sequencer then stays in track until a restart. Below THRESHOLD it searches
 again on the next block. The configuration is read while the search runs,
 so a write during a search applies to the bins that follow.
 
+STATE is 1 while ``acq_active`` or ``acq_done`` is high, and otherwise
+follows tracking (0 idle, 2 pull-in, 3 track). ``acq_active`` covers
+waiting for blocks, the search, the drain and the selection of the best
+bin. The sequencer leaves the selection on the edge that raises
+``acq_done``, and tracking enters pull-in on the next edge, so the
+hand-over cycle reads 1 because of ``acq_done`` and STATE goes from 1 to
+2 with no idle cycle between. When a search starts as soon as its block
+is complete, the hand-over cycle begins ``5 + SEARCH_CYCLES + BIN``
+cycles after the edge that takes the block's last sample, because the
+selection steps through the bins up to the best one. A RESTART or a mode
+change in pull-in or track, or a loss of lock, sends the sequencer back
+to waiting for blocks on the next edge. Tracking returns to idle on that
+edge for a loss of lock and one edge later otherwise, so STATE reads 1
+from that first edge in every case. The interface document tables STATE
+around every change.
+
 The unit test (``tests/unit/acq/run_acq.py``) runs this chain at P of 3, 4
 and 5 with a code store model, and compares the buffer contents, the sums
 of the last bin at every phase, the result and SEARCH_CYCLES with the
@@ -553,7 +569,10 @@ level on its own side, and ``rst_n`` lasts at least four ``aclk`` cycles,
 the request has dropped before the core side leaves reset, and no
 transfer is replayed. A transfer is acknowledged about three ``aclk``
 cycles after its request, and the link is idle again about three cycles
-later.
+later. The core side starts a status read or a command in the cycle in
+which it sees the request, which begins on the ``aclk`` edge after the
+one that raised it. A status read copies the status word of that cycle,
+and a command acts in the next one.
 
 Code store arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
