@@ -111,6 +111,10 @@ def main():
     check("sweep cycles 14318, 10228, 10228",
           [tcr_model.sweep_cycles(p) for p in (3, 4, 5)] == [14318, 10228, 10228])
 
+    # Check SEARCH_CYCLES against the unit test's three bins at a dwell of one
+    check("SEARCH_CYCLES 42973, 30704, 30705",
+          [tcr_model.search_cycles_register(p, 3, 1) for p in (3, 4, 5)] == [42973, 30704, 30705])
+
     print(f"check_model: {'PASS' if failures == 0 else f'FAIL ({failures})'}")
     return 1 if failures else 0
 

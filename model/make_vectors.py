@@ -96,6 +96,8 @@ def main():
         write_expected(path, scenario, rows)
         print(f"make_vectors: {scenario.name}: shifts {acquisition.shifts}, "
               f"{len(acquisition.steps)} bins, row 0 (phase, bin, peak) {rows[0]}, wrote {path}")
+        delay = tcr_model.handover_delay(4, len(acquisition.steps), scenario.dwell, rows[0][1])
+        print(f"make_vectors: {scenario.name}: hand-over of row 0 {delay} cycles after its last sample")
 
         if args.samples:
             path = os.path.join(args.out, f"{scenario.name}_samples.hex")

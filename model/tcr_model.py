@@ -229,6 +229,19 @@ def search_cycles(pmf_count, bins, dwell):
     return bins * dwell * sweep_cycles(pmf_count)
 
 
+def search_cycles_register(pmf_count, bins, dwell):
+    """SEARCH_CYCLES as the register shows it, P + 16 cycles longer than the sweeps."""
+    return search_cycles(pmf_count, bins, dwell) + pmf_count + 16
+
+
+# Channel state
+
+def handover_delay(pmf_count, bins, dwell, bin_):
+    """clk_core cycles from the edge that takes the searched block's last sample to the hand-over
+    cycle, the last with STATE 1, for a search that starts as the block is complete."""
+    return 5 + search_cycles_register(pmf_count, bins, dwell) + bin_
+
+
 def sweep_by_passes(acquisition, block, store, pmf_count, masked=True):
     """Sums of one block built pass by pass from the filters' store words."""
     base = 16 * acquisition.scenario.code
