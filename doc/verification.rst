@@ -12,6 +12,9 @@ register.
 
 The testbench was written from the interface document and the
 specification alone. Only the port list of ``rtl/tcr_top.v`` was read.
+The STATE table of the interface document ("Channel state") was read
+from the RTL with the hand-over change and confirmed in simulation, and
+the ``state`` run checks the ports against that table.
 
 Running the testbench
 ---------------------
@@ -161,7 +164,7 @@ Scenario      Code  Phase  A, N    L     Bins  Search                      Used 
 ============  ====  =====  ======  ====  ====  ==========================  ===============
 workload      1     731    40, 12  64    4     dwell 2, level 5 then auto  ``workload``
 lowrate       2     1500   36, 12  96    4     dwell 1, level 4 fixed      ``lowrate``
-track         0     100    50, 8   64    2     dwell 1, level 4 then auto  five runs
+track         0     100    50, 8   64    2     dwell 1, level 4 then auto  six runs
 bankedge      3     1023   10, 1   128   3     dwell 2, level 5 then auto  ``bankedge``
 strong        0     512    120, 2  1023  2     dwell 2, level 4 fixed      ``strong``
 clean         2     400    60, 0   64    2     dwell 1, level 4 then auto  ``modeswitch``
@@ -180,7 +183,7 @@ predicted exactly.
 Checks in every run
 -------------------
 
-Two monitors run for the whole of every run.
+Three monitors run for the whole of every run.
 
 The AXI monitor checks every ``aclk`` cycle. While ``aresetn`` is low,
 every ready and valid output must be low. AWREADY and WREADY must be
@@ -198,6 +201,12 @@ while ``sym_ready`` is low must be held unchanged. Every beat taken is
 recorded with the sample count at the time and the number of cycles
 since the uplink's last code epoch (the last sample offered with
 ``t = 0``).
+
+The STATE monitor follows the last value written to CONTROL.ENABLE, which
+``aresetn`` clears. Every STATUS read that responds OKAY while ENABLE is
+set must show a STATE other than 0, because a read waits for the
+configuration and the core leaves idle on the next cycle. Reads landed on
+a cycle by the ``state`` run are left to that run's own check.
 
 Every access of the testbench checks its response and data. A register
 file access must respond within four ``aclk`` cycles. Every STATUS read
@@ -363,6 +372,18 @@ modeswitch    hr,lr  track,      In track, ``sym_ready`` low for six symbol time
                                  mode or, from the third on, in hr after an
                                  untimed switch back. Both checks are derived
                                  under Mutants below.
+state         hr,lr  track       One bin at the uplink's step, so that a search
+                                 takes one sweep. In each mode, one polled
+                                 hand-over and then three more, each after
+                                 COMMAND.RESTART in pull-in, with one STATUS read
+                                 landed on the cycle before, of or after the
+                                 hand-over. These must read 1, 1 and 2, never 0,
+                                 and a 1 and a 2 must have been read on adjacent
+                                 cycles. Each hand-over must come from the block
+                                 and with the delay for which its read was
+                                 timed. Between the modes, pull-in must end in
+                                 track, RESTART in track must give STATE 1, and a
+                                 switch to lr in acquisition must leave STATE at 1.
 ============  =====  ==========  ==================================================
 
 In every mode switch ``clk_sel`` moves first, and ``aclk`` and the
@@ -374,6 +395,38 @@ clock, so that it has no short pulse.
 ``clk_sel`` moves until STATUS.MODE_LR shows the new mode, as the
 integration rules ask. The five timed switches at the end of
 ``modeswitch`` are the one exception.
+
+Reads landed on a cycle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``state`` run reads STATE in chosen ``clk_core`` cycles around a
+hand-over, using two rules of the interface document. A STATUS read
+returns the cycle that begins on the second rising ``aclk`` edge after
+its AR handshake, when no access has been made in the 16 ``aclk`` cycles
+before it. A hand-over, of a search that starts as soon as its block is
+complete, comes ``5 + SEARCH_CYCLES + BIN`` cycles after the rising edge
+that takes the block's last sample.
+
+The testbench counts ``clk_core`` cycles at their falling edges, notes
+the cycle in which it offers the last sample of each block, and notes
+which parity of cycles begins on a rising ``aclk`` edge (``aclk`` is high
+in the middle of such a cycle). The first hand-over of a mode is found by
+polling, and its SEARCH_CYCLES and BIN give the delay. Every later
+hand-over follows COMMAND.RESTART in pull-in, which frees both buffers,
+so the next block to start is captured and searched as soon as it is
+complete. To read cycle ``c``, the testbench raises ARVALID with RREADY
+high in the middle of cycle ``c - 7``. The slave must raise ARREADY on
+the next edge, or the run fails, so the handshake falls on the edge that
+begins ``c - 4`` and the core takes the word in cycle ``c``.
+
+A block lasts 16,368 cycles, an even number, so every hand-over of a mode
+has the same parity, and a read can reach either the hand-over cycle or
+the cycles on each side of it, not both. Before a hand-over whose cycle
+has the wrong parity, the testbench holds one sample back by one cycle,
+which moves that hand-over and the ones after it by one cycle. Each mode
+therefore reads hand-overs of both parities. After each read, the
+hand-over must report the timed block in ACQ_BLOCK and the SEARCH_CYCLES
+and BIN of the first one, or the run fails.
 
 Responses around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,6 +461,22 @@ corereset     3.2       pass
 axireset      1.7       pass
 modeswitch    6.4       pass, soft symbols and switch times under Mutants
 ============  ========  ================================================
+
+The ``state`` run came later. On the Release 1.0 RTL, which shows STATE
+0 in the hand-over cycle, it fails on its third read in hr:
+
+.. code-block:: text
+
+   [961488000] STATE 0 in cycle 127883, 0 from the hand-over of block 6
+   BENCH FAIL: STATE 0 read in cycle 0 of the hand-over of block 6, between acquisition and pull-in
+
+On that RTL with the change that holds STATE at 1 while ``acq_done`` is
+high, ``signoff run signoff/tcr.toml --only design,bench,coverage,mutants
+-j 4`` passed all eleven runs with 21.6 s of simulation in all, 2.1 s of
+it in ``state``. That run read STATE 1, 1 and 2 on the cycles before, of
+and after the hand-over, in hr and in lr. Coverage and mutants gave the
+same figures as below: 98.3% of the lines, 96.4% of the branches, 26 of
+30 mutants and 20 of 20 in control logic, with the same four survivors.
 
 ``modeswitch`` is the longest run at about 4.7 ms of simulated time,
 which is why the watchdog's default is 6 ms. Every mark after a lock came
@@ -585,13 +654,17 @@ What is not covered
 - DOPPLER_BINS above 32 and SYMBOL_CHIPS below 16 are not tried, and
   neither are the order of a symbol and a mark that end on the same
   sample nor a drop in the same cycle as COMMAND.CLEAR.
-- At a hand-over, STATE reads 0 (idle) for one ``clk_core`` cycle,
-  because the sequencer leaves acquisition one cycle before tracking
-  enters pull-in. In a trial run a STATUS poll landed on that cycle and
-  the hand-over wait of the testbench failed on STATUS 0x120. The kept
-  runs never poll in that cycle, so they do not show it, and the
-  interface document does not say whether STATE may pass through 0 there.
-  A poll at another seed or time could fail the same way.
+- The end of pull-in, a loss of lock, RESTART and a mode change are
+  checked only by polled STATUS reads on either side of them. No read is
+  landed on the cycles around them, the reads made during a mode switch
+  are checked for MODE_LR and by the STATE monitor alone, and the cycle
+  on the new clock in which STATE keeps its old value is never aimed at.
+- Clearing ENABLE in pull-in or track is not tried by any run, and the
+  interface document gives no rule for it. In a trial of the ``state``
+  run on the RTL with the hand-over change, with ENABLE cleared in track,
+  STATE stayed at 3 and beats kept coming, because tracking stops only
+  when acquisition runs or lock is lost.
+- The ``state`` run has not been run at gate level.
 
 Mode-switch simulation
 ----------------------
