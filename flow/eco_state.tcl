@@ -190,7 +190,10 @@ set spef [file rootname $::env(OUT)].spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-set endpoints [get_pins [list [$flop0 getName]/D [$flop1 getName]/D]]
+set endpoints {}
+foreach flop [list $flop0 $flop1] {
+    lappend endpoints [get_pins "[$flop getName]/D"]
+}
 report_checks -to $endpoints -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/eco_state_timing.txt
 report_checks -to $endpoints -path_delay min -corner fast -format full_clock_expanded -digits 3 >> $reports/eco_state_timing.txt
 puts [format "eco_state: hr at both corners, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
