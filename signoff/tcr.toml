@@ -15,8 +15,6 @@ gds = "$build/eco/final.gds"
 [frozen]
 start = "$build/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out before the new cells are legalized and put back in the free sites after routing"
 
 # The STATE term of Release 1.0, which the bench must catch
 [[fault]]
