@@ -221,17 +221,17 @@ clean-flow:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
 
 # Hand-off views. One session writes the layout, abstract, netlists and
-# parasitics. Each mode then gets a timing model at each corner, each in a
-# session of its own, and constraints with every port delay resolved to a
-# number, from the clock arrivals that a session at each corner measures.
+# parasitics. Each mode then gets a timing model and constraints at each
+# corner, each from a session that loads that corner alone.
 VIEWS := $(BUILD)/views
 VIEW_MODES := hr lr shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 VIEW_MODEL_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_model_$(mode).sdc)
-VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(mode)_$(corner).lib))
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_top_$(mode).sdc)
-VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(REPORTS)/check_view_sdc_$(mode).txt) $(REPORTS)/check_view_pins.txt
+VIEW_MODELS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).lib)
+VIEW_CONSTRAINTS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).sdc)
+VIEW_CHECKS := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/check_view_sdc_$(pair).txt) $(REPORTS)/check_view_pins.txt
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 .PHONY: views views-commit
@@ -270,20 +270,22 @@ $(REPORTS)/view_arrival_%.txt: $(STAMPS)/view_arrival_%.sha
 	$(OPENROAD) -log $(LOGS)/view_arrival_$*.log flow/views_arrival.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/view_arrival_$*.log; exit 1; }
 
-# Hand-off constraints of one mode
-$(STAMPS)/view_sdc_%.sha: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/view_arrival_%_$(corner).txt) FORCE
-	$(call stamp,view_sdc_$*,$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/view_arrival_$*_$(corner).txt) constraints/tcr_$*.sdc $(SDC_COMMON) flow/views_sdc.tcl,)
+# Hand-off constraints of one mode at one corner
+$(STAMPS)/view_sdc_%.sha: $(REPORTS)/view_arrival_%.txt FORCE
+	$(call stamp,view_sdc_$*,$(REPORTS)/view_arrival_$*.txt constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) flow/views_sdc.tcl,)
 $(VIEWS)/tcr_top_%.sdc: $(STAMPS)/view_sdc_%.sha
 	@echo "make: hand-off constraints $*"
-	@MODE=$* ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
+	@MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
 
-# Read each mode's hand-off constraints on the hand-off netlist
+# Read each hand-off constraint file on the hand-off netlist at its own corner
 $(STAMPS)/check_view_sdc_%.sha: $(VIEWS)/tcr_top_%.sdc FORCE
-	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_slow_1p08V_125C.spef scripts/check_view_sdc.tcl $(SETTINGS),)
+	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_corner,$*).spef scripts/check_view_sdc.tcl $(SETTINGS),)
 $(REPORTS)/check_view_sdc_%.txt: $(STAMPS)/check_view_sdc_%.sha
 	@echo "make: hand-off constraints $* on the netlist"
-	@SDC=$(VIEWS)/tcr_top_$*.sdc VIEWS=$(VIEWS) $(OPENROAD) -log $(LOGS)/check_view_sdc_$*.log scripts/check_view_sdc.tcl > /dev/null \
-	; status=$$?; grep -E "^(check view sdc|worst slack|PASS|FAIL)" $(LOGS)/check_view_sdc_$*.log > $@; grep -E "^(check view sdc: [0-9]|PASS|FAIL)" $@; exit $$status
+	@SDC=$(VIEWS)/tcr_top_$*.sdc CORNER=$(call view_corner,$*) VIEWS=$(VIEWS) \
+	$(OPENROAD) -log $(LOGS)/check_view_sdc_$*.log scripts/check_view_sdc.tcl > /dev/null \
+	; status=$$?; grep -E "^(check view sdc|worst slack|PASS|FAIL)" $(LOGS)/check_view_sdc_$*.log > $@; \
+	grep -E "^(check view sdc: [0-9]|worst slack|PASS|FAIL)" $@; exit $$status
 
 # Compare the abstract's pins with every model's
 $(STAMPS)/check_view_pins.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODELS) FORCE

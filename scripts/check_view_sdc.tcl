@@ -4,7 +4,8 @@ source flow/settings.tcl
 set_thread_count $threads
 set sdc $::env(SDC)
 set views $::env(VIEWS)
-set corner slow_1p08V_125C
+set corner $::env(CORNER)
+set role [lindex [split $corner _] 0]
 
 # Link the netlist. OpenROAD links a netlist only against LEF masters, so
 # the kit's LEF is read beside its Liberty.
@@ -15,7 +16,7 @@ foreach lef $sram_lefs {
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+    read_liberty [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
 }
 read_verilog $views/$top.v
 link_design $top
@@ -68,9 +69,20 @@ foreach {line name} $listed {
 puts "check view sdc: [dict get $counts unconstrained] endpoints unconstrained,\
     [dict get $counts bounded] bounded by set_max_delay alone, [dict get $counts cut] reached by false paths alone"
 
-# Report the worst slack as the constraints time it
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# Report the worst slack as the constraints time it, and refuse a negative
+# one or none at all
+foreach {side check} {max setup min hold} {
+    set slack [worst_slack -$side]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+        puts "worst slack $side none"
+        lappend failures "no $check path is timed"
+        continue
+    }
+    puts [format "worst slack %s %.3f" $side $slack]
+    if {$slack < 0} {
+        lappend failures [format "%s slack is %.3f ns" $check $slack]
+    }
+}
 
 if {[llength $failures]} {
     foreach failure [lrange $failures 0 9] {

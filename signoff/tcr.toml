@@ -118,5 +118,5 @@ committed = "views/tcr_top_*_*.lib"
 built = "$build/views/tcr_top_*_*.lib"
 
 [[rebuilt]]
-committed = "views/tcr_top_*.sdc"
-built = "$build/views/tcr_top_*.sdc"
+committed = "views/tcr_top_*_*.sdc"
+built = "$build/views/tcr_top_*_*.sdc"
