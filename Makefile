@@ -222,7 +222,8 @@ clean-flow:
 
 # Hand-off views. One session writes the layout, abstract, netlists and
 # parasitics. Each mode then gets a timing model and constraints at each
-# corner, each from a session that loads that corner alone.
+# corner, each from a session that loads that corner alone, and every model
+# is compared with flat timing of the block.
 VIEWS := $(BUILD)/views
 VIEW_MODES := hr lr shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -231,10 +232,11 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 VIEW_MODEL_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_model_$(mode).sdc)
 VIEW_MODELS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).lib)
 VIEW_CONSTRAINTS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).sdc)
-VIEW_CHECKS := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/check_view_sdc_$(pair).txt) $(REPORTS)/check_view_pins.txt
+VIEW_CHECKS := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/check_view_sdc_$(pair).txt) $(REPORTS)/check_view_pins.txt \
+    $(REPORTS)/compare_models.txt
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
-.PHONY: views views-commit
+.PHONY: views views-commit compare-models
 
 $(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS),)
@@ -294,6 +296,35 @@ $(REPORTS)/check_view_pins.txt: $(STAMPS)/check_view_pins.sha
 	@echo "make: abstract pins against the timing models"
 	@tclsh scripts/check_view_pins.tcl $(VIEWS)/tcr_top.lef $(VIEW_MODELS) > $@ || { cat $@; exit 1; }
 	@tail -1 $@
+
+# Port arcs of the flat block at one mode and corner
+$(STAMPS)/arc_flat_%.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODEL_SDC) FORCE
+	$(call stamp,arc_flat_$*,$(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_corner,$*).spef $(VIEWS)/tcr_model_$(call view_mode,$*).sdc scripts/arc_figures.tcl $(SETTINGS),)
+$(REPORTS)/arc_flat_%.txt: $(STAMPS)/arc_flat_%.sha
+	@echo "make: flat port arcs $*"
+	@FROM=flat VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	$(OPENROAD) -log $(LOGS)/arc_flat_$*.log scripts/arc_figures.tcl \
+	| grep --line-buffered "^arc figures: wrote" || { tail -20 $(LOGS)/arc_flat_$*.log; exit 1; }
+
+# Port arcs of one timing model, timed as a macro
+$(STAMPS)/arc_model_%.sha: $(VIEWS)/tcr_top_%.lib $(VIEW_MODEL_SDC) FORCE
+	$(call stamp,arc_model_$*,$(VIEWS)/tcr_top_$*.lib $(VIEWS)/tcr_top.lef $(VIEWS)/tcr_top.v $(VIEWS)/tcr_model_$(call view_mode,$*).sdc scripts/arc_figures.tcl $(SETTINGS),)
+$(REPORTS)/arc_model_%.txt: $(STAMPS)/arc_model_%.sha
+	@echo "make: model port arcs $*"
+	@FROM=model MODEL=$(VIEWS)/tcr_top_$*.lib VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	$(OPENROAD) -log $(LOGS)/arc_model_$*.log scripts/arc_figures.tcl \
+	| grep --line-buffered "^arc figures: wrote" || { tail -20 $(LOGS)/arc_model_$*.log; exit 1; }
+
+# Every model against flat timing
+ARC_FIGURES := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/arc_flat_$(pair).txt $(REPORTS)/arc_model_$(pair).txt)
+$(STAMPS)/compare_models.sha: $(ARC_FIGURES) $(VIEW_MODELS) FORCE
+	$(call stamp,compare_models,$(ARC_FIGURES) $(VIEW_MODELS) scripts/compare_models.tcl,)
+$(REPORTS)/compare_models.txt: $(STAMPS)/compare_models.sha
+	@echo "make: timing models against flat timing"
+	@tclsh scripts/compare_models.tcl $(LOGS)/compare_models.txt $(foreach pair,$(VIEW_PAIRS),$(pair) $(REPORTS)/arc_flat_$(pair).txt \
+	$(REPORTS)/arc_model_$(pair).txt $(VIEWS)/tcr_top_$(pair).lib) | grep -E "^(compare models|PASS|FAIL|\S+: FAIL)"
+	@cp $(LOGS)/compare_models.txt $@
+compare-models: $(REPORTS)/compare_models.txt
 
 views: $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(VIEW_CHECKS)
 
