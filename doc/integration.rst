@@ -45,7 +45,7 @@ Views
 after the whole flow when the final database is missing. ``BUILD=FOLDER``
 moves the build, and ``FLOW_THREADS`` sets the threads of each session.
 ``make views-commit`` builds the views and copies the ones that you read
-first into ``views/``: the abstract, the nine timing models and the three
+first into ``views/``: the abstract, the nine timing models and the nine
 hand-off constraint files. Each of these begins with a line that says that
 ``make views`` generated it, so the committed copy equals the built one.
 
@@ -58,7 +58,8 @@ File                         Contents
 ``tcr_top.pg.v``             netlist with ``VDD`` and ``VSS``, fill cells left out
 ``tcr_top_CORNER.spef``      parasitics at one corner
 ``tcr_top_MODE_CORNER.lib``  timing model of one mode at one corner
-``tcr_top_MODE.sdc``         constraints of one mode, every port delay a number
+``tcr_top_MODE_CORNER.sdc``  constraints of one mode at one corner, every port
+                             delay a number
 ``tcr_model_MODE.sdc``       constraints from which the mode's models are written
 ===========================  =====================================================
 
@@ -71,26 +72,29 @@ one OpenROAD session. ``flow/model_sdc.tcl`` derives the models'
 constraints, and ``flow/timing_model.tcl`` writes each model in a session
 of its own. ``flow/views_arrival.tcl`` measures the clock arrivals of each
 mode at each corner, again in a session of its own, and
-``flow/views_sdc.tcl`` writes the hand-off constraints from them. Each step
-runs again only when the content of its inputs changes, as the flow's
-stages do. ``make -j3 views`` runs three sessions at a time, and took
-between four and six minutes that way on the run-3 database, with one
-thread per session. Run by ``make signoff`` one session at a time, the
-views of run 4 took 11 minutes.
+``flow/views_sdc.tcl`` writes the hand-off constraints of that mode and
+corner from them. Each step runs again only when the content of its inputs
+changes, as the flow's stages do. ``make -j3 views`` runs three sessions at
+a time. With one thread per session it took 11 minutes from the rebuilt
+Release 1.0 database, the model comparison included.
 
-Two checks close the target:
+Three checks close the target:
 
 - ``scripts/check_view_sdc.tcl`` reads each hand-off constraint file in a
-  fresh session with ``tcr_top.v``, the kit's slow Liberty and the slow
+  fresh session with ``tcr_top.v`` and its own corner's Liberty and
   parasitics. The kit's LEF is read as well, because OpenROAD links a
   netlist only against LEF masters. The check fails on a name that matches
-  nothing and on an endpoint that a path reaches which nothing times.
-  ``check_setup`` also lists endpoints that ``set_max_delay`` alone bounds
-  and endpoints that only false paths reach. These are printed and pass.
+  nothing, on an endpoint that a path reaches which nothing times, on a
+  negative worst setup or hold slack, and when no setup or hold path is
+  timed at all. ``check_setup`` also lists endpoints that
+  ``set_max_delay`` alone bounds and endpoints that only false paths reach.
+  These are printed and pass.
 - ``scripts/check_view_pins.tcl`` compares the pins of the abstract with
   those of every model, both ways, by name and direction. The supply pins
   are compared by name alone, because the model writer gives ``VDD`` and
   ``VSS`` as plain input pins.
+- ``scripts/compare_models.tcl`` compares every model with flat timing of
+  the block, as described under `Models against flat timing`_.
 
 Each check, and each model session's refusal, was seen to fail on a bad
 input on the run-3 database. An hr constraint file with ``smp_*`` changed
@@ -103,17 +107,23 @@ analysis swapped stopped with FLW-0073 (46 arcs lacking), and one whose
 constraints named a port ``a_clk`` stopped with FLW-0074. Each ended with
 a non-zero exit.
 
-On the run-4 database the constraint check found these, at the slow
-corner:
+From the rebuilt Release 1.0 database the constraint check found these.
+Each hold figure includes the 50 ps of hold uncertainty.
 
-=====  ===========  ===========  ===========================================
-Mode   Worst setup  Worst hold   Listed by ``check_setup`` and passed
-       slack (ns)   slack (ns)
-=====  ===========  ===========  ===========================================
-hr     0.017        0.243        3 bounded, 8 reached by false paths alone
-lr     2.402        0.243        3 bounded, 8 reached by false paths alone
-shift  1.038        0.243        3 bounded
-=====  ===========  ===========  ===========================================
+=====  ===================  ===========  ===========  ==========================
+Mode   Corner               Worst setup  Worst hold   Listed by ``check_setup``
+                            slack (ns)   slack (ns)   and passed
+=====  ===================  ===========  ===========  ==========================
+hr     ``slow_1p08V_125C``  0.017        0.243        3 bounded, 8 false paths
+hr     ``typ_1p20V_25C``    2.296        0.129        3 bounded, 8 false paths
+hr     ``fast_1p32V_m40C``  2.844        0.049        3 bounded, 8 false paths
+lr     ``slow_1p08V_125C``  2.402        0.243        3 bounded, 8 false paths
+lr     ``typ_1p20V_25C``    2.830        0.129        3 bounded, 8 false paths
+lr     ``fast_1p32V_m40C``  3.084        0.049        3 bounded, 8 false paths
+shift  ``slow_1p08V_125C``  1.038        0.243        3 bounded
+shift  ``typ_1p20V_25C``    2.830        0.130        3 bounded
+shift  ``fast_1p32V_m40C``  3.084        0.049        3 bounded
+=====  ===================  ===========  ===========  ==========================
 
 The bounded endpoints are the first synchronizer stages behind ``clk_sel``
 (two) and ``rst_n`` (one). The others are the scan inputs of the first
@@ -143,8 +153,10 @@ Timing models
 
 Each model is written by ``write_timing_model`` with only its own corner
 loaded. With several corners in one session, every model would get the
-slow corner's clock-to-output delays and hide hold misses at the chip. The
-models of one mode at the three corners can be read together, one per
+slow corner's clock-to-output delays and hide hold misses at the chip.
+``flow/timing_model.tcl`` reads the cell and SRAM Liberty of its own corner
+alone, and every model agrees with a flat session of its own corner to
+0.07 ps (see `Models against flat timing`_). The models of one mode at the three corners can be read together, one per
 corner. Models of different modes hold different arcs, so read one mode
 at a time.
 
@@ -251,12 +263,122 @@ hold arcs of its synchronizers and clears are never taken as a synchronous
 interface. In hr and lr the chain ports carry nothing while ``scan_en`` is
 low, and the shift models time them.
 
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` compares every model with flat timing of the block at the
+same mode and corner (``make compare-models`` runs this step alone).
+``scripts/arc_figures.tcl`` runs twice for each mode and corner, each time
+in a session that loads that corner alone. One session times ``tcr_top.v``
+with the corner's SPEF and ``tcr_model_MODE.sdc``. The other times the
+model as the only cell of a shell netlist, with the same clocks and the
+case analysis on ports. In both, every data input gets a zero input delay
+and every output a zero output delay on each clock, the uncertainty is
+zero and the clocks are asynchronous to each other, so that each port is
+timed against each clock alone. ``scripts/compare_models.tcl`` then
+compares the two for every arc of the model and writes
+``build/reports/compare_models.txt``.
+
+====================  ===============================================================
+Arc                   Figure in both sessions
+====================  ===============================================================
+setup                 data delay from the pin, less the clock delay to the register,
+                      plus its setup time, at the worst register
+hold                  clock delay less data delay, plus the hold time, at the worst
+                      register
+clock to output       delay from the clock edge at the pin to the output, latest path,
+                      and separately the earliest path
+clock tree path       earliest and latest clock arrival at the clock pins of
+                      registers, latches and SRAMs
+====================  ===============================================================
+
+The timer does not use a model's clock tree paths, so the model's figure
+is the table's value added to the clock's arrival at the model's pin. Each
+arc is compared under three sets of conditions: ideal (a step at every
+input and no outside load, as the model was written), loaded (20 fF at
+every output) and driven (the same load and ``sg13g2_buf_4`` driving
+every input, clocks included).
+
+The check fails when any difference exceeds its bound. The bounds follow
+from what the model leaves out:
+
+- Rounding. The model gives each figure to 0.01 ps and each pin's
+  capacitance to 0.1 fF, which the timer adds to the load of an output.
+  Under ideal conditions the two sessions must therefore agree to within
+  0.015 ps plus 0.05 fF times the steepest slope of the model's load
+  tables: 0.08 ps at slow, 0.06 ps at typ and 0.04 ps at fast.
+- The output net. A model's clock-to-output table is the driving cell's own
+  table along its load axis, so an outside load charges the block's wire
+  from the port buffer to the pin as if it had no resistance. The bound
+  adds the net's resistance (the sum over its wires in the SPEF, at most
+  463 ohm) times the 20 fF load, at most 9.3 ps.
+- The transition at the pins. Setup and hold arcs are single numbers and
+  the clock-to-output tables have no transition axis, so the model takes
+  every input and clock pin as a step. A ramp with a 20-80% transition t
+  runs for 0.83 t beyond its 50% point, and the stage behind the pin
+  switches no later than for a step at the ramp's end and no earlier than
+  for one at its start. The bound adds 0.83 t at the data pin and at the
+  clock pin for a setup or hold arc, and at the clock pin alone for a
+  clock-to-output arc or a clock tree path. t is the transition that
+  ``sg13g2_buf_4`` gives at each pin in the flat session.
+- The earliest clock-to-output path. Liberty holds one delay table for
+  each output edge, so the model's latest delay also serves as its
+  earliest. The block's hold constraints keep every output change after
+  the mean clock arrival at the registers, so the model can overstate the
+  earliest delay by at most its own figure less that mean.
+- Derates. The model carries none, and your timer applies its cell derate
+  to the model's clock-to-output arcs as to any cell delay, which equals
+  flat timing. Setup and hold arcs are timing checks and take no cell
+  derate, while flat timing derates the block's data path late and its
+  clock path early. With 5% derates a model's setup or hold arc is
+  therefore up to 5% of data delay plus clock delay more optimistic than
+  flat timing. The comparison runs without derates and reports that
+  amount, which you must add as margin on the block's input paths.
+
+These are the worst differences, model less flat, in ns, from the rebuilt
+Release 1.0 database. Under ideal conditions no difference exceeded
+0.07 ps in any class except the earliest clock-to-output path.
+
+=====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
+Mode   Corner   Loaded clock  Driven setup    Driven hold     Driven clock    Driven clock    Earliest clock  Derates
+                to output                                     to output       tree path       to output       on checks
+=====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
+hr     slow     -0.0054       -0.0550         0.0503          -0.0434         -0.0387         0.0805          0.252
+hr     typ      -0.0051       -0.0208         0.0180          -0.0256         -0.0208         0.0604          0.157
+hr     fast     -0.0032       0.0068          -0.0097         -0.0133         -0.0102         0.0468          0.106
+lr     slow     -0.0054       -0.0550         0.0503          -0.0443         -0.0389         0.0915          0.252
+lr     typ      -0.0051       -0.0208         0.0180          -0.0259         -0.0208         0.0659          0.157
+lr     fast     -0.0032       0.0068          -0.0096         -0.0133         -0.0101         0.0493          0.106
+shift  slow     -0.0054       -0.0576         0.0541          -0.0305         -0.0387         0.0768          0.385
+shift  typ      -0.0051       -0.0210         0.0195          -0.0192         -0.0208         0.0578          0.238
+shift  fast     -0.0032       0.0147          -0.0157         -0.0108         -0.0102         0.0448          0.152
+=====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
+
+The bound of each of those arcs was, at slow, fast: loaded clock to
+output 0.0083 and 0.0079, driven setup and hold 0.197 and 0.089, driven
+clock to output 0.054 and 0.027, driven clock tree path 0.048 and 0.020,
+and earliest clock to output 0.84 and 0.35. The last column is 5% of data
+plus clock delay of the worst setup or hold arc (``s_axi_wvalid`` in hr
+and lr, ``aresetn`` in shift). For hold at a chip register behind an
+output, allow the earliest change to come up to the "Earliest clock to
+output" figure before the model's delay. No change comes before the mean
+clock arrival at the block's registers.
+
+Each new check was seen to fail on a bad input. A copy of
+``tcr_top_hr_fast_1p32V_m40C.sdc`` with the north input minimum delay set
+to -1.0 ns gave ``hold slack is -1.627 ns`` and ``FAIL``. A copy of the hr
+fast model with the rising setup arc of ``smp_valid`` moved by 5 ps, timed
+in a model session and compared with the flat figures, failed on that arc
+under ideal and loaded conditions (difference 0.0050 ns against a bound of
+0.00004 ns). Under driven conditions the 5 ps stayed within the bound,
+which is why the ideal comparison is the one that proves the model.
+
 Modes and constraints
 ---------------------
 
-``tcr_top_hr.sdc``, ``tcr_top_lr.sdc`` and ``tcr_top_shift.sdc`` are the
-mode files in ``constraints/`` with ``constraints/tcr_common.sdc`` written
-in where each mode file sources it. They source no file and call no
+Each ``tcr_top_MODE_CORNER.sdc`` is the mode's file in ``constraints/``
+with ``constraints/tcr_common.sdc`` written in where the mode file sources
+it. Read the file of the corner that you time. They source no file and call no
 procedure, and serve a flat timing run of the block from ``tcr_top.v`` and
 the SPEF. The constraints document gives the reasons for every clock, case
 analysis and exception.
@@ -277,13 +399,13 @@ mean clock arrival at the block's registers. In the hand-off files every
 port delay is a plain number against its clock instead. An input's number
 is its budget plus the clock's mean arrival, and an output's number its
 budget less the mean arrival. The procedure also propagated every clock,
-which a ``set_propagated_clock`` command now does. The numbers are those
-of the slow corner, and each group of delays is headed by a comment with
-the figures of all three corners.
+which a ``set_propagated_clock`` command now does. The numbers come from
+the clock arrivals at the file's own corner, and each group of delays is
+headed by a comment with that arrival.
 
-These are the mean clock arrivals at the block's registers on the run-4
-database, in ns, each measured in a session of its own corner as sign-off
-does:
+These are the mean clock arrivals at the block's registers on the rebuilt
+Release 1.0 database, in ns, each measured in a session of its own corner
+as sign-off does:
 
 =====  ============  =====  =====  =====
 Mode   Clock         slow   typ    fast
@@ -299,9 +421,9 @@ shift  ``scan_clk``  2.233  1.404  0.954
 timer adds its arrival there to every port delay on ``clk_core``. The
 numbers on ``clk_core`` therefore hold the mean arrival less that arrival:
 1.836 ns at slow, 1.163 ns at typ and 0.788 ns at fast in hr, and within
-1 ps of those in lr.
-To time the block at typ or fast with the hand-off files, replace the
-amount in each port delay by that corner's.
+1 ps of those in lr. A file with the slow corner's numbers, read at the
+fast corner, would set every input minimum delay about 1.05 ns late and so
+pass hold paths that miss.
 
 With a reference register, the timer took that register's late arrival
 for ``-max`` and its early arrival for ``-min``, while the plain numbers
@@ -437,8 +559,9 @@ What was not checked on the block
 
 - The kit's density rules. Metal fill is the chip's, so the block's GDS
   holds no fill and the sign-off DRC runs without the density deck.
-- No model was compared with flat timing of the block, and no chip-level
-  run has read the abstract, the models or the SPEF.
+- No chip-level run has read the abstract, the models or the SPEF. The
+  models were compared with flat timing of the block alone, with zero port
+  delays, and without derates.
 - The block's own drop assumes ideal supplies at its TopMetal1 pins, so
   the chip's drop to those pins is not in it.
 
