@@ -274,20 +274,22 @@ clean-flow:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early $(ECO) $(RELEASE_RTL)
 
 # Hand-off views. One session writes the layout, abstract, netlists and
-# parasitics. Each mode then gets a timing model at each corner, each in a
-# session of its own, and constraints with every port delay resolved to a
-# number, from the clock arrivals that a session at each corner measures.
+# parasitics. Each mode then gets a timing model and constraints at each
+# corner, each from a session that loads that corner alone, and every model
+# is compared with flat timing of the block.
 VIEWS := $(BUILD)/views
 VIEW_MODES := hr lr shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 VIEW_MODEL_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_model_$(mode).sdc)
-VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(mode)_$(corner).lib))
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_top_$(mode).sdc)
-VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(REPORTS)/check_view_sdc_$(mode).txt) $(REPORTS)/check_view_pins.txt
+VIEW_MODELS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).lib)
+VIEW_CONSTRAINTS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).sdc)
+VIEW_CHECKS := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/check_view_sdc_$(pair).txt) $(REPORTS)/check_view_pins.txt \
+    $(REPORTS)/compare_models.txt
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
-.PHONY: views views-commit
+.PHONY: views views-commit compare-models
 
 $(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS),)
@@ -323,20 +325,22 @@ $(REPORTS)/view_arrival_%.txt: $(STAMPS)/view_arrival_%.sha
 	$(OPENROAD) -log $(LOGS)/view_arrival_$*.log flow/views_arrival.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/view_arrival_$*.log; exit 1; }
 
-# Hand-off constraints of one mode
-$(STAMPS)/view_sdc_%.sha: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/view_arrival_%_$(corner).txt) FORCE
-	$(call stamp,view_sdc_$*,$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/view_arrival_$*_$(corner).txt) constraints/tcr_$*.sdc $(SDC_COMMON) flow/views_sdc.tcl,)
+# Hand-off constraints of one mode at one corner
+$(STAMPS)/view_sdc_%.sha: $(REPORTS)/view_arrival_%.txt FORCE
+	$(call stamp,view_sdc_$*,$(REPORTS)/view_arrival_$*.txt constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) flow/views_sdc.tcl,)
 $(VIEWS)/tcr_top_%.sdc: $(STAMPS)/view_sdc_%.sha
 	@echo "make: hand-off constraints $*"
-	@MODE=$* ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
+	@MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
 
-# Read each mode's hand-off constraints on the hand-off netlist
+# Read each hand-off constraint file on the hand-off netlist at its own corner
 $(STAMPS)/check_view_sdc_%.sha: $(VIEWS)/tcr_top_%.sdc FORCE
-	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_slow_1p08V_125C.spef scripts/check_view_sdc.tcl $(SETTINGS),)
+	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_corner,$*).spef scripts/check_view_sdc.tcl $(SETTINGS),)
 $(REPORTS)/check_view_sdc_%.txt: $(STAMPS)/check_view_sdc_%.sha
 	@echo "make: hand-off constraints $* on the netlist"
-	@SDC=$(VIEWS)/tcr_top_$*.sdc VIEWS=$(VIEWS) $(OPENROAD) -log $(LOGS)/check_view_sdc_$*.log scripts/check_view_sdc.tcl > /dev/null \
-	; status=$$?; grep -E "^(check view sdc|worst slack|PASS|FAIL)" $(LOGS)/check_view_sdc_$*.log > $@; grep -E "^(check view sdc: [0-9]|PASS|FAIL)" $@; exit $$status
+	@SDC=$(VIEWS)/tcr_top_$*.sdc CORNER=$(call view_corner,$*) VIEWS=$(VIEWS) \
+	$(OPENROAD) -log $(LOGS)/check_view_sdc_$*.log scripts/check_view_sdc.tcl > /dev/null \
+	; status=$$?; grep -E "^(check view sdc|worst slack|PASS|FAIL)" $(LOGS)/check_view_sdc_$*.log > $@; \
+	grep -E "^(check view sdc: [0-9]|worst slack|PASS|FAIL)" $@; exit $$status
 
 # Compare the abstract's pins with every model's
 $(STAMPS)/check_view_pins.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODELS) FORCE
@@ -345,6 +349,35 @@ $(REPORTS)/check_view_pins.txt: $(STAMPS)/check_view_pins.sha
 	@echo "make: abstract pins against the timing models"
 	@tclsh scripts/check_view_pins.tcl $(VIEWS)/tcr_top.lef $(VIEW_MODELS) > $@ || { cat $@; exit 1; }
 	@tail -1 $@
+
+# Port arcs of the flat block at one mode and corner
+$(STAMPS)/arc_flat_%.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODEL_SDC) FORCE
+	$(call stamp,arc_flat_$*,$(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_corner,$*).spef $(VIEWS)/tcr_model_$(call view_mode,$*).sdc scripts/arc_figures.tcl $(SETTINGS),)
+$(REPORTS)/arc_flat_%.txt: $(STAMPS)/arc_flat_%.sha
+	@echo "make: flat port arcs $*"
+	@FROM=flat VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	$(OPENROAD) -log $(LOGS)/arc_flat_$*.log scripts/arc_figures.tcl \
+	| grep --line-buffered "^arc figures: wrote" || { tail -20 $(LOGS)/arc_flat_$*.log; exit 1; }
+
+# Port arcs of one timing model, timed as a macro
+$(STAMPS)/arc_model_%.sha: $(VIEWS)/tcr_top_%.lib $(VIEW_MODEL_SDC) FORCE
+	$(call stamp,arc_model_$*,$(VIEWS)/tcr_top_$*.lib $(VIEWS)/tcr_top.lef $(VIEWS)/tcr_top.v $(VIEWS)/tcr_model_$(call view_mode,$*).sdc scripts/arc_figures.tcl $(SETTINGS),)
+$(REPORTS)/arc_model_%.txt: $(STAMPS)/arc_model_%.sha
+	@echo "make: model port arcs $*"
+	@FROM=model MODEL=$(VIEWS)/tcr_top_$*.lib VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	$(OPENROAD) -log $(LOGS)/arc_model_$*.log scripts/arc_figures.tcl \
+	| grep --line-buffered "^arc figures: wrote" || { tail -20 $(LOGS)/arc_model_$*.log; exit 1; }
+
+# Every model against flat timing
+ARC_FIGURES := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/arc_flat_$(pair).txt $(REPORTS)/arc_model_$(pair).txt)
+$(STAMPS)/compare_models.sha: $(ARC_FIGURES) $(VIEW_MODELS) FORCE
+	$(call stamp,compare_models,$(ARC_FIGURES) $(VIEW_MODELS) scripts/compare_models.tcl,)
+$(REPORTS)/compare_models.txt: $(STAMPS)/compare_models.sha
+	@echo "make: timing models against flat timing"
+	@tclsh scripts/compare_models.tcl $(LOGS)/compare_models.txt $(foreach pair,$(VIEW_PAIRS),$(pair) $(REPORTS)/arc_flat_$(pair).txt \
+	$(REPORTS)/arc_model_$(pair).txt $(VIEWS)/tcr_top_$(pair).lib) | grep -E "^(compare models|PASS|FAIL|\S+: FAIL)"
+	@cp $(LOGS)/compare_models.txt $@
+compare-models: $(REPORTS)/compare_models.txt
 
 views: $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(VIEW_CHECKS)
 
