@@ -291,11 +291,11 @@ view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 .PHONY: views views-commit compare-models
 
-$(STAMPS)/views.sha: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
-	$(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS),)
+$(STAMPS)/views.sha: $(FINAL)/final.odb $(FINAL)/final.gds FORCE
+	$(call stamp,views,$(FINAL)/final.odb $(FINAL)/final.gds flow/views.tcl $(SETTINGS),)
 $(VIEWS)/tcr_top.lef: $(STAMPS)/views.sha
 	@echo "make: views"
-	@IN=$(BUILD)/final.odb GDS=$(BUILD)/final.gds OUT=$(VIEWS) $(OPENROAD) -log $(LOGS)/views.log flow/views.tcl \
+	@IN=$(FINAL)/final.odb GDS=$(FINAL)/final.gds OUT=$(VIEWS) $(OPENROAD) -log $(LOGS)/views.log flow/views.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/views.log; exit 1; }
 $(VIEWS)/tcr_top.gds $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top.pg.v: $(VIEWS)/tcr_top.lef
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(corner).spef): $(VIEWS)/tcr_top.lef
@@ -309,19 +309,19 @@ $(VIEWS)/tcr_model_%.sdc: $(STAMPS)/view_model_sdc_%.sha
 
 # Timing model of one mode at one corner, named MODE_CORNER
 $(STAMPS)/view_lib_%.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODEL_SDC) FORCE
-	$(call stamp,view_lib_$*,$(BUILD)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef $(VIEWS)/tcr_model_$(call view_mode,$*).sdc flow/timing_model.tcl $(SETTINGS),)
+	$(call stamp,view_lib_$*,$(FINAL)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef $(VIEWS)/tcr_model_$(call view_mode,$*).sdc flow/timing_model.tcl $(SETTINGS),)
 $(VIEWS)/tcr_top_%.lib: $(STAMPS)/view_lib_%.sha
 	@echo "make: timing model $*"
-	@IN=$(BUILD)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	@IN=$(FINAL)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	$(OPENROAD) -log $(LOGS)/timing_model_$*.log flow/timing_model.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
 
 # Mean clock arrival at the registers of one mode at one corner
 $(STAMPS)/view_arrival_%.sha: $(VIEWS)/tcr_top.lef FORCE
-	$(call stamp,view_arrival_$*,$(BUILD)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl $(SETTINGS),)
+	$(call stamp,view_arrival_$*,$(FINAL)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl $(SETTINGS),)
 $(REPORTS)/view_arrival_%.txt: $(STAMPS)/view_arrival_%.sha
 	@echo "make: clock arrival $*"
-	@IN=$(BUILD)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	@IN=$(FINAL)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
 	$(OPENROAD) -log $(LOGS)/view_arrival_$*.log flow/views_arrival.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/view_arrival_$*.log; exit 1; }
 

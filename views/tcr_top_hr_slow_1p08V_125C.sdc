@@ -56,13 +56,13 @@ set_output_delay -clock clk_core -max 1.164 $south_outputs
 set_output_delay -clock clk_core -min -1.836 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 2.252 ns.
+# Delays on aclk count from its mean arrival at the registers, 2.253 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 9.752 $axi_inputs
-set_input_delay -clock aclk -min 2.252 $axi_inputs
-set_output_delay -clock aclk -max 5.248 $axi_outputs
-set_output_delay -clock aclk -min -2.252 $axi_outputs
+set_input_delay -clock aclk -max 9.753 $axi_inputs
+set_input_delay -clock aclk -min 2.253 $axi_inputs
+set_output_delay -clock aclk -max 5.247 $axi_outputs
+set_output_delay -clock aclk -min -2.253 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.

@@ -56,13 +56,13 @@ set_output_delay -clock clk_core -max 1.837 $south_outputs
 set_output_delay -clock clk_core -min -1.163 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 1.426 ns.
+# Delays on aclk count from its mean arrival at the registers, 1.427 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 8.926 $axi_inputs
-set_input_delay -clock aclk -min 1.426 $axi_inputs
-set_output_delay -clock aclk -max 6.074 $axi_outputs
-set_output_delay -clock aclk -min -1.426 $axi_outputs
+set_input_delay -clock aclk -max 8.927 $axi_inputs
+set_input_delay -clock aclk -min 1.427 $axi_inputs
+set_output_delay -clock aclk -max 6.073 $axi_outputs
+set_output_delay -clock aclk -min -1.427 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.

@@ -47,22 +47,22 @@ set_propagated_clock [all_clocks]
 # The timer adds the 0.379 ns at which clk_core leaves its own pin, so the
 # numbers below hold the difference, 1.836 ns.
 set north_inputs [get_ports {smp_* sym_ready}]
-set_input_delay -clock clk_core -max 6.336 $north_inputs
+set_input_delay -clock clk_core -max 6.337 $north_inputs
 set_input_delay -clock clk_core -min 1.836 $north_inputs
 
 # South edge
 set south_outputs [get_ports {sym_data* sym_mark sym_valid}]
-set_output_delay -clock clk_core -max 2.164 $south_outputs
+set_output_delay -clock clk_core -max 2.163 $south_outputs
 set_output_delay -clock clk_core -min -1.836 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 2.252 ns.
+# Delays on aclk count from its mean arrival at the registers, 2.253 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 12.252 $axi_inputs
-set_input_delay -clock aclk -min 2.252 $axi_inputs
-set_output_delay -clock aclk -max 7.748 $axi_outputs
-set_output_delay -clock aclk -min -2.252 $axi_outputs
+set_input_delay -clock aclk -max 12.253 $axi_inputs
+set_input_delay -clock aclk -min 2.253 $axi_inputs
+set_output_delay -clock aclk -max 7.747 $axi_outputs
+set_output_delay -clock aclk -min -2.253 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.
