@@ -265,6 +265,13 @@ The tree columns come from the clock report on run 4's tree database
 SRAM clock pins were balanced, the routed layout gave a skew over every
 sink of 0.853 ns in hr, with the SRAM clock pins from 1.539 ns.
 
+Release 1.1 keeps this tree. Its functional ECO adds seven logic cells
+and no clock cell, and the clock report on its routed database (run 5,
+``build/eco/final.odb``) gave the routed figures of the table again, to
+the picosecond, in hr and in lr. Its sign-off run gave the slack of the
+next table again too, except setup at the fast corner in hr, which is
+2.863 ns.
+
 The whole sign-off run on the same layout, extracted with 12% more
 capacitance at the slow corner and 12% less at the fast corner, passed
 its clock check in every mode and gave the worst slack below (ns).

@@ -40,8 +40,11 @@ east   18     y 190.2 to 670.6               ``scan_in[7:0]``, ``scan_out[7:0]``
 Views
 -----
 
-``make views`` writes the hand-off views of ``build/final.odb`` and
-``build/final.gds`` into ``build/views/``. Plain ``make`` builds them too,
+``make views`` writes the hand-off views of the final database and GDS
+into ``build/views/``. For Release 1.1 these are the ECO's,
+``build/eco/final.odb`` and ``build/eco/final.gds``, and for a layout
+built with ``NEW_LAYOUT=1`` they are ``build/final.odb`` and
+``build/final.gds``. Plain ``make`` builds them too,
 after the whole flow when the final database is missing. ``BUILD=FOLDER``
 moves the build, and ``FLOW_THREADS`` sets the threads of each session.
 ``make views-commit`` builds the views and copies the ones that you read
@@ -107,7 +110,7 @@ analysis swapped stopped with FLW-0073 (46 arcs lacking), and one whose
 constraints named a port ``a_clk`` stopped with FLW-0074. Each ended with
 a non-zero exit.
 
-From the rebuilt Release 1.0 database the constraint check found these.
+From run 5's database (Release 1.1) the constraint check found these.
 Each hold figure includes the 50 ps of hold uncertainty.
 
 =====  ===================  ===========  ===========  ==========================
@@ -116,7 +119,7 @@ Mode   Corner               Worst setup  Worst hold   Listed by ``check_setup``
 =====  ===================  ===========  ===========  ==========================
 hr     ``slow_1p08V_125C``  0.017        0.243        3 bounded, 8 false paths
 hr     ``typ_1p20V_25C``    2.296        0.129        3 bounded, 8 false paths
-hr     ``fast_1p32V_m40C``  2.844        0.049        3 bounded, 8 false paths
+hr     ``fast_1p32V_m40C``  2.829        0.049        3 bounded, 8 false paths
 lr     ``slow_1p08V_125C``  2.402        0.243        3 bounded, 8 false paths
 lr     ``typ_1p20V_25C``    2.830        0.129        3 bounded, 8 false paths
 lr     ``fast_1p32V_m40C``  3.084        0.049        3 bounded, 8 false paths
@@ -335,8 +338,8 @@ from what the model leaves out:
   flat timing. The comparison runs without derates and reports that
   amount, which you must add as margin on the block's input paths.
 
-These are the worst differences, model less flat, in ns, from the rebuilt
-Release 1.0 database. Under ideal conditions no difference exceeded
+These are the worst differences, model less flat, in ns, from run 5's
+database (Release 1.1). Under ideal conditions no difference exceeded
 0.07 ps in any class except the earliest clock-to-output path.
 
 =====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
@@ -345,12 +348,12 @@ Mode   Corner   Loaded clock  Driven setup    Driven hold     Driven clock    Dr
 =====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
 hr     slow     -0.0054       -0.0550         0.0503          -0.0434         -0.0387         0.0805          0.252
 hr     typ      -0.0051       -0.0208         0.0180          -0.0256         -0.0208         0.0604          0.157
-hr     fast     -0.0032       0.0068          -0.0097         -0.0133         -0.0102         0.0468          0.106
+hr     fast     -0.0032       0.0068          -0.0097         -0.0132         -0.0102         0.0468          0.106
 lr     slow     -0.0054       -0.0550         0.0503          -0.0443         -0.0389         0.0915          0.252
 lr     typ      -0.0051       -0.0208         0.0180          -0.0259         -0.0208         0.0659          0.157
 lr     fast     -0.0032       0.0068          -0.0096         -0.0133         -0.0101         0.0493          0.106
-shift  slow     -0.0054       -0.0576         0.0541          -0.0305         -0.0387         0.0768          0.385
-shift  typ      -0.0051       -0.0210         0.0195          -0.0192         -0.0208         0.0578          0.238
+shift  slow     -0.0054       -0.0576         0.0541          -0.0304         -0.0387         0.0768          0.385
+shift  typ      -0.0051       -0.0210         0.0195          -0.0192         -0.0208         0.0579          0.238
 shift  fast     -0.0032       0.0147          -0.0157         -0.0108         -0.0102         0.0448          0.152
 =====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
 
@@ -403,17 +406,17 @@ which a ``set_propagated_clock`` command now does. The numbers come from
 the clock arrivals at the file's own corner, and each group of delays is
 headed by a comment with that arrival.
 
-These are the mean clock arrivals at the block's registers on the rebuilt
-Release 1.0 database, in ns, each measured in a session of its own corner
+These are the mean clock arrivals at the block's registers on run 5's
+database (Release 1.1), in ns, each measured in a session of its own corner
 as sign-off does:
 
 =====  ============  =====  =====  =====
 Mode   Clock         slow   typ    fast
 =====  ============  =====  =====  =====
 hr     ``clk_core``  2.216  1.398  0.946
-hr     ``aclk``      2.252  1.426  0.973
+hr     ``aclk``      2.253  1.427  0.973
 lr     ``clk_core``  2.215  1.397  0.945
-lr     ``aclk``      2.252  1.426  0.973
+lr     ``aclk``      2.253  1.427  0.973
 shift  ``scan_clk``  2.233  1.404  0.954
 =====  ============  =====  =====  =====
 
@@ -523,7 +526,7 @@ to each gate that a block output drives.
 Power and static drop
 ---------------------
 
-The sign-off power figure is 75.7 mW at the slow corner in hr (run 4):
+The sign-off power figure is 75.7 mW at the slow corner in hr (run 5):
 30.9 mW in the clock network, 38.4 mW in the registers, 4.1 mW in the
 logic and 2.4 mW in the SRAMs, with 13 uW of leakage. The activity comes
 from the testbench's workload run, which sweeps Doppler hypotheses over
@@ -533,7 +536,7 @@ figure as an estimate for the chip's supply budget.
 
 The sign-off ``ir`` check feeds the grid as ideal supplies at the block's
 TopMetal1 pin shapes (165 of VDD and 168 of VSS) and found 0.89 mV of
-static drop on the worst rail at that power, 0.074% of 1.2 V (run 4). Of
+static drop on the worst rail at that power, 0.074% of 1.2 V (run 5). Of
 the specification's 2.5% per rail (30 mV), the block therefore takes less
 than 1 mV and leaves 29.1 mV, about 97%, to the chip's grid between its
 bumps and the block's TopMetal1 pins. That figure assumes that every
@@ -568,8 +571,14 @@ What was not checked on the block
 Status
 ------
 
-The views of Release 1.0 come from run 4, one ``make signoff`` from a
-clean checkout that ended in SIGNOFF PASS with every project check
-passing. ``signoff run --release`` on the same build ended in SIGNOFF
-PASS too. The committed text views in ``views/`` equal the ones that run
-built, which the sign-off ``rebuilt`` check confirms on every run.
+The views of Release 1.1 come from run 5, one ``make signoff`` from a
+clean checkout that rebuilt Release 1.0's layout, made the STATE change
+on it as a functional ECO and wrote the views of the result. The
+abstract is the same file as Release 1.0's, since the ECO keeps the
+outline, the pins and every placed cell. The timing models moved by at
+most 36 ps, on the clock-to-output arc of ``s_axi_rdata[5]`` at the slow
+corner. The ECO changed the wires of 25 nets and of no other: the 23
+that it touched, and a gated clock leaf of two Doppler registers and one
+logic net that the router took up beside them. The committed text views in ``views/`` equal the
+ones that run 5 built, which the sign-off ``rebuilt`` check confirms on
+every run.

@@ -493,11 +493,11 @@ no exclusion. ``coverage/uncovered.txt`` in the run's folder lists the
 sequencer's handling of a stop and of blocks that are not consecutive at
 a dwell of two.
 
-Gate-level runs (``signoff run --only gatesim``) have not been made on a
-netlist of the current RTL. On the synthesized netlist of an earlier
-RTL, an earlier version of the ``workload``, ``lowrate``, ``bankedge``,
-``strong`` and ``registers`` runs passed from three random starts and
-from all ones. The final netlist did not exist yet.
+The sign-off ``gatesim`` check runs every run on the synthesized netlist
+of the RTL (``build/eco/1_synth.v``) and on the final netlist of the
+ECO's layout, from three random starts and from all ones, with the
+cells' Liberty functions and no delays. In run 5 all eleven runs passed
+on both netlists (22 of 22 items), ``state`` among them.
 
 Mutants
 ~~~~~~~
@@ -664,7 +664,8 @@ What is not covered
   run on the RTL with the hand-over change, with ENABLE cleared in track,
   STATE stayed at 3 and beats kept coming, because tracking stops only
   when acquisition runs or lock is lost.
-- The ``state`` run has not been run at gate level.
+- The ``state`` run has been run at gate level without delays only, as
+  every run is. No read is landed with the final netlist's delays.
 
 Mode-switch simulation
 ----------------------
@@ -672,8 +673,8 @@ Mode-switch simulation
 ``make mode-switch`` checks the mode-switch targets of the specification
 ("Glitch-free multiplexer" and "Clock-loss clear") on the final netlist
 with its delays. ``scripts/mode_switch.sh`` writes the netlist and SDF of
-``build/final.odb``, and the testbench ``tests/mode_switch/tb_mode_switch.v``
-makes 108 switches in Icarus while AXI traffic runs. The first 100 are
+the final database (``build/eco/final.odb`` for Release 1.1), and the
+testbench ``tests/mode_switch/tb_mode_switch.v`` makes 108 switches in Icarus while AXI traffic runs. The first 100 are
 between running clocks at random phases of both inputs, and the last
 eight are away from a clock stopped high or low. The testbench measures
 every ``clk_core`` phase at the output of the scan test multiplexer, and

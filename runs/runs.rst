@@ -15,4 +15,8 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
 2    4223295  GDS        -0.028       -0.028       -0.030 shift fast  not kept  0 router, 103 deck  927,659          02_first_full_pass.rst
 3    dd3ddef  GDS        +0.352       0.000        +0.041 fast        0         0 router, 0 deck    933,474          03_eco_and_signoff.rst
 4    1f3db6d  GDS        +0.170       0.000        +0.071 fast        0         0 router, 0 deck    934,674          04_clean_signoff.rst
+5    8c6b471  ECO, GDS   +0.170       0.000        +0.071 fast        0         0 router, 0 deck    934,755          05_state_eco.rst
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================
+
+Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
+global route and overflow are run 4's.
