@@ -1,5 +1,5 @@
 Run 5: Release 1.1, the STATE change as a functional ECO
-=======================================================
+========================================================
 
 Run 5 is one ``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 8c6b471, with
@@ -110,7 +110,39 @@ Release 1.0 against Release 1.1
 
 Release 1.0's figures are run 4's, Release 1.1's run 5's.
 
-RUN5_TABLE
+=========================================  ===========================  ===========================
+Figure                                     Release 1.0 (run 4)          Release 1.1 (run 5)
+=========================================  ===========================  ===========================
+Setup, slow, hr / lr (ns)                  +0.170 / +2.437              +0.170 / +2.437
+Recovery of ``aresetn``, shift slow (ns)   +1.102                       +1.102
+Setup, typ, hr / lr / shift (ns)           +2.303 / +2.856 / +2.856     +2.303 / +2.856 / +2.856
+Setup, fast, hr / lr / shift (ns)          +2.865 / +3.100 / +3.100     +2.863 / +3.100 / +3.100
+Hold, slow / typ / fast, every mode (ns)   +0.285 / +0.159 / +0.071     +0.285 / +0.159 / +0.071
+Port budgets                               met                          met
+Insertion delay, hr / lr (ns)              2.397 / 2.400                2.397 / 2.400
+Skew over every sink, hr / lr (ns)         0.269 / 0.269                0.269 / 0.269
+clk_core to aclk skew, hr / lr (ns)        0.231 / 0.228                0.231 / 0.228
+Mode-switch pulse, slow, high / low (ns)   3.829 / 3.689                3.829 / 3.689
+Mode-switch pulse, fast, high / low (ns)   3.789 / 3.729                3.789 / 3.729
+Switch, slow / fast (old / new cycles)     3.06 / 3.02, 3.01 / 3.01     3.06 / 3.02, 3.01 / 3.01
+From a stopped clock (new cycles)          12.42 / 12.62                12.42 / 12.62
+Die area (um2), outline                    2,841,989, 4.000:1           2,841,989, 4.000:1
+Final utilization                          57.3%                        57.3%
+Layers                                     Metal2 to Metal5 signals     Metal2 to Metal5 signals
+Static IR drop, worst rail                 0.074% (0.89 mV)             0.074% (0.89 mV)
+Power (mW)                                 75.70                        75.70
+DRC markers, extra rules included          0                            0
+LVS faults                                 0                            0
+Antenna violations                         0                            0
+Logic cells / synthesized cells            31,505 / 37,823              31,536 / 37,853
+Cell area (um2)                            934,674                      934,755
+Wire length (um)                           2.238e6                      2.242e6
+Mutants, all / control                     26 of 30 / 20 of 20          26 of 30 / 20 of 20
+Coverage, lines / branches                 98.3% / 96.4%                98.3% / 96.4%
+Bench runs                                 10                           11 (21.0 s of simulation)
+Largest model arc change (ns)              \-                           0.036, ``s_axi_rdata[5]``
+                                                                        clock to output, slow
+=========================================  ===========================  ===========================
 
 Hand-off views
 --------------
