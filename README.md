@@ -117,7 +117,9 @@ release run are recorded in
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
   signs the block off.
 - Yosys 0.69 with read_slang, OpenROAD 26Q2, Verilator 5, Icarus Verilog
-  13, KLayout 0.30, Python 3 with NumPy.
+  13, KLayout 0.30, Python 3 with NumPy, and GNU patch, which rebuilds
+  Release 1.0's RTL for the layout (`.ci/run` installs it if it is
+  missing).
 - The IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts in
   `$FLOW_HOME` (its IHP platform files are read in place).
 
