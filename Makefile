@@ -129,7 +129,7 @@ scan: $(BUILD)/7_scan.odb
 
 # Shift a pattern through every chain of the stitched netlist
 scan-shift: $(BUILD)/7_scan.odb
-	@BUILD=$(BUILD) scripts/scan_shift.sh
+	@BUILD=$(BUILD) FINAL_ODB=$(FINAL)/final.odb scripts/scan_shift.sh
 
 # Clock tree, routing and finishing, which read both corners
 CORNER_STAGE := flow/open_corners.tcl $(SETTINGS)

@@ -20,9 +20,10 @@ mkdir -p "$work"
 start=$SECONDS
 
 # Write the stitched netlist, from the final database once it exists
+final=${FINAL_ODB:-$build/final.odb}
 database=$build/7_scan.odb
-if [ -f "$build/final.odb" ]; then
-    database=$build/final.odb
+if [ -f "$final" ]; then
+    database=$final
 fi
 echo "scan_shift: writing the netlist of $database"
 IN=$database OUT=$work/netlist.v CHAINS=$chains BROKEN=$broken \
