@@ -46,8 +46,8 @@ Start database
 --------------
 
 The flow's synthesis reads a copy of ``rtl/`` with the patch taken back.
-That synthesis gave a netlist byte-identical to the one of the Release
-1.0 RTL, and the flow gave a ``final.def`` whose digest the ECO stage
+On the development build that synthesis gave a netlist byte-identical to
+the one of the Release 1.0 RTL. In run 5 the flow gave a ``final.def`` whose digest the ECO stage
 compares with ``eco/release_1_0.sha256`` before it starts::
 
     make: start is Release 1.0's layout, final.def sha256 5147bd86f9141568e50360f7229d42dc990621b36a9efbfa514adeb8b76327a1
@@ -55,8 +55,8 @@ compares with ``eco/release_1_0.sha256`` before it starts::
 On the development build the GDS and the netlist of that layout had the
 sizes of Release 1.0's views (53,974,908 and 6,380,130 bytes), and the
 views written from it gave an abstract and nine timing models
-byte-identical to those committed with Release 1.0. The flow to GDS took
-40 minutes at 8 threads.
+byte-identical to those committed with Release 1.0. Run 5's ECO gave a
+``final.def`` byte-identical to the development build's.
 
 The ECO
 -------
@@ -84,7 +84,8 @@ nets whose pins changed are routed again::
     finish: 0 antenna violations after repair round 1
 
 The finishing stage of the flow then repaired one antenna, put the fill
-back and wrote the GDS. The ECO and its finishing took 15 minutes.
+back and wrote the GDS. The ECO and its finishing took 10 minutes in
+run 5.
 Before it was written this way, on the scan-stitched database, the
 patched netlist passed ``equiv`` against the synthesis of the new RTL (6
 of 6 items, 18 s) and the unpatched one failed on ``xfer_rdata[0]`` and
@@ -103,7 +104,59 @@ The sign-off command's ``frozen`` check on run 5::
             pass placement: 0 changes
     figures: cells_added=7 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=25
 
-RUN5_SIGNOFF_LINES
+The whole sign-off run came from the ``make signoff`` target with ``-j 8
+--record``, and its last lines were::
+
+    PASS  frozen       5 of 5 items passed, 282 s
+    PASS  lvs          12 of 12 items passed, 936 s
+    PASS  equiv        6 of 6 items passed, 956 s
+    PASS  rtl          6 of 6 items passed, 2052 s
+    PASS  gatesim      22 of 22 items passed, 2139 s
+    PASS  mutants      2 of 2 items passed, 2584 s
+    PASS  drc          3 of 3 items passed, 4197 s
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 35 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tcr: 32 passed; not applicable: levels, record
+
+The record that it wrote equals ``runs/signoff.csv`` of commit 8c6b471,
+which an ``--only ... --record`` run on the development build had
+renewed, so the clone stayed unchanged. The project's own checks then
+passed::
+
+    mode switch slow: narrowest high 3.829 ns, low 3.689 ns, switch 3.06 old and 3.02 new cycles, 12.42 new cycles from a stopped clock, PASS
+    mode switch fast: narrowest high 3.789 ns, low 3.729 ns, switch 3.01 old and 3.01 new cycles, 12.62 new cycles from a stopped clock, PASS
+    reset xcheck: passed
+    outline: every target met
+    clock report hr: clk_core insertion delay       2.397 ns  target under 2.700 ns  PASS
+    clock report hr: clk_core skew, every sink      0.269 ns  target under 0.600 ns  PASS
+    clock report hr: clk_core to aclk skew          0.231 ns  target under 0.500 ns  PASS
+    clock report lr: clk_core insertion delay       2.400 ns  target under 2.700 ns  PASS
+    clock report lr: clk_core skew, every sink      0.269 ns  target under 0.600 ns  PASS
+    clock report lr: clk_core to aclk skew          0.228 ns  target under 0.500 ns  PASS
+    scan_shift: 8 passed, 0 failed
+    make: signoff passed
+
+The scan shift of that run wrote its netlist from ``build/final.odb``,
+which in a Release 1.1 build is the start database, not the ECO's.
+Commit 8bbced2 gives the script the final database that make names, and
+``make scan-shift`` on run 5's build then shifted the chains of
+``build/eco/final.odb``: 8 passed, 0 failed.
+
+The whole ``make signoff`` took 2 hours 28 minutes: 41 minutes to
+Release 1.0's GDS, 10 minutes for the ECO and its finishing, 20 minutes
+for the views and their checks, 71 minutes of sign-off (the DRC deck
+with the extra rules 70 of them) and 6 minutes of the project's checks.
+
+``signoff run signoff/tcr.toml --release -j 6`` on run 5's build, from
+the same commit, started once the views were built and ran beside the
+sign-off run of ``make signoff``. It took 41 minutes and ended in::
+
+    PASS  faults       1 of 1 items passed, 35 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tcr: 33 passed; not applicable: levels
 
 Release 1.0 against Release 1.1
 -------------------------------

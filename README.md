@@ -65,8 +65,14 @@ two STATE bits of the read data, with only the touched nets routed again.
 
 | Run | Command | Verdict |
 |---|---|---|
-| run 5 | `make signoff FLOW_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 8c6b471, empty build folder | SIGNOFF PASS tcr: 31 passed; not applicable: levels, record, and every project check passed |
-| release | `signoff run signoff/tcr.toml --release` on run 5's build, at 8c6b471 | SIGNOFF PASS tcr |
+| run 5 | `make signoff FLOW_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in a clean checkout of 8c6b471, empty build folder | SIGNOFF PASS tcr: 32 passed; not applicable: levels, record, and every project check passed |
+| release | `signoff run signoff/tcr.toml --release -j 6` on run 5's build, at 8c6b471 | SIGNOFF PASS tcr: 33 passed; not applicable: levels |
+
+The record that run 5 wrote equals the committed one. Its scan shift
+read the start database's netlist, so commit 8bbced2 points the script at
+the ECO's database, and `make scan-shift` on run 5's build then passed on
+it. Commits after 8c6b471 change only documents, the CI script and that
+script's input.
 
 Sign-off holds the ECO's database to Release 1.0's: pins, pin order,
 outline, clock tree and placement unchanged (`frozen`), 7 cells added and
