@@ -216,9 +216,14 @@ The worst setup path of the hr slow file is the one of the sign-off run,
 the partial-sum carry chain from ``u_psum.accumulator[1].mag2[0]`` to
 ``u_psum.chain_sum[46]``, with 0.017 ns against sign-off's +0.170 ns.
 Both carry the same 5% derates on cells and nets and the same
-uncertainty. The check times the views' netlist with the views' own
-parasitics and plain port delays, and the cause of the 0.15 ns between
-the two was not traced for this record.
+uncertainty. A report of that path in the check's session, beside
+sign-off's report of it, shows where the 0.15 ns goes. With the views'
+parasitics the launch clock arrives 27 ps later (2.369 against 2.342
+ns), the data path up to the last delay cell takes 127 ps longer
+(arrival 8.899 against 8.745 ns), and the capture clock arrives 30 ps
+earlier (9.592 against 9.622 ns), with 40 ps more reconvergence credit.
+The views' SPEF thus times this block slower than sign-off's own
+extraction. Why the two extractions differ was not traced.
 
 Every model agreed with flat timing of the block within its bound. Under
 ideal conditions (step inputs, no load) no setup, hold, latest

@@ -102,7 +102,9 @@ Open, with reasons in the documents named:
 - The hr setup margin is +0.170 ns, on a carry chain behind two hold
   delay cells, as in Release 1.0 (run 4's record). The ECO did not touch
   it. The hand-off constraint check times the same path with 0.017 ns at
-  the slow corner, and the difference is not traced (run 5's record).
+  the slow corner, because the views' SPEF makes its clocks and data
+  slower than sign-off's extraction does. Why the two extractions differ
+  is not traced (run 5's record).
 - Clearing CONTROL.ENABLE in pull-in or track does not stop tracking, and
   the interface document gives no rule for it
   ([doc/verification.rst](doc/verification.rst), "What is not covered").
