@@ -24,10 +24,18 @@ SDC_HR := constraints/tcr_hr.sdc
 SDC_FLOW := $(SDC_HR) $(SDC_COMMON)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 
+# The flow meets the grade named here, and its constraints take that grade's
+# periods and bounds from the sign-off configuration
+FLOW_GRADE ?= tcr150
+grade_vars = $(shell python3 flow/grade.py signoff/$(1).toml hr)
+GRADE_VARS := $(call grade_vars,$(FLOW_GRADE))
+$(if $(GRADE_VARS),,$(error no constraint variables for $(FLOW_GRADE)))
+$(foreach assignment,$(GRADE_VARS),$(eval export $(assignment)))
+
 # Keep a stamp of the inputs' content, renewed only when it changes
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(STAMPS)/$(1).new
+	@{ sha256sum $(2); echo "$(3) $(GRADE_VARS)"; } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; \
 	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "make: inputs of $(1) changed"; fi
 endef
@@ -41,29 +49,20 @@ define openroad_stage
 	@grep -E "^(floorplan|macros|pins|timing|cts|groute|route|finish)[ :]" $(LOGS)/$(1).log || true
 endef
 
-.PHONY: test-mf all synth units floorplan macros pins grid place scan scan-shift cts groute route eco eco-state gds clock-report timing check-floorplan early ci-flow ci clean-flow FORCE
+.PHONY: test-mf all synth units floorplan macros pins grid place scan scan-shift cts groute route eco gds clock-report timing check-floorplan early ci-flow ci clean-flow FORCE
 all: timing check-floorplan views
 
 FORCE:
 
-# The layout of Release 1.1 is Release 1.0's, changed by the functional ECO
-# below. Its synthesis reads Release 1.0's RTL, which is rtl/ with the
-# change in eco/ taken back. NEW_LAYOUT=1 lays out rtl/ as it stands.
-NEW_LAYOUT ?= 0
-ECO_PATCH := eco/state_handover.patch
-RELEASE_RTL := $(BUILD)/release_1_0
-LAYOUT_RTL := $(if $(filter 1,$(NEW_LAYOUT)),rtl,$(RELEASE_RTL)/rtl)
-FINAL := $(if $(filter 1,$(NEW_LAYOUT)),$(BUILD),$(BUILD)/eco)
+FINAL := $(BUILD)
 FINAL_SYNTH := $(FINAL)/1_synth.v
 
-# Synthesis of the layout's RTL
+# Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,$(RTL) $(ECO_PATCH) flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT) NEW_LAYOUT=$(NEW_LAYOUT))
+	$(call stamp,synth,$(RTL) flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
-	@echo "make: synthesis of $(LAYOUT_RTL) with PMF_COUNT=$(PMF_COUNT)"
-	@if [ "$(NEW_LAYOUT)" != 1 ]; then rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)/rtl \
-	&& cp $(RTL) $(RELEASE_RTL)/rtl/ && patch -s -R -p1 -d $(RELEASE_RTL) < $(ECO_PATCH); fi
-	@RTL_DIR=$(LAYOUT_RTL) NETLIST=$@ REPORTS=$(REPORTS) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	@echo "make: synthesis with PMF_COUNT=$(PMF_COUNT)"
+	@NETLIST=$@ REPORTS=$(REPORTS) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 	@python3 flow/units.py $(REPORTS)/synth_stat.json $(PMF_COUNT) | tee $(REPORTS)/synth_cells.txt
 synth: $(BUILD)/1_synth.v
 
@@ -188,46 +187,6 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call openroad_stage,finish,$(BUILD)/11_eco.odb,$@)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds: $(BUILD)/final.odb
 
-# Release 1.1: the STATE change as a functional ECO on Release 1.0's routed
-# database. The ECO starts only from the layout whose DEF has the digest
-# that Release 1.0's flow gives.
-ECO := $(BUILD)/eco
-ECO_STAGE := flow/eco_state.tcl $(CORNER_STAGE) $(SDC_FLOW)
-
-$(STAMPS)/eco_synth.sha: FORCE
-	$(call stamp,eco_synth,$(RTL) flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT))
-$(ECO)/1_synth.v: $(STAMPS)/eco_synth.sha
-	@echo "make: synthesis of rtl with PMF_COUNT=$(PMF_COUNT)"
-	@mkdir -p $(ECO)/reports
-	@RTL_DIR=rtl NETLIST=$@ REPORTS=$(ECO)/reports yosys -q -l $(LOGS)/eco_synth.log -c flow/synth.tcl
-	@python3 flow/units.py $(ECO)/reports/synth_stat.json $(PMF_COUNT) > $(ECO)/reports/synth_cells.txt
-	@tail -1 $(ECO)/reports/synth_cells.txt
-
-$(STAMPS)/eco_state.sha: $(BUILD)/final.odb FORCE
-	$(call stamp,eco_state,$(BUILD)/final.def eco/release_1_0.sha256 $(ECO_STAGE),)
-$(ECO)/12_eco_state.odb: $(STAMPS)/eco_state.sha
-	@echo "make: eco_state"
-	@digest=$$(sha256sum < $(BUILD)/final.def | cut -d " " -f 1); \
-	if [ "$$digest" != "$$(cut -d " " -f 1 eco/release_1_0.sha256)" ]; then \
-	echo "make: $(BUILD)/final.def is not Release 1.0's layout (sha256 $$digest)"; exit 1; fi; \
-	echo "make: start is Release 1.0's layout, final.def sha256 $$digest"
-	@mkdir -p $(ECO)/reports
-	@IN=$(BUILD)/final.odb OUT=$@ SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/eco_state.log flow/eco_state.tcl > /dev/null \
-	|| { tail -20 $(LOGS)/eco_state.log; exit 1; }
-	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco_state.log
-	@grep -E "^eco_state:" $(LOGS)/eco_state.log | cut -c 1-300
-
-$(STAMPS)/eco_finish.sha: $(ECO)/12_eco_state.odb FORCE
-	$(call stamp,eco_finish,$< flow/finish.tcl $(CORNER_STAGE) $(SDC_FLOW),)
-$(ECO)/final.odb: $(STAMPS)/eco_finish.sha
-	@echo "make: finish after the ECO"
-	@IN=$(ECO)/12_eco_state.odb OUT=$@ SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/eco_finish.log flow/finish.tcl > /dev/null \
-	|| { tail -20 $(LOGS)/eco_finish.log; exit 1; }
-	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco_finish.log
-	@grep -E "^finish[ :]" $(LOGS)/eco_finish.log
-$(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds: $(ECO)/final.odb
-eco-state: $(ECO)/final.gds $(ECO)/1_synth.v
-
 gds: $(FINAL)/final.gds $(FINAL_SYNTH)
 
 # Clock tree targets in hr and lr
@@ -271,7 +230,7 @@ test-mf:
 	tests/mf/run.sh
 
 clean-flow:
-	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early $(ECO) $(RELEASE_RTL)
+	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
 
 # Hand-off views. One session writes the layout, abstract, netlists and
 # parasitics. Each mode then gets a timing model and constraints at each

@@ -1,18 +1,24 @@
 # High-rate mode
 
+# Grade: the clk_hr period, the bound on crossings and, in hr, the aclk period.
+# Setup uncertainty is 3% of each period, rounded up to the picosecond.
+set clk_hr_period $::env(CLK_HR_PERIOD)
+set crossing_bound $::env(CROSSING_BOUND)
+set aclk_period $::env(ACLK_PERIOD)
+
 # Input clocks
-create_clock -name clk_hr -period 7.518 [get_ports clk_hr]
+create_clock -name clk_hr -period $clk_hr_period [get_ports clk_hr]
 create_clock -name clk_lr -period 10.0 [get_ports clk_lr]
-create_clock -name aclk -period 15.036 [get_ports aclk]
-set_clock_uncertainty -setup 0.226 [get_clocks clk_hr]
+create_clock -name aclk -period $aclk_period [get_ports aclk]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $clk_hr_period) / 1000.0}] [get_clocks clk_hr]
 set_clock_uncertainty -setup 0.300 [get_clocks clk_lr]
-set_clock_uncertainty -setup 0.452 [get_clocks aclk]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $aclk_period) / 1000.0}] [get_clocks aclk]
 
 # clk_core is clk_hr through the glitch-free mux. A combinational clock keeps
 # the timer from tracing its latency through the enable flip-flops.
 create_generated_clock -name clk_core -combinational -source [get_ports clk_hr] -master_clock clk_hr \
     [get_pins u_clk_ctrl.u_gfmux.u_merge.u_cell/X]
-set_clock_uncertainty -setup 0.226 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $clk_hr_period) / 1000.0}] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 # Functional use holds scan_mode and scan_en low
@@ -57,14 +63,14 @@ set_false_path -to $scan_outputs
 # asynchronous clears. Bound them to one clk_hr period, so that every
 # synchronizer sees a change within a cycle, and leave hold unchecked.
 set async_inputs [get_ports {clk_sel rst_n aresetn}]
-set_max_delay 7.518 -ignore_clock_latency -from $async_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # The two sides of the glitch-free mux meet only at two-stage synchronizers
 # and at the clock-loss clears, so bound those crossings in the same way
 set hr_side [get_cells u_clk_ctrl.u_gfmux.u_hr.* -filter "ref_name =~ *df*"]
 set lr_side [get_cells u_clk_ctrl.u_gfmux.u_lr.* -filter "ref_name =~ *df*"]
-set_max_delay 7.518 -ignore_clock_latency -from $hr_side -to $lr_side
-set_max_delay 7.518 -ignore_clock_latency -from $lr_side -to $hr_side
+set_max_delay $crossing_bound -ignore_clock_latency -from $hr_side -to $lr_side
+set_max_delay $crossing_bound -ignore_clock_latency -from $lr_side -to $hr_side
 set_false_path -hold -from $hr_side -to $lr_side
 set_false_path -hold -from $lr_side -to $hr_side

@@ -23,7 +23,7 @@ set threads $::env(FLOW_THREADS)
 
 # Synthesis
 set top tcr_top
-set clock_period_ps 7518
+set clock_period_ps [expr {round(1000.0 * $::env(CLK_HR_PERIOD))}]
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
