@@ -3,12 +3,12 @@ Rainbowfish-TCR specification
 
 Rainbowfish-TCR acquires and tracks a spread-spectrum telecommand uplink
 with a short code of 1,023 chips, at 3.069 Mcps in high-rate mode (hr,
-``clk_hr`` at 133 MHz) or 1.023 Mcps in low-rate mode (lr, ``clk_lr`` at
-100 MHz), and sends 8-bit soft symbols and code-epoch marks to the command
-decoder. Ports, registers and the outcome of colliding requests are in
-the interface document. This document gives the function bit-exactly
-where the reference model (``model/``) follows it, and derives the main
-sizes and margins.
+``clk_hr`` at 133 MHz, or 150 MHz in the faster speed grade) or 1.023 Mcps
+in low-rate mode (lr, ``clk_lr`` at 100 MHz), and sends 8-bit soft symbols
+and code-epoch marks to the command decoder. Ports, registers and the
+outcome of colliding requests are in the interface document. This
+document gives the function bit-exactly where the reference model
+(``model/``) follows it, and derives the main sizes and margins.
 
 Acquisition arithmetic
 ----------------------
@@ -158,26 +158,30 @@ With four filters the workload's ``sweep_cycles`` must not exceed
 latency.
 
 The search runs much faster than the uplink delivers blocks. A sweep of
-10,228 cycles at 133 MHz takes 76.9 us, while a block of 2,046 samples
-at 6.138 Msps lasts 333.3 us, so 4.3 bins are swept in the time of one
-block. With a dwell of one, capture therefore never holds up the search.
-Every bin of a search is swept on the same stored block, so a search of
-more than about four bins in hr works on a block that is older than the
-newest one by the time it ends.
+10,228 cycles takes 76.9 us at 133 MHz and 68.2 us at 150 MHz, while a
+block of 2,046 samples at 6.138 Msps lasts 333.3 us, so 4.3 bins (4.9 at
+150 MHz) are swept in the time of one block. With a dwell of one, capture
+therefore never holds up the search. Every bin of a search is swept on
+the same stored block, so a search of more than about four bins in hr
+works on a block that is older than the newest one by the time it ends.
 
-==================================  ==========  ==========
-Figure                              hr          lr
-==================================  ==========  ==========
-``clk_core``                        133 MHz     100 MHz
-sample rate                         6.138 Msps  2.046 Msps
-``clk_core`` cycles per sample      21.7        48.9
-block of 2,046 samples              333.3 us    1,000 us
-sweep, P of 4 or 5 (10,228 cycles)  76.9 us     102.3 us
-sweep, P of 3 (14,318 cycles)       107.6 us    143.2 us
-sweeps in one block time, P of 4    4.3         9.8
-search of 32 bins, dwell 1, P of 4  2.46 ms     3.27 ms
-search of 32 bins, dwell 2, P of 4  4.92 ms     6.55 ms
-==================================  ==========  ==========
+The cycle counts are the same in both speed grades, and only the time of
+a cycle differs.
+
+==================================  ==========  ===========  ==========
+Figure                              hr, 133     hr, 150      lr
+                                    MHz grade   MHz grade
+==================================  ==========  ===========  ==========
+``clk_core``                        133 MHz     150 MHz      100 MHz
+sample rate                         6.138 Msps  6.138 Msps   2.046 Msps
+``clk_core`` cycles per sample      21.7        24.4         48.9
+block of 2,046 samples              333.3 us    333.3 us     1,000 us
+sweep, P of 4 or 5 (10,228 cycles)  76.9 us     68.2 us      102.3 us
+sweep, P of 3 (14,318 cycles)       107.6 us    95.4 us      143.2 us
+sweeps in one block time, P of 4    4.3         4.9          9.8
+search of 32 bins, dwell 1, P of 4  2.46 ms     2.18 ms      3.27 ms
+search of 32 bins, dwell 2, P of 4  4.92 ms     4.36 ms      6.55 ms
+==================================  ==========  ===========  ==========
 
 Note that the testbench offers samples as often as every 8 cycles, faster
 than either real rate. A block then lasts 16,368 cycles, and only 1.6 sweeps
@@ -458,16 +462,17 @@ Step of a switch between running clocks        Bound
 token leaving to the first ``clk_core`` edge   4 cycles of the new clock
 of the new clock
 narrowest ``clk_core`` phase                   half a ``clk_hr`` period,
-                                               3.759 ns
+                                               3.759 ns at 133 MHz and
+                                               3.333 ns at 150 MHz
 =============================================  ===========================
 
 Each bound is three cycles (two synchronizer edges, then half a cycle to a
 falling edge and half a cycle to the next rising edge) plus one cycle for
-a first stage that resolves late. The narrowest phase is above the limit
-of 45% of 7.518 ns (3.383 ns). ``mode_lr`` is the low-rate enable
-registered on ``clk_core``. That enable changes only while ``clk_core`` is
-stopped between the two inputs, so the flag changes cleanly on the first
-``clk_core`` edge from the new input.
+a first stage that resolves late. In both speed grades the narrowest
+phase is above the limit given under "Mode switch". ``mode_lr`` is the
+low-rate enable registered on ``clk_core``. That enable changes only
+while ``clk_core`` is stopped between the two inputs, so the flag changes
+cleanly on the first ``clk_core`` edge from the new input.
 
 Clock-loss clear
 ~~~~~~~~~~~~~~~~
@@ -478,9 +483,10 @@ token, it counts its own cycles in which the watched toggle has not
 changed. When the count reaches 8, it flags the old clock as stopped. The
 flag clears the old input's enable and its settle stages asynchronously,
 and the waiting input takes the token at its next rising edge. A running
-clock changes its toggle every cycle, and at 133 and 100 MHz the
-synchronized toggle never stays steady for more than three cycles of the
-watching clock, so the count of 8 leaves a margin against a false clear.
+clock changes its toggle every cycle, and with ``clk_hr`` at 133 or
+150 MHz and ``clk_lr`` at 100 MHz the synchronized toggle never stays
+steady for more than three cycles of the watching clock, so the count of
+8 leaves a margin against a false clear.
 
 A failed clock must be gated off (held static, high or low) by the chip
 before ``clk_sel`` moves away from it, and it must stay static until the
@@ -611,7 +617,9 @@ rule.
 The unit tests in ``tests/unit/ctrl/run.sh`` check these bounds: 110
 switches between running clocks at random phase (ten of them interrupted),
 32 switches away from a clock stopped high or low, and AXI traffic of
-every kind across about 40 switches, with both read users running.
+every kind across about 40 switches, with both read users running. They
+and the mode-switch simulation clock ``clk_hr`` at 7.518 ns, so the
+figures of the 150 MHz grade have not been simulated.
 
 Modes
 -----
@@ -631,7 +639,58 @@ shift  ``scan_clk``  40.0         40.0         none        none        none
 
 In shift, ``scan_mode`` and ``scan_en`` are high, the test muxes put
 ``scan_clk`` on both trees, and every synchronized reset is replaced by
-its pin.
+its pin. The hr figures of the table are those of the 133 MHz grade, and
+"Speed grades" gives the 150 MHz ones.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout is signed off in two speed grades, each with its own sign-off
+configuration and locked limits: the 133 MHz grade (``signoff/tcr.toml``),
+which is the grade of Release 1.1, and the 150 MHz grade
+(``signoff/tcr150.toml``). The 150 MHz grade runs ``clk_hr`` at 150 MHz in
+every mode, because the main synthesizer keeps running while lr or shift
+is selected, and ``aclk`` at 75 MHz in hr. The clocks of lr (``clk_lr``
+and ``clk_core`` at 10.0 ns, ``aclk`` at 20.0 ns) and of shift
+(``scan_clk`` at 40.0 ns) are the same in both grades.
+
+The function does not change with the grade. Every cycle count, latency
+and register of this document and of the interface document holds in
+both, and only the length of a cycle differs.
+
+==============================================  ===========  ===========
+Figure (ns)                                     133 MHz      150 MHz
+==============================================  ===========  ===========
+``clk_hr`` period, every mode                   7.518        6.666
+``clk_core`` period in hr                       7.518        6.666
+``aclk`` period in hr                           15.036       13.332
+setup uncertainty of ``clk_hr``, and of         0.226        0.200
+``clk_core`` in hr
+setup uncertainty of ``aclk`` in hr             0.452        0.400
+bound on every crossing and asynchronous input  7.518        6.666
+==============================================  ===========  ===========
+
+Setup uncertainty is 3% of each period, rounded up to the picosecond, so
+the clocks that do not change keep 0.300 ns at 10.0 ns, 0.600 ns at
+20.0 ns and 1.200 ns at 40.0 ns. Hold uncertainty is 50 ps on every clock.
+The bound is one ``clk_hr`` period of the grade, so that every
+synchronizer sees a change within one cycle of the faster functional
+clock. It applies to ``clk_sel``, ``rst_n`` and ``aresetn``, to the paths
+between the two sides of the glitch-free mux, and in shift to the path
+into ``mode_lr``. The constraints document gives how each is set.
+
+The port budgets keep their nanoseconds in the 150 MHz grade (3.4, 3.0
+and 7.5 ns in hr), because the down-converter, the command decoder and
+the AXI master keep their own delays when the block runs faster. The
+shorter cycle is taken from the logic inside the block, as "Ports" under
+"Timing budgets" shows. The clock-tree targets under "Clock insertion"
+and the limits under "Mode switch" hold in both grades.
+
+A register that adds a cycle to SEARCH_CYCLES, to the hand-over or to a
+register read would change the function of both grades, and the
+testbench checks each of them to the cycle. For the 150 MHz grade, logic
+depth is therefore cut only by moving logic between the existing
+registers.
 
 Mode switch
 ~~~~~~~~~~~
@@ -639,9 +698,11 @@ Mode switch
 You change between hr and lr with ``clk_sel``, at any time. The
 glitch-free mux stops ``clk_core`` low after a whole phase of the old
 clock and restarts it with a whole phase of the new one. No ``clk_core``
-pulse may be shorter than 45% of the faster period, and a switch between
-running clocks must complete within four cycles of each clock, about
-70 ns in all. "Glitch-free multiplexer" gives how the mux meets both.
+pulse may be shorter than 45% of the faster period, which is 3.383 ns at
+133 MHz and 3.000 ns at 150 MHz. A switch between running clocks must
+complete within four cycles of each clock, about 70 ns in all at 133 MHz
+and 67 ns at 150 MHz. "Glitch-free multiplexer" gives how the mux meets
+both.
 
 At the ports a switch looks as follows:
 
@@ -772,22 +833,30 @@ The flip-flop figures are for sg13g2_sdfrbpq_1 at a clock slew of about
 Logic per cycle
 ~~~~~~~~~~~~~~~
 
-================================================  =========
-Item                                              ns
-================================================  =========
-``clk_core`` period in hr                         7.518
-setup uncertainty                                 -0.226
-clock skew at the tree's limit                    -0.600
-derate on the clock paths not in common (1 ns)    -0.100
-scan flip-flop setup                              -0.400
-scan flip-flop clock-to-output, derated           -0.470
-left for logic and wire, derated                  5.722
-left for logic and wire, before the derate        5.45
-================================================  =========
+================================================  =========  =========
+Item (ns)                                         133 MHz    150 MHz
+================================================  =========  =========
+``clk_core`` period in hr                         7.518      6.666
+setup uncertainty                                 -0.226     -0.200
+clock skew at the tree's limit                    -0.600     -0.600
+derate on the clock paths not in common (1 ns)    -0.100     -0.100
+scan flip-flop setup                              -0.400     -0.400
+scan flip-flop clock-to-output, derated           -0.470     -0.470
+left for logic and wire, derated                  5.722      4.896
+left for logic and wire, before the derate        5.45       4.66
+================================================  =========  =========
 
-About 5.5 ns of logic therefore fits in a cycle, and the adder trees are
-registered every two levels. The same sum in lr leaves about 7.7 ns, so
-hr sets every internal budget.
+About 5.5 ns of logic therefore fits in a cycle at 133 MHz and 4.7 ns at
+150 MHz, and the adder trees are registered every two levels. The same
+sum in lr leaves about 7.7 ns, so hr sets every internal budget in both
+grades.
+
+The 150 MHz grade takes 0.826 ns from every ``clk_core`` path in hr
+(0.852 ns of period less 0.026 ns of uncertainty). The worst hr path of
+Release 1.1 kept +0.170 ns at sign-off (run 5), so on that layout it
+would miss by about 0.66 ns at 150 MHz. That figure is an estimate by
+subtraction and was not timed. The 150 MHz grade therefore needs a new
+layout, which must meet the 133 MHz grade as well.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -795,20 +864,50 @@ SRAM read path
 The kit's slow Liberty gives a read access of about 5.2 ns for the
 single-port macros and 5.3 ns for the two-port banks at a clock slew of
 0.1 ns and a light load, and up to 5.4 ns with a heavier one. That is
-70% of the ``clk_hr`` period.
+70% of the ``clk_hr`` period at 133 MHz and 80% at 150 MHz.
 
-================================================  =========
-Item                                              ns
-================================================  =========
-period less uncertainty                           7.292
-read access of a bank, derated                    -5.57
-register setup                                    -0.400
-clock skew at the tree's limit                    -0.600
-left for the wire from the macro pins             0.72
-================================================  =========
+================================================  =========  =========
+Item (ns)                                         133 MHz    150 MHz
+================================================  =========  =========
+period less uncertainty                           7.292      6.466
+read access of a bank, derated                    -5.57      -5.57
+register setup                                    -0.400     -0.400
+clock skew at the tree's limit                    -0.600     -0.600
+left for the wire from the macro pins             0.72       -0.10
+================================================  =========  =========
 
 Every read data bus therefore goes straight into a register placed at
 the macro's pins, with no gate in front of it.
+
+At 150 MHz a read cannot close if the macro's clock pin may arrive the
+whole skew budget after its capture registers, so in that grade the skew
+between them is not left to the tree's 0.6 ns. The lead of a macro is
+the earliest clock arrival at its capture registers less the arrival at
+its clock pin. A lead ``L`` takes the place of the skew row, which
+leaves 0.50 + ``L`` ns for the wire at 150 MHz. The table alone closes,
+with nothing left for the wire, at a lead of -0.50 ns, that is with the
+clock pin up to 0.50 ns after its earliest capture register. The wire,
+the register's load on the macro's output (up to 0.1 ns of access) and
+the derate on the macro's own clock buffers are not in the table and
+must come out of that remainder. In the 150 MHz grade every SRAM clock
+pin must therefore lead its capture registers, or at least arrive with
+the earliest of them. The least lead is 0 ns, which keeps 0.50 ns for
+those items.
+
+The lead takes from the setup of the macro's inputs (address, write data
+and enables) as much as it gives the read. The lead of each macro is
+therefore budgeted from the placement trial, between that least lead and
+the most that its input paths can give up. The clock report must print
+the lead of every macro, and every ``clk_core`` sink, the SRAM clock pins
+included, stays within the 0.6 ns skew target.
+
+Run 4 shows both sides at 133 MHz, with the SRAM clock pins balanced to
+the registers (clock tree document, "Results"). The reads of the sample
+buffers and the code store kept 1.23 to 1.45 ns of setup slack, and the
+SRAM inputs at least 0.63 ns. Less the 0.826 ns that the 150 MHz grade
+takes, that layout would leave those reads about 0.40 ns and the inputs
+about -0.20 ns. Both figures are estimates by subtraction and were not
+timed, and the banks' reads were not reported.
 
 Long-axis buses
 ~~~~~~~~~~~~~~~
@@ -827,7 +926,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 ``clk_core`` must arrive within 2.7 ns of the pin, through the mux, with
-under 0.6 ns of skew, in hr and in lr.
+under 0.6 ns of skew over every sink, in hr and in lr, at both speed
+grades.
 
 ==========================================================  ===========
 Part of the ``clk_core`` path                               Budget (ns)
@@ -854,35 +954,40 @@ modes differ only in their pin buffers and mux inputs, which are
 matched. ``aclk`` has its own tree from beside the ``clk_core`` root to
 the west end, with its own test mux but no glitch-free mux. Its root is
 given the delay that brings its arrival at the crossing registers within
-0.5 ns of ``clk_core`` there, in hr and in lr. That is within the skew
-of the logic budget, so the crossing paths get the same 5.5 ns as any
-other path, and hold repair at the crossing covers up to 0.55 ns.
+0.5 ns of ``clk_core`` there, in hr and in lr, at both grades. That is
+within the skew of the logic budget, so the crossing paths get the same
+logic budget as any other path, and hold repair at the crossing covers
+up to 0.55 ns.
 
 Ports
 ~~~~~
 
 Port delays count from the mean clock arrival at the registers, so the
-insertion delay is not charged to the ports. The table gives what is
-left inside the block after the outside delay, the uncertainty and the
-port register's setup or clock-to-output.
+insertion delay is not charged to the ports. The outside delays are the
+same in both speed grades. The table gives what is left inside the block
+at each grade, which is the period less the outside delay, the
+uncertainty and the port register's setup (0.40 ns) or clock-to-output
+(0.47 ns). Only the hr rows differ between the grades.
 
-===========================  =====  ============  ============
-Ports                        Mode   Outside (ns)  Inside (ns)
-===========================  =====  ============  ============
-``smp_*``, ``sym_ready``     hr     3.4           3.49
-``smp_*``, ``sym_ready``     lr     4.5           4.80
-``sym_*`` outputs            hr     3.0           3.82
-``sym_*`` outputs            lr     4.0           5.23
-``s_axi_*`` inputs           hr     7.5           6.68
-``s_axi_*`` outputs          hr     7.5           6.61
-``s_axi_*`` inputs           lr     10.0          9.00
-``s_axi_*`` outputs          lr     10.0          8.93
-``scan_*``                   shift  10.0          28.3
-===========================  =====  ============  ============
+===========================  =====  ============  ============  ============
+Ports                        Mode   Outside (ns)  Inside at     Inside at
+                                                  133 MHz (ns)  150 MHz (ns)
+===========================  =====  ============  ============  ============
+``smp_*``, ``sym_ready``     hr     3.4           3.49          2.67
+``smp_*``, ``sym_ready``     lr     4.5           4.80          4.80
+``sym_*`` outputs            hr     3.0           3.82          3.00
+``sym_*`` outputs            lr     4.0           5.23          5.23
+``s_axi_*`` inputs           hr     7.5           6.68          5.03
+``s_axi_*`` outputs          hr     7.5           6.61          4.96
+``s_axi_*`` inputs           lr     10.0          9.00          9.00
+``s_axi_*`` outputs          lr     10.0          8.93          8.93
+``scan_*``                   shift  10.0          28.3          28.3
+===========================  =====  ============  ============  ============
 
 Every ``smp_*`` and ``sym_*`` port is registered in the rows next to
-its pin window, so that the 3.5 ns of hr covers only the pin buffer and
-a short wire. ``sym_ready`` drives only the output unit's pop logic.
+its pin window, so that the 3.49 ns of hr (2.67 ns at 150 MHz) covers
+only the pin buffer and a short wire. ``sym_ready`` drives only the
+output unit's pop logic.
 
 Outline
 -------
