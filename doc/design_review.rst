@@ -7,12 +7,14 @@ its budgets. Cases R1 to R11 are the faults found there. Cases C1 to C6
 are further hazards that the interface document and the specification
 settle. Cases I1 to I5 were found later in the implementation, by
 reading the scripts, the documents and the layout of run 3 against the
-specification. A serious case gives a wrong result, a hang or a missed
-target in normal use, a moderate one departs from the specification's
-plan without a failure, and a minor one costs margin or needs an unusual
-input.
+specification. Cases G1 to G4 come from the review of the plan for the
+150 MHz speed grade. A serious case gives a wrong result, a hang or a
+missed target in normal use, a moderate one departs from the
+specification's plan without a failure, and a minor one costs margin or
+needs an unusual input.
 Every fix below is part of the plan, and the last column names the test
-or run that covers it.
+or run that covers it, or for a run not yet made, the check that will
+cover it.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +218,51 @@ or run that covers it.
        models, hr, lr and shift at three corners, each checked for its
        mode's arcs (integration document).
      - ``make views`` and the sign-off ``rebuilt`` check
+   * - G1
+     - The lr and shift files of the 150 MHz grade keep ``clk_hr`` at
+       7.518 ns and every crossing bound at 7.518 ns. The grade's
+       sign-off then fails in lr and shift, and the lr and shift views
+       tell an integrator of the 150 MHz grade that ``clk_hr`` runs at
+       133 MHz.
+     - serious
+     - One set of mode files takes the ``clk_hr`` period, the ``aclk``
+       period in hr and the crossing bound as variables, which each
+       grade's sign-off configuration sets per mode. The stand-alone
+       hand-off constraints are written for each grade.
+     - the grade's sign-off (``signoff/tcr150.toml``) in all three
+       modes, and its ``rebuilt`` check of the 150 MHz constraint
+       views, will cover it
+   * - G2
+     - A register added to cut logic depth adds a cycle to
+       SEARCH_CYCLES, to the hand-over or to a register read. The bench
+       checks each of them to the cycle, and the function of both grades
+       changes.
+     - serious
+     - Logic is moved only between the existing registers.
+     - the bench at 6.666 ns (``bench`` check of
+       ``signoff/tcr150.toml``) on each RTL change, before layout, will
+       cover it
+   * - G3
+     - At 6.666 ns an SRAM read leaves about -0.10 ns if its clock pin
+       may arrive up to 0.6 ns after its capture register. Three
+       attempts that reach detailed routing before this shows cost a day
+       of machine time.
+     - serious
+     - Each SRAM clock pin leads its capture registers by a lead budgeted
+       per macro from the placement trial, which the clock report
+       prints, and every ``clk_core`` sink stays within 0.6 ns
+       (specification, "SRAM read path"). Each attempt is judged at
+       placement or at the tree stage.
+     - the clock report at the tree stage of each attempt, and the
+       grade's sign-off timing in hr, will cover it
+   * - G4
+     - A new layout that misses 150 MHz and is no better than Release
+       1.1 at 133 MHz replaces Release 1.1 all the same.
+     - moderate
+     - The new layout becomes the release only if it meets every
+       133 MHz target and has more hr setup slack than Release 1.1 both
+       at sign-off (+0.170 ns) and in the hand-off constraint check
+       (+0.017 ns).
+     - the 133 MHz sign-off (``signoff/tcr.toml``) and the hand-off
+       check of the hr slow constraints on the new layout, against
+       run 5, will cover it
