@@ -43,8 +43,8 @@ endef
 # Run one OpenROAD stage and refuse a constraint that matches nothing
 define openroad_stage
 	@echo "make: $(1)"
-	@IN=$(2) OUT=$(3) SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
-	|| { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@IN=$(2) OUT=$(3) SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out 2>&1 \
+	|| { tail -20 $(LOGS)/$(1).log; grep -E "^(Error|\[ERROR)" $(LOGS)/$(1).out; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/$(1).log
 	@grep -E "^(floorplan|macros|pins|timing|cts|groute|route|finish)[ :]" $(LOGS)/$(1).log || true
 endef
@@ -134,13 +134,13 @@ scan-shift: $(BUILD)/7_scan.odb
 CORNER_STAGE := flow/open_corners.tcl $(SETTINGS)
 
 $(STAMPS)/cts.sha: $(BUILD)/7_scan.odb FORCE
-	$(call stamp,cts,$< flow/cts.tcl flow/clock_latency.tcl $(CORNER_STAGE) $(SDC_FLOW),)
+	$(call stamp,cts,$< flow/cts.tcl flow/clock_latency.tcl flow/hold.tcl $(CORNER_STAGE) $(SDC_FLOW),)
 $(BUILD)/8_cts.odb: $(STAMPS)/cts.sha
 	$(call openroad_stage,cts,$(BUILD)/7_scan.odb,$@)
 cts: $(BUILD)/8_cts.odb
 
 $(STAMPS)/groute.sha: $(BUILD)/8_cts.odb FORCE
-	$(call stamp,groute,$< flow/groute.tcl $(CORNER_STAGE) $(SDC_FLOW),)
+	$(call stamp,groute,$< flow/groute.tcl flow/hold.tcl $(CORNER_STAGE) $(SDC_FLOW),)
 $(BUILD)/9_groute.odb: $(STAMPS)/groute.sha
 	$(call openroad_stage,groute,$(BUILD)/8_cts.odb,$@)
 groute: $(BUILD)/9_groute.odb
@@ -172,7 +172,7 @@ $(REPORTS)/eco_hold_%.lst: $(STAMPS)/eco_hold_%.sha
 
 ECO_HOLD_LISTS := $(foreach mode,$(ECO_MODES),$(REPORTS)/eco_hold_$(mode).lst)
 $(STAMPS)/eco.sha: $(BUILD)/10_route.spef $(ECO_HOLD_LISTS) FORCE
-	$(call stamp,eco,$(BUILD)/10_route.odb $(BUILD)/10_route.spef $(ECO_HOLD_LISTS) flow/eco.tcl $(CORNER_STAGE) $(SDC_FLOW),)
+	$(call stamp,eco,$(BUILD)/10_route.odb $(BUILD)/10_route.spef $(ECO_HOLD_LISTS) flow/eco.tcl flow/hold.tcl $(CORNER_STAGE) $(SDC_FLOW),)
 $(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 	@echo "make: eco"
 	@IN=$(BUILD)/10_route.odb OUT=$@ SDC=$(SDC_HR) SPEF=$(BUILD)/10_route.spef HOLD_LISTS="$(ECO_HOLD_LISTS)" \
@@ -216,6 +216,7 @@ check-floorplan: $(BUILD)/7_scan.odb
 # Constraints of every mode on the placed design
 early: $(BUILD)/7_scan.odb
 	signoff run signoff/tcr.toml -D build=$(BUILD) --early $(BUILD)/7_scan.odb --out $(BUILD)/signoff-early
+	signoff run signoff/tcr150.toml -D build=$(BUILD) --early $(BUILD)/7_scan.odb --out $(BUILD)/signoff-early150
 
 # Continuous integration: synthesis through global placement
 ci-flow:
@@ -224,13 +225,14 @@ ci-flow:
 
 ci: ci-flow
 	signoff run signoff/tcr.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/tcr150.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff-ci150
 
 # Matched filter at PMF_COUNT 3, 4 and 5 against the reference model
 test-mf:
 	tests/mf/run.sh
 
 clean-flow:
-	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early
+	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early $(BUILD)/signoff-early150
 
 # Hand-off views. One session writes the layout, abstract, netlists and
 # parasitics. Each mode then gets a timing model and constraints at each

@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/open_corners.tcl
+source flow/hold.tcl
 source flow/clock_latency.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -396,21 +397,56 @@ set arrivals [register_arrivals]
 set times [lsort -real [dict values $arrivals]]
 puts [format "cts: %d balancing buffers removed, registers from %.3f to %.3f ns" $trimmed [lindex $times 0] [lindex $times end]]
 
-# Delay each SRAM clock pin on its tap to the registers' mean arrival with a
-# chain of buffers at the pin, stopping at the buffer that comes closest
-set mean_arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# Clock pins of the registers that capture a macro's read data, reached
+# from its DOUT pins through buffers alone
+proc capture_clock_pins {macro} {
+    set found {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match *DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [loads $net] {
+            set load [$iterm getInst]
+            set clock [$load findITerm CLK]
+            if {$clock ne "NULL"} {
+                lappend found [get_pins [$load getName]/CLK]
+            } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Delay each SRAM clock pin on its tap to sram_lead_ns before the mean
+# arrival of its own capture registers, with a chain of buffers at the pin,
+# stopping at the buffer that comes closest
 foreach iterm $sram_pins {
     set name [[$iterm getInst] getName]
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set captures [capture_clock_pins [$iterm getInst]]
+    if {![llength $captures]} {
+        utl::error FLW 81 "$name has no capture register on its read data"
+    }
+    set capture_sum 0.0
+    foreach capture $captures {
+        set capture_sum [expr {$capture_sum + [clock_arrival $capture clk_core slow]}]
+    }
+    set capture_mean [expr {$capture_sum / [llength $captures]}]
+    set target [expr {$capture_mean - $sram_lead_ns}]
     set arrival [clock_arrival $pin clk_core slow]
     set index 0
-    while {$arrival < $mean_arrival} {
+    while {$arrival < $target} {
         set prefix [string map {. _} $name]_clock_delay_$index
         insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -buffer_name $prefix \
             -net_name $prefix -location [location $iterm]
         estimate_parasitics -placement
         set next [clock_arrival $pin clk_core slow]
-        if {$next - $mean_arrival > $mean_arrival - $arrival} {
+        if {$next - $target > $target - $arrival} {
             set inserted [get_cells -quiet ${prefix}*]
             if {[llength $inserted] != 1} {
                 utl::error FLW 80 "expected one cell named ${prefix}*, found [llength $inserted]"
@@ -422,8 +458,9 @@ foreach iterm $sram_pins {
         set arrival $next
         incr index
     }
-    puts [format "cts: %s clocked at %.3f ns after %d delay buffers, registers' mean %.3f ns" \
-        [get_full_name $pin] [clock_arrival $pin clk_core slow] $index $mean_arrival]
+    puts [format "cts: %s clocked at %.3f ns after %d delay buffers, %d capture registers' mean %.3f ns, lead %.3f ns" \
+        [get_full_name $pin] [clock_arrival $pin clk_core slow] $index [llength $captures] $capture_mean \
+        [expr {$capture_mean - [clock_arrival $pin clk_core slow]}]]
 }
 
 # Mean gap between the clk_core and aclk registers of the register crossing
@@ -472,7 +509,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_endpoints cts $hold_margin $hold_setup_keep -placement
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

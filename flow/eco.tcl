@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/open_corners.tcl
+source flow/hold.tcl
 set reports [file join [file dirname $::env(OUT)] reports]
 set block [ord::get_db_block]
 set_dont_use $repair_dont_use
@@ -89,7 +90,7 @@ if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_endpoints eco $hold_margin $hold_setup_keep ""
 set_case_analysis 0 [get_ports scan_en]
 
 # Delay the hold endpoints that only another mode's constraints find. One

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/open_corners.tcl
+source flow/hold.tcl
 set reports [file join [file dirname $::env(OUT)] reports]
 set_dont_use $repair_dont_use
 
@@ -29,7 +30,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_at_endpoints groute $hold_margin $hold_setup_keep -global_routing
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -98,8 +98,15 @@ set gate_group_um 150.0
 set tree_skew_ns 0.45
 set crossing_buffer sg13g2_buf_8
 set sram_clock_buffer sg13g2_buf_4
+# Each off-tree SRAM clock pin is set this far ahead of the mean arrival of
+# its capture registers. At 150 MHz with ideal clocks the placed reads had
+# 0.58 ns of setup slack and the macros' inputs 0.62 ns, so the lead
+# widens the read window by what the inputs can spare.
+set sram_lead_ns 0.1
 set setup_margin 0.2
 set hold_margin 0.1
+# Hold delay cells may never bring an endpoint's setup slack under this
+set hold_setup_keep 0.3
 
 # Routing
 set design_rule_margin_pct 40

@@ -1,0 +1,84 @@
+# Hold repair at the endpoints
+
+# Delay each early path at its own endpoint. A hold endpoint under the
+# margin gets a delay cell ahead of its pin, so that only paths ending there
+# are slowed, never a path that merely shares a net with it. A cell stays
+# only while its endpoint keeps setup_keep of setup slack at the slow
+# corner. repair_timing -hold buffers at the driver instead, and in Release
+# 1.0 that put two delay cells on bank 1's setup-critical carry chain.
+# On routed wires, pass no estimate: the new short nets are then timed on
+# their pins alone and the rest keep their extracted parasitics.
+proc repair_hold_at_endpoints {stage hold_margin setup_keep parasitics} {
+    set ladder {0.06 sg13g2_buf_1 0.20 sg13g2_dlygate4sd1_1 1e9 sg13g2_dlygate4sd3_1}
+    set added 0
+    set refused [dict create]
+    set ports 0
+    for {set round 1} {$round <= 8} {incr round} {
+        # Take the endpoints from the paths before the first cell goes in,
+        # since a change to the netlist frees the path objects
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            lappend endpoints [get_full_name $pin] [$pin is_top_level_port] [get_property $path slack]
+        }
+        set inserted {}
+        foreach {name is_port slack} $endpoints {
+            if {[dict exists $refused $name]} {
+                continue
+            }
+            if {$is_port} {
+                incr ports
+                dict set refused $name port
+                continue
+            }
+            set pin [get_pins $name]
+            if {[get_property $pin slack_max] < $setup_keep} {
+                dict set refused $name setup
+                continue
+            }
+            set need [expr {$hold_margin - $slack}]
+            foreach {up_to cell} $ladder {
+                if {$need <= $up_to} {
+                    break
+                }
+            }
+            set prefix hold_${stage}_${added}_
+            insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $prefix -net_name ${prefix}net
+            lappend inserted $name $prefix
+            incr added
+        }
+        if {![llength $inserted]} {
+            break
+        }
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
+
+        # Take back each cell whose endpoint fell under the setup keep
+        set removed {}
+        foreach {name prefix} $inserted {
+            if {[get_property [get_pins $name] slack_max] < $setup_keep} {
+                set cells [get_cells -quiet ${prefix}*]
+                if {[llength $cells] != 1} {
+                    utl::error FLW 90 "expected one cell named ${prefix}*, found [llength $cells]"
+                }
+                lappend removed [get_full_name $cells]
+                dict set refused $name setup
+            }
+        }
+        if {[llength $removed]} {
+            remove_buffers {*}$removed
+            if {$parasitics ne ""} {
+                estimate_parasitics $parasitics
+            }
+        }
+        puts [format "hold %s: round %d, %d delay cells, %d taken back for setup, hold %.3f ns" $stage $round \
+            [expr {[llength $inserted] / 2}] [llength $removed] [sta::worst_slack -min]]
+    }
+    set setup_refused [llength [lsearch -all [dict values $refused] setup]]
+    puts [format "hold %s: %d delay cells at endpoints; %d endpoints left for setup under %.2f ns, %d ports" \
+        $stage [llength [get_cells -quiet hold_${stage}_*]] $setup_refused $setup_keep $ports]
+    dict for {name reason} $refused {
+        puts "hold $stage: $name left, $reason"
+    }
+}
