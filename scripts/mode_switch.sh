@@ -6,11 +6,21 @@ set -e
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 
-OUT=${OUT:-build/checks/mode_switch}
+# Take the grade's clk_hr period and constraint variables from its sign-off
+# configuration. clk_hr is the faster input at every grade, so the pulse
+# limit is 45% of its period, rounded to the picosecond.
+CONFIG=${CONFIG:-signoff/tcr.toml}
+GRADE_VARS=$(python3 flow/grade.py "$CONFIG" hr) || { echo "mode switch: no grade in $CONFIG"; exit 1; }
+HR_PERIOD_NS=$(echo "$GRADE_VARS" | tr ' ' '\n' | sed -n 's/^CLK_HR_PERIOD=//p')
+[ -n "$HR_PERIOD_NS" ] || { echo "mode switch: $CONFIG gives no CLK_HR_PERIOD"; exit 1; }
+GRADE=$(awk -v period="$HR_PERIOD_NS" 'BEGIN { printf "%.0f", 1000.0 / period }')
+MIN_PULSE_NS=${MIN_PULSE_NS:-$(awk -v period="$HR_PERIOD_NS" 'BEGIN { printf "%.3f", 0.45 * period }')}
+echo "mode switch $GRADE: $CONFIG, clk_hr period $HR_PERIOD_NS ns, pulse limit $MIN_PULSE_NS ns"
+
+OUT=${OUT:-build/checks/mode_switch_$GRADE}
 FINAL_ODB=${FINAL_ODB:-build/final.odb}
 SYNTH=${SYNTH:-build/1_synth.v}
 SEED=${SEED:-1}
-MIN_PULSE_NS=${MIN_PULSE_NS:-3.383}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$OUT"
@@ -33,7 +43,7 @@ else
     CORNERS=unit
 fi
 for file in ${ODB:-} ${NETLIST:-}; do
-    [ -f "$file" ] || { echo "mode switch: $file is missing"; exit 1; }
+    [ -f "$file" ] || { echo "mode switch $GRADE: $file is missing"; exit 1; }
 done
 
 SRAM_MODELS="$SRAMS/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAMS/RM_IHPSG13_1P_64x64_c2_bm_bist.v
@@ -49,9 +59,9 @@ run_corner() (
     rm -rf "$dir"
     mkdir -p "$dir"
     if [ "$corner" = unit ]; then
-        echo "mode switch $corner: $NETLIST with unit delays"
+        echo "mode switch $GRADE $corner: $NETLIST with unit delays"
     else
-        echo "mode switch $corner: netlist of $ODB with SDF delays at the $corner corner"
+        echo "mode switch $GRADE $corner: netlist of $ODB with SDF delays at the $corner corner"
     fi
 
     # Reuse the slow corner's extraction at the fast corner
@@ -79,11 +89,11 @@ run_corner() (
     esac
 
     # Query the probes, and write the netlist and SDF of a database
-    echo "mode switch $corner: query the netlist"
-    CORNER=$liberty ODB=${ODB:-} NETLIST=$NETLIST OUT=$dir SPEF=$spef FLOW_THREADS=4 \
+    echo "mode switch $GRADE $corner: query the netlist"
+    env $GRADE_VARS CORNER=$liberty ODB=${ODB:-} NETLIST=$NETLIST OUT=$dir SPEF=$spef FLOW_THREADS=4 \
         openroad -exit -no_init -threads 4 scripts/mode_switch.tcl > "$dir/query.log" 2>&1 \
-        || { tail -5 "$dir/query.log"; echo "mode switch $corner: the query failed"; exit 1; }
-    grep "^mode switch:" "$dir/query.log" | sed "s/^mode switch:/mode switch $corner:/"
+        || { tail -5 "$dir/query.log"; echo "mode switch $GRADE $corner: the query failed"; exit 1; }
+    grep "^mode switch:" "$dir/query.log" | sed "s/^mode switch:/mode switch $GRADE $corner:/"
 
     # Make the names plain for Icarus. With an SDF, the SRAMs use their
     # timed model, which takes the read access time from the SDF. The
@@ -101,7 +111,7 @@ run_corner() (
     # combinational arc gets 50 ps and every flip-flop or latch output
     # 500 ps, more than the spread of an unbuffered clock tree, so that no
     # capture races its launch.
-    echo "mode switch $corner: prepare the cell models"
+    echo "mode switch $GRADE $corner: prepare the cell models"
     if [ "$corner" = unit ]; then
         sed -e '/^[[:space:]]*ifnone[[:space:]]*$/{N;d}' \
             -e '/=> *(Q/s/= *(0\.0, *0\.0)/= (0.5,0.5)/' \
@@ -111,23 +121,23 @@ run_corner() (
         sed '/^[[:space:]]*ifnone[[:space:]]*$/{N;d}' "$CELLS/sg13g2_stdcell.v" > "$dir/sg13g2_cells.v"
     fi
 
-    echo "mode switch $corner: compile"
-    iverilog -g2005 -gspecify $defines -I "$dir" -o "$dir/tb_mode_switch.vvp" \
+    echo "mode switch $GRADE $corner: compile"
+    iverilog -g2005 -gspecify $defines -DHR_PERIOD_NS="$HR_PERIOD_NS" -I "$dir" -o "$dir/tb_mode_switch.vvp" \
         tests/mode_switch/tb_mode_switch.v "$dir/netlist_plain.v" \
         "$CELLS/sg13g2_udp.v" "$dir/sg13g2_cells.v" $SRAM_MODELS 2>&1 \
         | grep -v "Timing checks are not supported" || true
-    [ -f "$dir/tb_mode_switch.vvp" ] || { echo "mode switch $corner: the compile failed"; exit 1; }
+    [ -f "$dir/tb_mode_switch.vvp" ] || { echo "mode switch $GRADE $corner: the compile failed"; exit 1; }
 
     # Keep Icarus's note on every SRAM read path out of the progress, since
     # it repeats through the run. The log keeps it.
-    echo "mode switch $corner: run, seed $SEED"
+    echo "mode switch $GRADE $corner: run, seed $SEED"
     timeout 3600 vvp -n "$dir/tb_mode_switch.vvp" +seed="$SEED" +min_pulse="$MIN_PULSE_NS" 2>&1 \
         | tee "$dir/tb_mode_switch.log" \
         | grep --line-buffered -v -e "^sorry: multi-bit module path" -e "^     : using the LSB delay" || true
 
     # Refuse a run in which part of the SDF was not applied
     if grep -q "^SDF ERROR\|Unable to match\|Unable to find" "$dir/tb_mode_switch.log"; then
-        echo "mode switch $corner: the SDF was not applied in full"
+        echo "mode switch $GRADE $corner: the SDF was not applied in full"
         exit 1
     fi
     grep -q "^PASS tb_mode_switch" "$dir/tb_mode_switch.log"
@@ -141,7 +151,7 @@ for corner in $CORNERS; do
     start=$(date +%s)
     run_corner "$corner"
     status=$?
-    echo "mode switch $corner: finished after $(($(date +%s) - start)) s"
+    echo "mode switch $GRADE $corner: finished after $(($(date +%s) - start)) s"
     if [ $status -eq 0 ]; then
         verdict=PASS
     else
@@ -149,14 +159,14 @@ for corner in $CORNERS; do
         failed="$failed $corner"
     fi
     figures=$(sed -n 's/^summary: //p' "$OUT/$corner/tb_mode_switch.log" 2>/dev/null)
-    echo "mode switch $corner: ${figures:-no figures, the run did not reach its end}, $verdict" >> "$OUT/summary.txt"
+    echo "mode switch $GRADE $corner: ${figures:-no figures, the run did not reach its end}, $verdict" >> "$OUT/summary.txt"
 done
 
 # Print one line for each corner and the verdict
-echo "mode switch: limits $MIN_PULSE_NS ns for a pulse, 4 cycles of each clock for a switch, 15 new cycles from a stopped clock"
+echo "mode switch $GRADE: clk_hr $HR_PERIOD_NS ns, limits $MIN_PULSE_NS ns for a pulse, 4 cycles of each clock for a switch, 15 new cycles from a stopped clock"
 cat "$OUT/summary.txt"
 if [ -n "$failed" ]; then
-    echo "mode switch: FAIL at$failed"
+    echo "mode switch $GRADE: FAIL at$failed"
     exit 1
 fi
-echo "mode switch: PASS at $CORNERS"
+echo "mode switch $GRADE: PASS at $CORNERS"

@@ -6,7 +6,9 @@
 
 module tb_mode_switch;
 
-    localparam real HR_PERIOD   = 7.518;
+    // The script gives the grade's clk_hr period, and a compile without it
+    // fails on the undefined macro.
+    localparam real HR_PERIOD   = `HR_PERIOD_NS;
     localparam real LR_PERIOD   = 10.0;
     localparam real RUN_CYCLES  = 4.0;
     localparam real LOSS_CYCLES = 15.0;
@@ -644,7 +646,8 @@ module tb_mode_switch;
         end
         trace = $test$plusargs("trace");
         if (!$value$plusargs("min_pulse=%f", min_pulse)) begin
-            min_pulse = 0.45 * HR_PERIOD;
+            $display("FAIL tb_mode_switch, no pulse limit given (+min_pulse)");
+            $finish;
         end
         errors = 0;
         axi_timeouts = 0;
@@ -695,7 +698,7 @@ module tb_mode_switch;
 `endif
 
         // reset
-        $display("reset, seed %0d, pulse limit %0.3f ns", seed, min_pulse);
+        $display("reset, seed %0d, clk_hr period %0.3f ns, pulse limit %0.3f ns", seed, HR_PERIOD, min_pulse);
         $fflush;
         #200.0;
         aresetn = 1'b1;
