@@ -189,12 +189,22 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds: $(BUILD)/final.odb
 
 gds: $(FINAL)/final.gds $(FINAL_SYNTH)
 
-# Clock tree targets in hr and lr
+# Clock tree targets in hr and lr, with the constraints of one grade
+# (clock-report-133 or clock-report-150) or of both (clock-report). Each
+# mode gets its own grade variables from the sign-off configuration.
+GRADES := 133 150
+grade_config = signoff/$(if $(filter 133,$(1)),tcr,tcr$(1)).toml
 CLOCK_DB ?= $(FINAL)/final.odb
-clock-report: $(CLOCK_DB)
+CLOCK_REPORTS := $(addprefix clock-report-,$(GRADES))
+.PHONY: $(CLOCK_REPORTS)
+clock-report: $(CLOCK_REPORTS)
+$(CLOCK_REPORTS): clock-report-%: $(CLOCK_DB)
+	@mkdir -p $(LOGS)
 	@status=0; for mode in hr lr; do \
-	DB=$(CLOCK_DB) MODE=$$mode $(OPENROAD) -log $(LOGS)/clock_report_$$mode.log scripts/clock_report.tcl > /dev/null \
-	|| status=1; grep "^clock report" $(LOGS)/clock_report_$$mode.log; done; exit $$status
+	log=$(LOGS)/clock_report_$${mode}_$*.log; \
+	vars=$$(python3 flow/grade.py $(call grade_config,$*) $$mode) || { echo "clock report $$mode $*: no grade variables"; status=1; continue; }; \
+	env $$vars DB=$(CLOCK_DB) MODE=$$mode $(OPENROAD) -log $$log scripts/clock_report.tcl > /dev/null \
+	|| status=1; grep "^clock report" $$log; done; exit $$status
 
 # Placed timing in each functional mode
 $(STAMPS)/timing_%.sha: $(BUILD)/7_scan.odb FORCE
@@ -350,12 +360,17 @@ views-commit: views
 # Project checks that the sign-off command does not make
 CHECKS := $(BUILD)/checks
 FINAL_ODB := $(FINAL)/final.odb
-.PHONY: mode-switch reset-xcheck outline signoff
+MODE_SWITCHES := $(addprefix mode-switch-,$(GRADES))
+.PHONY: mode-switch $(MODE_SWITCHES) reset-xcheck outline signoff
 
-# Mode switches on the final netlist with its SDF, or on the synthesized
-# netlist with unit delays until the final database exists
-mode-switch: $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(FINAL_SYNTH))
-	@OUT=$(CHECKS)/mode_switch FINAL_ODB=$(FINAL_ODB) SYNTH=$(FINAL_SYNTH) scripts/mode_switch.sh
+# Mode switches with clk_hr at one grade (mode-switch-133 or
+# mode-switch-150) or at both (mode-switch), on the final netlist with its
+# SDF, or on the synthesized netlist with unit delays until the final
+# database exists
+mode-switch: $(MODE_SWITCHES)
+$(MODE_SWITCHES): mode-switch-%: $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(FINAL_SYNTH))
+	@CONFIG=$(call grade_config,$*) OUT=$(CHECKS)/mode_switch_$* FINAL_ODB=$(FINAL_ODB) SYNTH=$(FINAL_SYNTH) \
+	scripts/mode_switch.sh
 
 # No control output unknown after reset, on the RTL and the synthesized netlist
 reset-xcheck: $(FINAL_SYNTH)
@@ -367,15 +382,21 @@ outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B
 	@START=$< DB=$(lastword $^) $(OPENROAD) -log $(CHECKS)/outline.log scripts/outline.tcl > /dev/null \
 	; status=$$?; grep "^outline" $(CHECKS)/outline.log; exit $$status
 
-# Build through GDS and the views, run the sign-off command and then every
-# project check.
+# Build through GDS and the views, run the sign-off command at both grades
+# side by side, and then every project check at both grades.
 # Every step runs even when an earlier one fails, and any failure fails.
-# The sign-off command has a line of its own, so that make -n only prints it.
+# The sign-off commands have a line of their own, so that make -n only
+# prints them. Each run's output lines begin with its configuration.
+SIGNOFF_CHECKS := mode-switch-133 mode-switch-150 reset-xcheck outline clock-report-133 clock-report-150 scan-shift
 signoff: gds views
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/failed.txt
-	@signoff run signoff/tcr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tcr || echo "signoff run" >> $(CHECKS)/failed.txt
-	@for check in mode-switch reset-xcheck outline clock-report scan-shift; do \
+	@{ signoff run signoff/tcr.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tcr 2>&1 \
+	    | sed -u "s/^/tcr: /" || echo "signoff-tcr" >> $(CHECKS)/failed.txt; } & \
+	{ signoff run signoff/tcr150.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tcr150 2>&1 \
+	    | sed -u "s/^/tcr150: /" || echo "signoff-tcr150" >> $(CHECKS)/failed.txt; } & \
+	wait
+	@for check in $(SIGNOFF_CHECKS); do \
 	    echo "make: $$check"; \
 	    $(MAKE) --no-print-directory $$check || echo "$$check" >> $(CHECKS)/failed.txt; \
 	done
