@@ -110,6 +110,7 @@ foreach pin [sta::all_registers -data_pins] {
     }
 }
 
+# Registers that a pin reaches through buffers, and its other loads
 proc capture_registers {driver} {
     set registers {}
     set other 0
