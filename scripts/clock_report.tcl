@@ -110,9 +110,11 @@ foreach pin [sta::all_registers -data_pins] {
     }
 }
 
-# Registers that a pin reaches through buffers, and its other loads
+# Registers that a pin reaches through buffers, the buffers passed and
+# the other loads
 proc capture_registers {driver} {
     set registers {}
+    set buffers 0
     set other 0
     set pending [list $driver]
     while {[llength $pending]} {
@@ -128,12 +130,13 @@ proc capture_registers {driver} {
                 lappend registers [get_full_name $instance]
             } elseif {$cell ne "NULL" && [$cell is_buffer]} {
                 lappend pending {*}[get_pins -of_objects $instance -filter "direction == output"]
+                incr buffers
             } else {
                 incr other
             }
         }
     }
-    return [list $registers $other]
+    return [list $registers $buffers $other]
 }
 
 puts "$prefix: an SRAM clock pin's lead is the mean clk_core arrival at the macro's capture registers less the arrival at the pin"
@@ -154,13 +157,15 @@ foreach db_instance [[ord::get_db_block] getInsts] {
     # trace the read data
     set registers {}
     set used 0
+    set buffers 0
     set other 0
     foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
-        lassign [capture_registers $pin] found elsewhere
+        lassign [capture_registers $pin] found passed elsewhere
         if {[llength $found] || $elsewhere} {
             incr used
         }
         lappend registers {*}$found
+        incr buffers $passed
         incr other $elsewhere
     }
     set arrivals {}
@@ -171,7 +176,7 @@ foreach db_instance [[ord::get_db_block] getInsts] {
         }
     }
     puts "$prefix: SRAM $name, $used read data pins in use, [llength $arrivals] capture registers on clk_core,\
-        $other loads that are neither a buffer nor a register D pin"
+        $buffers buffers passed, $other loads that are neither a buffer nor a register D pin"
 
     # compare each clock pin with the mean capture arrival
     foreach pin [dict get $clock_pins $name] {
