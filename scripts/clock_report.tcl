@@ -98,7 +98,14 @@ figure "clk_core to aclk skew" $worst $crossing_target
 # read data, found by tracing every read data pin through buffers to
 # register D pins. Port B of a partial-sum bank only writes, so its clock
 # pin is measured against the port A read registers on the same clock net.
-set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN_NS)] ? $::env(SRAM_LEAD_MIN_NS) : 0.0}]
+#
+# The budget is a window on every capture register. With ideal clocks at
+# 150 MHz the placed reads kept 0.576 ns of setup slack and the SRAM inputs
+# 0.621 ns, so an SRAM clock pin may lag its earliest capture register by
+# at most 0.35 ns and lead its latest by at most 0.40 ns, each keeping
+# about 0.2 ns for routing and extraction.
+set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN_NS)] ? $::env(SRAM_LEAD_MIN_NS) : -0.35}]
+set lead_max [expr {[info exists ::env(SRAM_LEAD_MAX_NS)] ? $::env(SRAM_LEAD_MAX_NS) : 0.40}]
 set clock_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
     dict lappend clock_pins [get_full_name [$pin instance]] $pin
@@ -193,13 +200,14 @@ foreach db_instance [[ord::get_db_block] getInsts] {
             lappend leads [expr {$arrival - $time}]
         }
         set lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
-        set verdict [expr {$lead >= $lead_min ? "PASS" : "FAIL"}]
+        set earliest [tcl::mathfunc::min {*}$leads]
+        set latest [tcl::mathfunc::max {*}$leads]
+        set verdict [expr {$earliest >= $lead_min && $latest <= $lead_max ? "PASS" : "FAIL"}]
         if {$verdict eq "FAIL"} {
             incr misses
         }
-        puts [format "%s: lead %-36s %7.3f ns  min %.3f max %.3f over %d registers, pin at %.3f ns  budget at least %.3f ns  %s" \
-            $prefix $pin_name $lead [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads] \
-            $time $lead_min $verdict]
+        puts [format "%s: lead %-36s %7.3f ns  min %.3f max %.3f over %d registers, pin at %.3f ns  budget %.3f to %.3f ns  %s" \
+            $prefix $pin_name $lead $earliest $latest [llength $leads] $time $lead_min $lead_max $verdict]
     }
 }
 puts "$prefix: $macros SRAMs found"
