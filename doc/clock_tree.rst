@@ -13,6 +13,14 @@ You build both with ``make cts``, which runs ``flow/cts.tcl`` on
 ``build/7_scan.odb`` and writes ``build/8_cts.odb``. The numbers that the
 stage uses are set under "Clock tree" in ``flow/settings.tcl``.
 
+The tree is built at the 150 MHz grade, since the Makefile's
+``FLOW_GRADE`` is ``tcr150`` unless you set it. The tree builder's clocks
+then take the 6.666 ns period, and the repairs after the tree judge setup
+at that period. The one tree serves both grades. Its targets under
+"Clock insertion" in the specification (2.7 ns of insertion delay, 0.6 ns
+of skew and 0.5 ns at the register crossing) are the same at 133 MHz and
+at 150 MHz, and so is the window on the SRAM clock pins below.
+
 Structure
 ---------
 
@@ -35,6 +43,8 @@ clock gates        ``sg13g2_slgcp_1`` copies, at most 6     at the centre of the
                    loads within 60 um
 aclk trunk         ``aclk_trunk_root``, three repeaters     from its test mux to the middle of its sinks
                    and ``aclk_tap``                         at the west end
+SRAM clock delay   ``sg13g2_buf_4`` chains                  at the clock pins of the sample buffers and
+                                                            the code store
 scan_clk delay     two ``sg13g2_buf_4``                     before the scan input of the ``clk_core``
                                                             test mux
 =================  =======================================  =============================================
@@ -96,21 +106,49 @@ The sample buffers and the code store are taken off the tree while the
 leaves are built, because the tree builder would give them a macro tree of
 their own. Once the leaves are built and trimmed, each is clocked from the
 tap of its slice through a chain of ``sg13g2_buf_4`` placed at its clock
-pin. The stage adds buffers one at a time while the pin's arrival at the
-slow corner lies below the mean arrival at the registers, and keeps the
-last one only if it brings the pin closer to that mean. The SRAM clock
-pins then lie inside the registers' spread, and the skew over every sink
-of ``clk_core`` stays under the 0.6 ns target.
+pin. The partial-sum banks stay on the tree. Each is clocked through its
+own copy of the bank clock gate at leaf level and arrives with the
+registers.
+
+The chain sets the pin's lead, which is the mean ``clk_core`` arrival at
+the macro's capture registers less the arrival at the pin. The capture
+registers are the ones whose data input the macro's read data reaches
+through buffers alone, so a positive lead clocks the macro ahead of the
+registers that take its reads. The stage adds buffers one at a time while
+the pin's arrival at the slow corner, on the placement estimate, is more
+than ``sram_lead_ns`` (0.1 ns) ahead of the mean of its capture
+registers. It keeps the last buffer only if that brings the pin closer to
+the target, and prints the pin's arrival, the buffers and the lead on a
+``cts:`` line. A macro whose read data reaches no register stops the
+stage with FLW-0081. The lead is taken against the macro's own capture
+registers rather than every register of the tree, because the registers
+spread over about 0.27 ns (run 4) and a read is timed against its own
+capture registers alone.
 
 An SRAM read takes about 5.2 to 5.5 ns from A_CLK to A_DOUT at the slow
 corner (the kit's Liberty) and goes straight into a register at the
-macro. At balanced clocks that leaves about 1.3 ns of the 7.518 ns cycle
-after the derate, the setup uncertainty and the register's setup, so the
-reads need no head start. The address, write data and enables lose the
-head start's hold margin instead, and the hold repair of the tree and
-routing stages buffers them where needed. The partial-sum banks are
-clocked by their own copy of the bank clock gate and arrive with the
-registers.
+macro. The read delay is fixed by the macro, so the 150 MHz grade's cycle,
+0.852 ns shorter than the 133 MHz one, comes almost whole out of the
+read's slack. The placement trial of the 150 MHz grade, timed with ideal
+clocks, left the reads 0.576 ns of setup slack and the SRAM inputs
+(address, write data and enables) 0.621 ns. Both figures are estimates
+on placement parasitics. A lead moves setup slack from the inputs, whose
+capture edge it brings forward, to the reads, whose launch edge it brings
+forward, and gives the inputs the same amount of hold margin. The 0.1 ns lead gives the reads part of
+what the inputs can spare.
+
+The clock report (see "Checking the tree") holds every SRAM clock pin,
+those of the partial-sum banks included, to a window. Against each of its
+capture registers the lead must be at least -0.35 ns and at most
+0.40 ns, so the pin may lag its earliest capture register by at most
+0.35 ns and lead its latest by at most 0.40 ns. The lag is bounded by the
+reads' 0.576 ns of slack in the trial and the lead by the inputs'
+0.621 ns, each less about 0.2 ns that is kept for routing and
+extraction. The capture registers stand in for the registers that drive
+the SRAM inputs, whose own paths are left to sign-off timing. The window
+is sized at 150 MHz and applies at 133 MHz too, where every hr path has
+0.852 ns more. Note that the skew target still counts every SRAM clock
+pin as a sink of ``clk_core``, so the lead must also fit in the 0.6 ns.
 
 aclk
 ----
@@ -139,13 +177,57 @@ After the tree
 
 The stage reads the mode constraints again with ``::clock_tree_built``
 set, so that the port budgets count from the registers' mean clock
-arrival, repairs slew, capacitance and fanout, then setup and hold at the
-slow and fast corners with margins of 0.2 ns and 0.1 ns, and legalizes
-the placement. The repairs leave nets under case analysis alone, so
-``scan_en`` is released from it for the design rules, because every gate
-copy loads it, and for hold, so that the scan chains' shift paths are
-repaired too. ``flow/open_corners.tcl`` loads both corners for this and
+arrival. It then repairs slew, capacitance and fanout, setup with a
+margin of 0.2 ns, and hold at the slow and fast corners with a margin of
+0.1 ns (see "Hold repair"), and legalizes the placement. The repairs
+leave nets under case analysis alone, so ``scan_en`` is released from it
+for the design rules, because every gate copy loads it, and for hold, so
+that the scan chains' shift paths are repaired too. ``flow/open_corners.tcl`` loads both corners for this and
 the later stages.
+
+Hold repair
+-----------
+
+``flow/hold.tcl`` repairs hold in the tree, global routing and ECO
+stages. Each round finds every endpoint whose hold slack at either corner
+is under the stage's margin and puts one delay cell ahead of that
+endpoint's own pin, so that only the paths that end there are slowed.
+The cell depends on how far the endpoint is under the margin:
+
+==================  ========================
+Under margin (ns)   Delay cell
+==================  ========================
+up to 0.06          ``sg13g2_buf_1``
+0.06 to 0.20        ``sg13g2_dlygate4sd1_1``
+over 0.20           ``sg13g2_dlygate4sd3_1``
+==================  ========================
+
+After each round the parasitics are estimated again, and a cell is taken
+back when its endpoint's setup slack at the slow corner has fallen under
+``hold_setup_keep`` (0.3 ns). That endpoint, any endpoint that starts
+under 0.3 ns of setup slack, and every top-level port are left alone from
+then on, so they keep their hold miss for the stage's report and for
+sign-off. At most eight rounds are run.
+
+=======  ===========  ===============================================
+Stage    Margin (ns)  Parasitics
+=======  ===========  ===============================================
+cts      0.1          estimated from the placement
+groute   0.1          estimated from the global routes
+eco      0.05         extracted from the detailed routes, with the
+                      new short nets timed on their pins alone
+=======  ===========  ===============================================
+
+Each round prints a ``hold STAGE:`` line with the cells added and taken
+back and the worst hold slack. The last lines give the cells in place and
+every endpoint left, with ``setup`` or ``port`` as the reason.
+
+Up to Release 1.1 the flow repaired hold with ``repair_timing -hold``,
+which buffers the driver's net and so delays every path through it. In
+Release 1.0 and 1.1 it put two delay cells on the setup-critical carry
+chain of partial-sum bank 1. ``scripts/hold_cells.tcl`` lists the delay
+cells that lie on paths near the setup limit (see the verification
+document, "Hold cells near the setup limit").
 
 Routing and finishing
 ---------------------
@@ -159,7 +241,7 @@ Stage      Script                  Steps
 =========  ======================  =====================================================
 groute     ``flow/groute.tcl``     global routing with the layer adjustments of the
                                    placement stage, design rules with 40% margin, setup
-                                   and hold on the routed wires, antenna diodes
+                                   and endpoint hold on the global routes, antenna diodes
                                    (``sg13g2_antennanp``); writes ``build/9_groute.odb``
 route      ``flow/route.tcl``      detailed routing, which fails on an unrouted net and
                                    counts the router's violations; writes
@@ -198,10 +280,11 @@ order:
 #. slew, capacitance and fanout with a 20% margin, with ``scan_en`` freed
    from case analysis as in the tree stage;
 #. setup with a 0.1 ns margin, only when it misses that margin, and hold
-   with a 0.05 ns margin in hr;
-#. one ``sg13g2_dlygate4sd1_1`` ahead of each endpoint that misses hold by
-   less than 0.05 ns in lr or in shift, found by ``flow/eco_hold.tcl`` in a
-   session of each mode, where hr setup leaves at least 1 ns for it.
+   in hr at the endpoints with a 0.05 ns margin;
+#. one ``sg13g2_dlygate4sd1_1`` ahead of each endpoint with less than
+   0.05 ns of hold slack in lr or in shift, found by
+   ``flow/eco_hold.tcl`` in a session of each mode, where hr setup leaves
+   at least 1 ns for it.
 
 Cells that the repairs left alone are locked while the new and resized
 cells are legalized, so nothing else moves. The stage then takes up the
@@ -212,41 +295,70 @@ again on a new extraction. The finishing stage reads its database.
 Checking the tree
 -----------------
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` on
-``build/final.odb`` (or on the database named by ``CLOCK_DB``) in hr and in
-lr at the slow corner, with the 5% derate of the constraints. A routed
-database is extracted and an earlier one is estimated from the placement.
-The script prints each figure against its target and fails on a miss.
+``make clock-report-150`` runs ``scripts/clock_report.tcl`` on
+``build/final.odb`` (or on the database named by ``CLOCK_DB``) in hr and
+in lr with the constraints of the 150 MHz grade, and
+``make clock-report-133`` does the same with those of the 133 MHz grade.
+``make clock-report`` runs both. Each mode gets its grade's variables
+from the sign-off configuration through ``flow/grade.py``, and a grade
+whose constraints do not load fails. The arrivals do not depend on the
+period, so both grades measure the same tree against the same targets.
 
-==============================  ===================================================  ==========
+The report works at the slow corner with the 5% derate of the
+constraints. A routed database is extracted with the kit's pattern rules
+into a SPEF beside it (``build/final_hr_150.spef`` for the final database
+in hr at 150 MHz), and an earlier one is estimated from the placement. Every line begins with ``clock report``, the mode and
+the grade, and each run keeps its log in
+``build/logs/clock_report_MODE_GRADE.log``.
+
+==============================  ===================================================  ====================
 Figure                          Definition                                           Target
-==============================  ===================================================  ==========
-insertion delay                 latest arrival of the rising ``clk_core`` edge at    2.7 ns
+==============================  ===================================================  ====================
+insertion delay                 latest arrival of the rising ``clk_core`` edge at    under 2.7 ns
                                 any register or SRAM clock pin, counted from the
                                 ``clk_hr`` or ``clk_lr`` pin
-skew                            latest minus earliest arrival over every sink of     0.6 ns
+skew                            latest minus earliest arrival over every sink of     under 0.6 ns
                                 ``clk_core``: registers, registers behind clock
                                 gates, lock-up latches and SRAM clock pins
-crossing skew                   largest difference between the launch and capture    0.5 ns
+crossing skew                   largest difference between the launch and capture    under 0.5 ns
                                 arrivals of any timed path between ``aclk`` and
                                 ``clk_core``
-==============================  ===================================================  ==========
+SRAM clock lead                 for each clock pin of every SRAM, the ``clk_core``   least at least
+                                arrival at each capture register less the arrival    -0.35 ns, largest at
+                                at the pin, printed as mean, least and largest       most 0.40 ns
+==============================  ===================================================  ====================
+
+The capture registers are found by tracing every read data pin of the
+macro through buffers to register D pins. Port B of a partial-sum bank
+only writes, so its clock pin is measured against the port A read
+registers on the same clock net. For each SRAM the report also prints
+the read data pins in use, the capture registers on ``clk_core``, the
+buffers passed and any other loads. A macro whose clock pin the timer
+does not find, a clock pin without an arrival or without capture
+registers, and a database without SRAMs all fail.
 
 The script also prints the skew over the registers alone and the range of
-the SRAM clock pins. ``INSERTION_NS``, ``SKEW_NS`` and ``CROSSING_NS``
-override the targets. The script was seen to fail with ``SKEW_NS=0.2``,
-and on the routed database of run 3, whose SRAM clock pins ran up to
-0.56 ns ahead of the registers: skew over every sink 0.853 ns in hr.
+the SRAM clock pins. ``INSERTION_NS``, ``SKEW_NS``, ``CROSSING_NS``,
+``SRAM_LEAD_MIN_NS`` and ``SRAM_LEAD_MAX_NS`` override the targets. Each
+run ends with ``clock report MODE GRADE: PASS`` or with the number of
+misses, and exits non-zero on a miss. Before the grades and the lead
+figure were added, the script was seen to fail with ``SKEW_NS=0.2``, and
+on the routed database of run 3, whose SRAM clock pins ran up to 0.56 ns
+ahead of the registers: skew over every sink 0.853 ns in hr.
 
 Results
 -------
 
-The figures below come from run 4 (``runs/04_clean_signoff.rst``), one
-``make signoff`` from a clean checkout on the flow as described here, at
-PMF_COUNT 4 (859 clock gates after 748 copies). The clock figures are the
-clock report's, at the slow corner with the 5% derate, first on the tree
-stage's database with parasitics estimated from the placement and then
-on ``build/final.odb`` extracted with the platform's nominal rules.
+No layout of the flow as described here has been recorded yet. The
+figures below come from run 4 (``runs/04_clean_signoff.rst``), one
+``make signoff`` from a clean checkout at PMF_COUNT 4 (859 clock gates
+after 748 copies), on the flow of Release 1.0. That flow built the tree
+at 133 MHz, clocked each SRAM at the mean arrival of every register,
+repaired hold with ``repair_timing -hold`` and had no lead figure in its
+clock report. The clock figures are the clock report's, at the slow
+corner with the 5% derate, first on the tree stage's database with
+parasitics estimated from the placement and then on ``build/final.odb``
+extracted with the platform's nominal rules.
 
 =========================  ==========  ===========  ===========  ===========  ===========
 Figure (ns)                Target      hr, tree     hr, routed   lr, tree     lr, routed
@@ -265,12 +377,11 @@ The tree columns come from the clock report on run 4's tree database
 SRAM clock pins were balanced, the routed layout gave a skew over every
 sink of 0.853 ns in hr, with the SRAM clock pins from 1.539 ns.
 
-Release 1.1 keeps this tree. Its functional ECO adds seven logic cells
-and no clock cell, and the clock report on its routed database (run 5,
-``build/eco/final.odb``) gave the routed figures of the table again, to
-the picosecond, in hr and in lr. Its sign-off run gave the slack of the
-next table again too, except setup at the fast corner in hr, which is
-2.863 ns.
+Release 1.1 (run 5) kept this tree. Its functional ECO added seven logic
+cells and no clock cell, and the clock report on its routed database gave
+the routed figures of the table again, to the picosecond, in hr and in
+lr. Its sign-off run gave the slack of the next table again too, except
+setup at the fast corner in hr, which was 2.863 ns.
 
 The whole sign-off run on the same layout, extracted with 12% more
 capacitance at the slow corner and 12% less at the fast corner, passed
