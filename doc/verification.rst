@@ -27,6 +27,11 @@ all of them from ``design.json``:
 
    signoff run signoff/tcr.toml --only design,bench
 
+The 150 MHz configuration (``signoff/tcr150.toml``) runs the same
+testbench from ``designs/tcr150.json``, which differs from
+``design.json`` only in the ``clk_hr`` and ``aclk`` periods (6.666 and
+13.332 ns), so every run gets ``+period_ns=6.666`` there.
+
 To build it by hand, give Verilator the testbench, the RTL, the kit's
 behavioural models of the three SRAMs (the ``*_c2_bm_bist.v`` files and
 their ``*_core_behavioral_*`` files) and the kit's cell models with their
@@ -478,6 +483,11 @@ and after the hand-over, in hr and in lr. Coverage and mutants gave the
 same figures as below: 98.3% of the lines, 96.4% of the branches, 26 of
 30 mutants and 20 of 20 in control logic, with the same four survivors.
 
+The flow now lays out ``rtl/``, which holds the change. Both sign-off
+configurations plant the Release 1.0 term again from
+``tests/faults/state_idle_at_handover.patch`` in their ``faults`` check,
+and the bench must fail on it at each grade.
+
 ``modeswitch`` is the longest run at about 4.7 ms of simulated time,
 which is why the watchdog's default is 6 ms. Every mark after a lock came
 10 cycles after the uplink's code epoch, in hr and in lr.
@@ -494,10 +504,12 @@ sequencer's handling of a stop and of blocks that are not consecutive at
 a dwell of two.
 
 The sign-off ``gatesim`` check runs every run on the synthesized netlist
-of the RTL (``build/eco/1_synth.v``) and on the final netlist of the
-ECO's layout, from three random starts and from all ones, with the
-cells' Liberty functions and no delays. In run 5 all eleven runs passed
-on both netlists (22 of 22 items), ``state`` among them.
+of the RTL (``build/1_synth.v``) and on the netlist of
+``build/final.odb``, from three random starts and from all ones, with the
+cells' Liberty functions and no delays. In run 5 (Release 1.1), whose
+final netlist was that of the functional ECO on Release 1.0's layout,
+all eleven runs passed on both netlists (22 of 22 items), ``state``
+among them.
 
 Mutants
 ~~~~~~~
@@ -667,18 +679,87 @@ What is not covered
 - The ``state`` run has been run at gate level without delays only, as
   every run is. No read is landed with the final netlist's delays.
 
-Mode-switch simulation
-----------------------
+Project checks
+--------------
 
-``make mode-switch`` checks the mode-switch targets of the specification
-("Glitch-free multiplexer" and "Clock-loss clear") on the final netlist
-with its delays. ``scripts/mode_switch.sh`` writes the netlist and SDF of
-the final database (``build/eco/final.odb`` for Release 1.1), and the
-testbench ``tests/mode_switch/tb_mode_switch.v`` makes 108 switches in Icarus while AXI traffic runs. The first 100 are
-between running clocks at random phases of both inputs, and the last
-eight are away from a clock stopped high or low. The testbench measures
-every ``clk_core`` phase at the output of the scan test multiplexer, and
-the steps of each switch in cycles of the old and of the new clock.
+The sign-off command judges one layout against the locked limits of each
+grade, with ``signoff/tcr.toml`` at 133 MHz and ``signoff/tcr150.toml`` at
+150 MHz. The project's own scripts check what the command does not
+measure. ``make signoff`` builds the layout at the flow's grade through
+GDS and the hand-off views, runs the sign-off command for both
+configurations side by side, and then runs these checks in turn:
+
+================  =========================  ======================================  =================================
+Check             Make targets               Runs on                                 At the two grades
+================  =========================  ======================================  =================================
+mode-switch       ``mode-switch-133``,       netlist and SDF of ``build/final.odb``  run at each, with the grade's
+simulation        ``mode-switch-150``        at the slow and fast corners, or        ``clk_hr`` period and pulse
+                                             ``build/1_synth.v`` with unit delays    limit
+                                             until that exists
+clock report      ``clock-report-133``,      ``build/final.odb``, or the database    run at each in hr and lr, with
+                  ``clock-report-150``       named by ``CLOCK_DB``                   the grade's constraints and the
+                                                                                     same targets
+four-state reset  ``reset-xcheck``           the RTL and ``build/1_synth.v``         run once, without delays
+outline           ``outline``                ``build/final.odb``, or                 run once, the outline does not
+                                             ``build/7_scan.odb`` until that exists  depend on the period
+scan shift        ``scan-shift``             netlist of ``build/final.odb``, or of   run once, ``scan_clk`` is
+                                             ``build/7_scan.odb`` until that exists  40 ns in both grades
+================  =========================  ======================================  =================================
+
+``make mode-switch`` and ``make clock-report`` run their check at both
+grades. The reset check passes when its testbench ends with ``PASS
+tb_reset_xcheck`` on the RTL and on the netlist (see the notes beside
+it). The outline check passes when the die keeps an aspect ratio of 4:1
+within 1%, the floorplan's utilization is 53% within one point, the final
+database holds the seven SRAMs, and the core has not changed since the
+floorplan.
+
+Each sign-off run writes its own folder (``build/signoff/tcr`` and
+``build/signoff/tcr150``), and its output lines begin with the name of
+its configuration. Every step of ``make signoff`` runs even when an
+earlier one has failed. The failures are listed in
+``build/checks/failed.txt``, and the target ends with ``make: signoff
+failed in`` and that list, or with ``make: signoff passed``. You can run
+any check again with its own target.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` builds the flow at its grade through synthesis, placement and
+scan, with placed timing in hr and lr, the floorplan check and the cell
+count by unit. It then runs ``make early``, which is ``signoff run
+--early build/7_scan.odb`` for both configurations (into
+``build/signoff-early`` and ``build/signoff-early150``), and last the
+bench:
+
+.. code-block:: text
+
+   signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants
+   signoff run signoff/tcr150.toml --only lock,design,bench
+
+Coverage and mutants are run at 133 MHz only. The function and the
+testbench are the same at both grades, and only the ``clk_hr`` period of
+the runs differs. The first step that fails stops ``make ci``.
+
+Mode-switch simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make mode-switch-133`` and ``make mode-switch-150`` check the
+mode-switch targets of the specification ("Glitch-free multiplexer" and
+"Clock-loss clear") at one grade each, on the final netlist with its
+delays. ``scripts/mode_switch.sh`` takes the ``clk_hr`` period from the
+grade's sign-off configuration (``CONFIG``) and sets the pulse limit to
+45% of it, 3.383 ns at 133 MHz and 3.000 ns at 150 MHz, because
+``clk_hr`` is the faster input at both. ``clk_lr`` stays at 10.0 ns.
+Each grade works in ``build/checks/mode_switch_GRADE``.
+
+The script writes the netlist and SDF of ``build/final.odb``, and the
+testbench ``tests/mode_switch/tb_mode_switch.v`` makes 108 switches in
+Icarus while AXI traffic runs. The first 100 are between running clocks
+at random phases of both inputs, and the last eight are away from a clock
+stopped high or low. The testbench measures every ``clk_core`` phase at
+the output of the scan test multiplexer, and the steps of each switch in
+cycles of the old and of the new clock.
 
 The simulation runs at the slow corner (1.08 V, 125 C) and again at the
 fast corner (1.32 V, -40 C, with the SRAMs at -55 C). The rise and fall
@@ -688,28 +769,73 @@ read the same parasitics, extracted once from the routing with the kit's
 nominal rules. The slow corner takes the late delay of each SDF entry and
 the fast corner the early one.
 
-A corner passes when no phase is under 3.383 ns, every step of a switch
-between running clocks stays within four cycles of its clock, every
-switch away from a stopped clock meets its bound, and every other check
-of the testbench holds. The script prints one line for each corner with
-its narrowest high and low phase and its worst switch times, then
-``mode switch: PASS`` or ``mode switch: FAIL``, and exits non-zero on a
-failure. A corner that cannot run, because its query or compile fails,
-fails too. Until the final database exists, the script runs once on the
-synthesized netlist with unit delays. The notes beside the testbench list
-every check and option, and show the check failing on a stricter pulse
-limit and on a broken netlist.
+A corner passes when no phase is under the grade's pulse limit, every
+step of a switch between running clocks stays within four cycles of its
+clock, every switch away from a stopped clock meets its bound, and every
+other check of the testbench holds. The script prints one line for each
+corner with its narrowest high and low phase and its worst switch times,
+then ``mode switch GRADE: PASS at slow fast`` or ``mode switch GRADE:
+FAIL at`` and the corners that failed, and exits non-zero on a failure.
+A corner that cannot run, because its query or compile fails, fails too.
+Until the final database exists, the script runs once on the synthesized
+netlist with unit delays. The notes beside the testbench list every check
+and option, and show the check failing on a stricter pulse limit and on a
+broken netlist.
 
 The typical corner is not simulated, conditional delays are replaced by
 the unconditional delay of their arc, and only seed 1 is run.
 
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report-133`` and ``make clock-report-150`` run
+``scripts/clock_report.tcl`` in hr and in lr at the slow corner, each
+mode with its grade's constraints. The clock tree document ("Checking the
+tree") defines the figures. Both grades hold the tree to the
+specification's targets for insertion delay, skew over every sink and
+skew at the register crossing. Both also hold every SRAM clock pin to
+the lead window, in which the ``clk_core`` arrival at each of the
+macro's capture registers less the arrival at the pin must lie between
+-0.35 ns and 0.40 ns. Each line names the mode and the grade, and a run
+that misses any figure, finds no SRAM or cannot trace an SRAM's capture
+registers fails.
+
+Hold cells near the setup limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_cells.tcl`` lists the hold repair's delay cells that sit
+on a path close to the setup limit, as the two on the partial-sum carry
+chain of Release 1.0 did. It reads a database in hr at both corners with
+the constraints of the grade whose variables you give it, on the SPEF
+named by ``SPEF`` or else on parasitics estimated from the global routes.
+It looks at every cell of the endpoint repair (``hold_*``) and every
+delay cell that the ECO stage adds for lr and shift (``eco_hold*``). For
+each whose output has less setup slack than ``REACH_NS`` (0.5 ns unless
+you set it), it prints the cell, its type, the setup slack through it and
+the hold slack of every endpoint that it serves, and it ends with a
+count. The listing judges nothing and has no make target. On a final
+database at 150 MHz, after ``make clock-report-150`` has written its
+extraction, you run it as follows:
+
+.. code-block:: text
+
+   env $(python3 flow/grade.py signoff/tcr150.toml hr) FLOW_THREADS=4 \
+       IN=build/final.odb SPEF=build/final_hr_150.spef \
+       openroad -exit -no_init -threads 4 scripts/hold_cells.tcl
+
+``scripts/path_classes.tcl`` takes the same variables, with
+``TREE_BUILT=1`` on a database from the tree on, and prints the worst
+setup path of each path class at the slow corner, the SRAM reads and the
+SRAM inputs among them.
+
 Scan shift simulation
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make scan-shift`` shifts a pattern through every chain of the stitched
 netlist. ``scripts/scan_shift.sh`` writes the netlist of
-``build/7_scan.odb`` with ``write_verilog``, compiles it in Icarus with the
-kit's cell models and the SRAM models (``FUNCTIONAL``), and runs
+``build/final.odb``, or of ``build/7_scan.odb`` until the final database
+exists, with ``write_verilog``. It compiles the netlist in Icarus with
+the kit's cell models and the SRAM models (``FUNCTIONAL``), and runs
 ``scripts/scan_shift_tb.v``. The testbench holds ``scan_mode`` and
 ``scan_en`` high, resets through the scan bypass, clocks ``scan_clk`` at
 40 ns and holds every other clock and input low.
@@ -726,6 +852,11 @@ Icarus a flip-flop behind more clock gates or tree buffers than its
 neighbour can then take the neighbour's new bit, so the script gives them
 0.1 ns in a copy of the models under ``build/scan_shift/``. On the placed
 netlist a run without that delay also passed.
+
+The scan shift does not depend on the grade, since ``scan_clk`` runs at
+40 ns in both and the simulation has no delays, so it runs once. The
+table below comes from the placed netlist of the build in which the
+chains were first stitched (commit ea8607e).
 
 =====  ======  ============  ======
 Chain  Length  Bits checked  Result
@@ -745,6 +876,8 @@ The run took 84 s, most of it in the simulation. ``scripts/scan_shift.sh
 netlist that it writes. On that netlist chain 3 failed with 157 of 257
 bits wrong, the other seven passed, and the script exited with an error.
 
-Apart from that 0.1 ns the simulation has no delays, and it runs on the
-placed netlist, before the clock tree. It does not try capture (``scan_en`` low with ``scan_mode``
-high), and it must be repeated on the final netlist.
+On run 5's build the script shifted every chain of the final netlist of
+Release 1.1 (``scan_shift: 8 passed, 0 failed``).
+
+Apart from that 0.1 ns the simulation has no delays. It does not try
+capture (``scan_en`` low with ``scan_mode`` high).
