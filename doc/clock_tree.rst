@@ -116,39 +116,39 @@ registers are the ones whose data input the macro's read data reaches
 through buffers alone, so a positive lead clocks the macro ahead of the
 registers that take its reads. The stage adds buffers one at a time while
 the pin's arrival at the slow corner, on the placement estimate, is more
-than ``sram_lead_ns`` (0.1 ns) ahead of the mean of its capture
-registers. It keeps the last buffer only if that brings the pin closer to
-the target, and prints the pin's arrival, the buffers and the lead on a
-``cts:`` line. A macro whose read data reaches no register stops the
-stage with FLW-0081. The lead is taken against the macro's own capture
-registers rather than every register of the tree, because the registers
-spread over about 0.27 ns (run 4) and a read is timed against its own
-capture registers alone.
+than ``sram_lead_ns`` (0.1 ns) ahead of the mean of its capture registers.
+It keeps the last buffer only if that brings the pin closer to the target,
+and prints the pin's arrival, the buffers and the lead on a ``cts:`` line.
+A macro whose read data reaches no register stops the stage with FLW-0081.
+The lead is taken against the macro's own capture registers rather than
+every register of the tree, because the registers spread over about 0.27
+ns (run 4) and a read is timed against its own capture registers alone.
 
-An SRAM read takes about 5.2 to 5.5 ns from A_CLK to A_DOUT at the slow
-corner (the kit's Liberty) and goes straight into a register at the
-macro. The read delay is fixed by the macro, so the 150 MHz grade's cycle,
-0.852 ns shorter than the 133 MHz one, comes almost whole out of the
-read's slack. The placement trial of the 150 MHz grade, timed with ideal
-clocks, left the reads 0.576 ns of setup slack and the SRAM inputs
-(address, write data and enables) 0.621 ns. Both figures are estimates
-on placement parasitics. A lead moves setup slack from the inputs, whose
-capture edge it brings forward, to the reads, whose launch edge it brings
-forward, and gives the inputs the same amount of hold margin. The 0.1 ns lead gives the reads part of
-what the inputs can spare.
+An SRAM read takes about 5.2 to 5.4 ns from A_CLK to A_DOUT at the slow
+corner (the kit's Liberty) and goes straight into a register at the macro.
+The read delay is fixed by the macro, so the 0.826 ns that the 150 MHz
+grade takes from every hr path (the shorter cycle less the smaller
+uncertainty) comes whole out of the read's slack. The placement trial of
+the 150 MHz grade, timed with ideal clocks, left the reads 0.576 ns of
+setup slack and the SRAM inputs (address, write data and enables) 0.621
+ns. Both figures are estimates on placement parasitics. A lead moves setup
+slack from the inputs, whose capture edge it brings forward, to the reads,
+whose launch edge it brings forward, and gives the inputs the same amount
+of hold margin. The 0.1 ns lead gives the reads part of what the inputs
+can spare.
 
 The clock report (see "Checking the tree") holds every SRAM clock pin,
-those of the partial-sum banks included, to a window. Against each of its
-capture registers the lead must be at least -0.35 ns and at most
-0.40 ns, so the pin may lag its earliest capture register by at most
-0.35 ns and lead its latest by at most 0.40 ns. The lag is bounded by the
-reads' 0.576 ns of slack in the trial and the lead by the inputs'
-0.621 ns, each less about 0.2 ns that is kept for routing and
-extraction. The capture registers stand in for the registers that drive
-the SRAM inputs, whose own paths are left to sign-off timing. The window
-is sized at 150 MHz and applies at 133 MHz too, where every hr path has
-0.852 ns more. Note that the skew target still counts every SRAM clock
-pin as a sink of ``clk_core``, so the lead must also fit in the 0.6 ns.
+those of the partial-sum banks included, to a window. The arrival at each
+capture register less the arrival at the pin must lie between -0.35 ns and
+0.40 ns, so the pin may lag its earliest capture register by at most 0.35
+ns and lead its latest by at most 0.40 ns. The lag is bounded by the
+reads' 0.576 ns of slack in the trial and the lead by the inputs' 0.621
+ns, each less about 0.2 ns that is kept for routing and extraction. The
+capture registers stand in for the registers that drive the SRAM inputs,
+whose own paths are left to sign-off timing. The window is sized at 150
+MHz and applies at 133 MHz too, where every hr path has 0.826 ns more.
+Note that the skew target still counts every SRAM clock pin as a sink of
+``clk_core``, so the lead must also fit in the 0.6 ns.
 
 aclk
 ----
