@@ -889,15 +889,17 @@ with nothing left for the wire, at a lead of -0.50 ns, that is with the
 clock pin up to 0.50 ns after its earliest capture register. The wire,
 the register's load on the macro's output (up to 0.1 ns of access) and
 the derate on the macro's own clock buffers are not in the table and
-must come out of that remainder. In the 150 MHz grade every SRAM clock
-pin must therefore lead its capture registers, or at least arrive with
-the earliest of them. The least lead is 0 ns, which keeps 0.50 ns for
-those items.
+must come out of that remainder. The placement trial of the 150 MHz
+grade (run 6) measured them: with ideal clocks the reads kept 0.576 ns of
+setup slack and the SRAM inputs (address, write data and enables) 0.621
+ns.
 
-The lead takes from the setup of the macro's inputs (address, write data
-and enables) as much as it gives the read. The lead of each macro is
-therefore budgeted from the placement trial, between that least lead and
-the most that its input paths can give up. The clock report must print
+The lead takes from the setup of the macro's inputs as much as it gives
+the read, so each macro's lead is held to a window taken from the trial.
+A clock pin may lag its earliest capture register by at most 0.35 ns and
+lead its latest by at most 0.40 ns, which keeps about 0.2 ns of each
+slack for routing and extraction. The tree stage sets each off-tree SRAM
+0.1 ns ahead of the mean of its capture registers. The clock report must print
 the lead of every macro, and every ``clk_core`` sink, the SRAM clock pins
 included, stays within the 0.6 ns skew target.
 
