@@ -384,8 +384,8 @@ outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B
 	@START=$< DB=$(lastword $^) $(OPENROAD) -log $(CHECKS)/outline.log scripts/outline.tcl > /dev/null \
 	; status=$$?; grep "^outline" $(CHECKS)/outline.log; exit $$status
 
-# Build through GDS and the views, run the sign-off command at both grades
-# side by side, and then every project check at both grades.
+# Build through GDS and the views, then run the sign-off command at both
+# grades and every project check at both grades side by side.
 # Every step runs even when an earlier one fails, and any failure fails.
 # The sign-off commands have a line of their own, so that make -n only
 # prints them. Each run's output lines begin with its configuration.
@@ -397,10 +397,10 @@ signoff: gds views
 	    | sed -u "s/^/tcr: /" || echo "signoff-tcr" >> $(CHECKS)/failed.txt; } & \
 	{ signoff run signoff/tcr150.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tcr150 2>&1 \
 	    | sed -u "s/^/tcr150: /" || echo "signoff-tcr150" >> $(CHECKS)/failed.txt; } & \
-	wait
-	@for check in $(SIGNOFF_CHECKS); do \
+	{ for check in $(SIGNOFF_CHECKS); do \
 	    echo "make: $$check"; \
 	    $(MAKE) --no-print-directory $$check || echo "$$check" >> $(CHECKS)/failed.txt; \
-	done
+	done; } & \
+	wait
 	@if [ -s $(CHECKS)/failed.txt ]; then echo "make: signoff failed in" $$(cat $(CHECKS)/failed.txt); exit 1; fi
 	@echo "make: signoff passed"

@@ -1,14 +1,14 @@
 # Hold delay cells near the setup limit
 
 # Read the database in hr at both corners with the grade's constraints, on
-# extracted parasitics when a SPEF is given
+# extracted parasitics when a SPEF is given for each corner
 set ::env(SDC) constraints/tcr_hr.sdc
 set ::clock_tree_built 1
 source flow/open_corners.tcl
-if {[info exists ::env(SPEF)]} {
-    read_spef -corner slow $::env(SPEF)
-    read_spef -corner fast $::env(SPEF)
-    set parasitics "from $::env(SPEF)"
+if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+    set parasitics "from $::env(SPEF_SLOW) and $::env(SPEF_FAST)"
 } else {
     estimate_parasitics -global_routing
     set parasitics "estimated from global routes"
