@@ -86,6 +86,25 @@ set hold_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $design_rule_margin_pct -cap_margin $design_rule_margin_pct
 set_case_analysis 0 [get_ports scan_en]
+
+# Take the earlier repairs' single-load rebuffer cells off every path under
+# the setup margin. Such a cell inside a carry chain costs about 0.15 ns
+# at the slow corner, and the 150 MHz sign-off of the first layout missed
+# by 0.003 ns through one (rebuffer16557 on u_trk.nco_freq[31]).
+set series [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set instance [[get_property $point pin] instance]
+        set name [get_full_name $instance]
+        if {[string match rebuffer* $name] && [llength [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]] == 1} {
+            dict set series $name 1
+        }
+    }
+}
+if {[dict size $series]} {
+    remove_buffers {*}[dict keys $series]
+}
+puts "eco: [dict size $series] series rebuffer cells removed from paths under [format %.2f $setup_margin] ns"
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
