@@ -245,21 +245,33 @@ clean-flow:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/[0-9]_*.odb $(BUILD)/1[01]_*.odb $(BUILD)/10_route.spef $(BUILD)/11_eco.spef $(BUILD)/final.* $(BUILD)/1_synth.v $(BUILD)/signoff-early $(BUILD)/signoff-early150
 
 # Hand-off views. One session writes the layout, abstract, netlists and
-# parasitics. Each mode then gets a timing model and constraints at each
-# corner, each from a session that loads that corner alone, and every model
-# is compared with flat timing of the block.
+# parasitics. Each mode then gets a timing model at each corner, and
+# constraints at each corner and grade, each from a session that loads that
+# corner alone, and every model is compared with flat timing of the block.
 VIEWS := $(BUILD)/views
 VIEW_MODES := hr lr shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_GRADES := 133 150
+view_config_133 := signoff/tcr.toml
+view_config_150 := signoff/tcr150.toml
+view_vars = $(or $(shell python3 flow/grade.py $(view_config_$(2)) $(1)),$(error no constraint variables for $(1) in grade $(2)))
+
+# The models' arcs do not depend on the periods, so one set serves both
+# grades. They are written with the 133 MHz grade's periods.
+VIEW_MODEL_GRADE := 133
+
 VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SETS := $(foreach pair,$(VIEW_PAIRS),$(foreach grade,$(VIEW_GRADES),$(pair)_$(grade)))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 VIEW_MODEL_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/tcr_model_$(mode).sdc)
 VIEW_MODELS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).lib)
-VIEW_CONSTRAINTS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/tcr_top_$(pair).sdc)
-VIEW_CHECKS := $(foreach pair,$(VIEW_PAIRS),$(REPORTS)/check_view_sdc_$(pair).txt) $(REPORTS)/check_view_pins.txt \
+VIEW_CONSTRAINTS := $(foreach set,$(VIEW_SETS),$(VIEWS)/tcr_top_$(set).sdc)
+VIEW_CHECKS := $(foreach set,$(VIEW_SETS),$(REPORTS)/check_view_sdc_$(set).txt) $(REPORTS)/check_view_pins.txt \
     $(REPORTS)/compare_models.txt
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+view_grade = $(lastword $(subst _, ,$(1)))
+view_set_corner = $(patsubst %_$(call view_grade,$(1)),%,$(call view_corner,$(1)))
 .PHONY: views views-commit compare-models
 
 $(STAMPS)/views.sha: $(FINAL)/final.odb $(FINAL)/final.gds FORCE
@@ -273,10 +285,10 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcr_top_$(corner).spef): $(VIEWS)/tcr_
 
 # Constraints of one mode's timing models
 $(STAMPS)/view_model_sdc_%.sha: FORCE
-	$(call stamp,view_model_sdc_$*,constraints/tcr_$*.sdc flow/model_sdc.tcl,)
+	$(call stamp,view_model_sdc_$*,constraints/tcr_$*.sdc flow/model_sdc.tcl flow/grade.py,$(call view_vars,$*,$(VIEW_MODEL_GRADE)))
 $(VIEWS)/tcr_model_%.sdc: $(STAMPS)/view_model_sdc_%.sha
 	@mkdir -p $(VIEWS)
-	@MODE=$* OUT=$@ tclsh flow/model_sdc.tcl
+	@MODE=$* CONFIG=$(view_config_$(VIEW_MODEL_GRADE)) OUT=$@ tclsh flow/model_sdc.tcl
 
 # Timing model of one mode at one corner, named MODE_CORNER
 $(STAMPS)/view_lib_%.sha: $(VIEWS)/tcr_top.lef $(VIEW_MODEL_SDC) FORCE
@@ -287,28 +299,33 @@ $(VIEWS)/tcr_top_%.lib: $(STAMPS)/view_lib_%.sha
 	$(OPENROAD) -log $(LOGS)/timing_model_$*.log flow/timing_model.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
 
-# Mean clock arrival at the registers of one mode at one corner
+# Mean clock arrival at the registers of one mode at one corner and grade,
+# named MODE_CORNER_GRADE
 $(STAMPS)/view_arrival_%.sha: $(VIEWS)/tcr_top.lef FORCE
-	$(call stamp,view_arrival_$*,$(FINAL)/final.odb $(VIEWS)/tcr_top_$(call view_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl $(SETTINGS),)
+	$(call stamp,view_arrival_$*,$(FINAL)/final.odb $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
 $(REPORTS)/view_arrival_%.txt: $(STAMPS)/view_arrival_%.sha
 	@echo "make: clock arrival $*"
-	@IN=$(FINAL)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	@env $(call view_vars,$(call view_mode,$*),$(call view_grade,$*)) \
+	IN=$(FINAL)/final.odb VIEWS=$(VIEWS) MODE=$(call view_mode,$*) CORNER=$(call view_set_corner,$*) OUT=$@ \
 	$(OPENROAD) -log $(LOGS)/view_arrival_$*.log flow/views_arrival.tcl \
 	| grep --line-buffered "^views" || { tail -20 $(LOGS)/view_arrival_$*.log; exit 1; }
 
-# Hand-off constraints of one mode at one corner
+# Hand-off constraints of one mode at one corner and grade
 $(STAMPS)/view_sdc_%.sha: $(REPORTS)/view_arrival_%.txt FORCE
-	$(call stamp,view_sdc_$*,$(REPORTS)/view_arrival_$*.txt constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) flow/views_sdc.tcl,)
+	$(call stamp,view_sdc_$*,$(REPORTS)/view_arrival_$*.txt constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) flow/views_sdc.tcl flow/grade.py,$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
 $(VIEWS)/tcr_top_%.sdc: $(STAMPS)/view_sdc_%.sha
 	@echo "make: hand-off constraints $*"
-	@MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
+	@MODE=$(call view_mode,$*) CORNER=$(call view_set_corner,$*) GRADE=$(call view_grade,$*) \
+	CONFIG=$(view_config_$(call view_grade,$*)) ARRIVALS=$(REPORTS) OUT=$@ tclsh flow/views_sdc.tcl
 
-# Read each hand-off constraint file on the hand-off netlist at its own corner
+# Read each hand-off constraint file on the hand-off netlist at its own
+# corner, and hold its periods and bounds to its grade
 $(STAMPS)/check_view_sdc_%.sha: $(VIEWS)/tcr_top_%.sdc FORCE
-	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_corner,$*).spef scripts/check_view_sdc.tcl $(SETTINGS),)
+	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef scripts/check_view_sdc.tcl flow/grade.py $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
 $(REPORTS)/check_view_sdc_%.txt: $(STAMPS)/check_view_sdc_%.sha
 	@echo "make: hand-off constraints $* on the netlist"
-	@SDC=$(VIEWS)/tcr_top_$*.sdc CORNER=$(call view_corner,$*) VIEWS=$(VIEWS) \
+	@SDC=$(VIEWS)/tcr_top_$*.sdc MODE=$(call view_mode,$*) CORNER=$(call view_set_corner,$*) \
+	CONFIG=$(view_config_$(call view_grade,$*)) VIEWS=$(VIEWS) \
 	$(OPENROAD) -log $(LOGS)/check_view_sdc_$*.log scripts/check_view_sdc.tcl > /dev/null \
 	; status=$$?; grep -E "^(check view sdc|worst slack|PASS|FAIL)" $(LOGS)/check_view_sdc_$*.log > $@; \
 	grep -E "^(check view sdc: [0-9]|worst slack|PASS|FAIL)" $@; exit $$status
@@ -351,6 +368,30 @@ $(REPORTS)/compare_models.txt: $(STAMPS)/compare_models.sha
 compare-models: $(REPORTS)/compare_models.txt
 
 views: $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(VIEW_CHECKS)
+
+# The hand-off check again with the cell Liberty that the sign-off timing
+# reads, which is an older revision than the kit's. This one only measures:
+# it fails when a session gives no slack, never on the slack itself.
+SIGNOFF_CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_LIBERTY_CHECKS := $(foreach set,$(VIEW_SETS),$(REPORTS)/liberty_check_$(set).txt)
+.PHONY: view-liberty
+$(REPORTS)/liberty_check_%.txt: $(VIEWS)/tcr_top_%.sdc
+	@echo "make: hand-off constraints $* with the sign-off cell Liberty"
+	@CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) SDC=$< MODE=$(call view_mode,$*) CORNER=$(call view_set_corner,$*) \
+	CONFIG=$(view_config_$(call view_grade,$*)) VIEWS=$(VIEWS) \
+	$(OPENROAD) -log $(LOGS)/liberty_check_$*.log scripts/check_view_sdc.tcl > /dev/null; \
+	grep -E "^worst slack (max|min) -?[0-9]" $(LOGS)/liberty_check_$*.log > $@.tmp; \
+	if [ "$$(wc -l < $@.tmp)" = 2 ]; then mv $@.tmp $@; else rm $@.tmp; tail -20 $(LOGS)/liberty_check_$*.log; exit 1; fi
+
+# Print both checks' worst slacks side by side. The kit's figures come from
+# the logs of make views, so run that first.
+view-liberty: $(VIEW_LIBERTY_CHECKS)
+	@printf "%-26s %9s %9s %12s %12s\n" "set" "kit max" "kit min" "sign-off max" "sign-off min"
+	@for set in $(VIEW_SETS); do \
+	kit=$$(grep -E "^worst slack (max|min) -?[0-9]" $(LOGS)/check_view_sdc_$$set.log | awk '{print $$4}'); \
+	signoff=$$(awk '{print $$4}' $(REPORTS)/liberty_check_$$set.txt); \
+	[ $$(echo $$kit | wc -w) = 2 ] || { echo "$$set: no slack in $(LOGS)/check_view_sdc_$$set.log"; exit 1; }; \
+	printf "%-26s %9s %9s %12s %12s\n" $$set $$kit $$signoff; done
 
 # Copy the views that an integrator reads first into the repository. Each
 # begins with the same header line in the build, so both copies are equal.

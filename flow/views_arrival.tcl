@@ -10,9 +10,15 @@ set mode_sdc constraints/tcr_$mode.sdc
 # Load this corner alone, as sign-off does. With the three corners in one
 # session, the timer gave clk_core other arrivals than sign-off's.
 set role [lindex [split $corner _] 0]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# Time the cells as sign-off does, with the flow platform's copies of the
+# kit's Liberty where it has them (hand-off check, same reason)
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
 foreach master $sram_masters {
-    read_liberty [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
+    set libs [glob -nocomplain $platform_dir/lib/${master}_${role}_*.lib]
+    if {![llength $libs]} {
+        set libs [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
+    }
+    read_liberty [lindex $libs 0]
 }
 read_db $::env(IN)
 
@@ -26,6 +32,7 @@ set messages [utl::teeStringEnd]
 if {[regexp -line {^.*WARNING STA-[0-9]+\].* not found.*$} $messages line]} {
     utl::error FLW 75 "the $mode constraints are refused at $corner after: $line"
 }
+puts [format "views: %s at %s read with clk_hr at %.3f ns" $mode $corner [get_property [get_clocks clk_hr] period]]
 
 # Measure every clock that a port delay counts from. A clock defined on an
 # inner pin also gets its arrival at that pin, because the timer adds it to

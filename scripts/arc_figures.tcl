@@ -11,10 +11,15 @@ if {$from ni {flat model}} {
     utl::error FLW 76 "FROM is $from, not flat or model"
 }
 
-# Load this corner alone
+# Load this corner alone, with the kit's cell Liberty or the copy in
+# CELL_LIB_DIR when that is set
 set role [lindex [split $corner _] 0]
+set cell_lib_dir $kit/sg13g2_stdcell/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+    set cell_lib_dir $::env(CELL_LIB_DIR)
+}
 read_lef $tech_lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$corner.lib
 
 # Link the hand-off netlist, or a shell that holds the model as one macro.
 # OpenROAD links only against LEF masters, so the model comes with the
@@ -51,7 +56,7 @@ if {$from eq "flat"} {
     read_verilog $shell
     link_design ${top}_shell
 }
-puts "arc figures: $from $mode at $corner, [llength [get_cells *]] top cells"
+puts "arc figures: $from $mode at $corner, [llength [get_cells *]] top cells, cells of $cell_lib_dir"
 
 # Read the model's constraints. The shell has no inner pins, so the model's
 # session keeps only the lines on ports and clocks.

@@ -5,19 +5,36 @@ set_thread_count $threads
 set sdc $::env(SDC)
 set views $::env(VIEWS)
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set config $::env(CONFIG)
 set role [lindex [split $corner _] 0]
 
-# Link the netlist. OpenROAD links a netlist only against LEF masters, so
-# the kit's LEF is read beside its Liberty.
+# Read the kit's LEF, since OpenROAD links a netlist only against LEF masters
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
     read_lef $lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-    read_liberty [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
+
+# Read the Liberty that sign-off reads: the copies in the flow's IHP
+# platform where it has them, else the kit's. The kit's libs.ref holds a
+# later revision of the cells (0.1.4 against 0.1.3), up to about 4% slower
+# at the slow corner. CELL_LIB_DIR times the cells with another copy.
+set cell_lib_dir $platform_dir/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+    set cell_lib_dir $::env(CELL_LIB_DIR)
 }
+read_liberty $cell_lib_dir/sg13g2_stdcell_$corner.lib
+foreach master $sram_masters {
+    set libs [glob -nocomplain $platform_dir/lib/${master}_${role}_*.lib]
+    if {![llength $libs]} {
+        set libs [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
+    }
+    read_liberty [lindex $libs 0]
+}
+puts "check view sdc: cells timed with $cell_lib_dir"
+
+# Link the netlist
 read_verilog $views/$top.v
 link_design $top
 
@@ -26,7 +43,7 @@ utl::teeStringBegin
 read_sdc $sdc
 read_spef $views/${top}_$corner.spef
 set messages [utl::teeStringEnd]
-puts "check view sdc: read $sdc on $views/$top.v at $corner"
+puts "check view sdc: read $sdc on $views/$top.v at $corner with the cells of $cell_lib_dir"
 
 # Look for names that match nothing
 set failures {}
@@ -34,6 +51,47 @@ foreach line [split $messages \n] {
     if {[regexp {WARNING STA-[0-9]+\].* not found} $line]} {
         lappend failures $line
     }
+}
+
+# Hold the clocks and bounds to the grade's own figures, since a file of the
+# other grade or a wrong period can leave every slack positive
+set values {}
+foreach assignment [exec python3 flow/grade.py $config $mode] {
+    lassign [split $assignment =] name value
+    dict set values $name $value
+}
+set expected [list clk_hr [dict get $values CLK_HR_PERIOD]]
+if {[dict exists $values ACLK_PERIOD]} {
+    lappend expected aclk [dict get $values ACLK_PERIOD]
+}
+foreach {clock period} $expected {
+    set clock_object [get_clocks -quiet $clock]
+    if {$clock_object eq ""} {
+        lappend failures "$clock is not defined"
+        continue
+    }
+    set defined [get_property $clock_object period]
+    puts [format "check view sdc: %s has a period of %.3f ns, %s gives %.3f ns" $clock $defined $config $period]
+    if {abs($defined - $period) > 0.0005} {
+        lappend failures [format "%s has a period of %.3f ns, not %.3f ns" $clock $defined $period]
+    }
+}
+set file [open $sdc]
+set text [read $file]
+close $file
+if {[regexp -line {^.*::env.*$} $text line]} {
+    lappend failures "the file reads the environment: $line"
+}
+set bounds [regexp -all -inline {set_max_delay\s+(\S+)} $text]
+set bound [dict get $values CROSSING_BOUND]
+puts "check view sdc: [expr {[llength $bounds] / 2}] set_max_delay bounds, $config gives $bound ns"
+foreach {match value} $bounds {
+    if {![string is double -strict $value] || abs($value - $bound) > 0.0005} {
+        lappend failures "a bound is $value ns, not $bound ns"
+    }
+}
+if {![llength $bounds]} {
+    lappend failures "no crossing is bounded"
 }
 
 # Look for endpoints without a check. check_setup also lists an endpoint that
@@ -69,8 +127,8 @@ foreach {line name} $listed {
 puts "check view sdc: [dict get $counts unconstrained] endpoints unconstrained,\
     [dict get $counts bounded] bounded by set_max_delay alone, [dict get $counts cut] reached by false paths alone"
 
-# Report the worst slack as the constraints time it, and refuse a negative
-# one or none at all
+# Report the worst slack as the constraints time it, and refuse one that is
+# not positive or none at all
 foreach {side check} {max setup min hold} {
     set slack [worst_slack -$side]
     if {![string is double -strict $slack] || $slack > 1e6} {
@@ -79,7 +137,7 @@ foreach {side check} {max setup min hold} {
         continue
     }
     puts [format "worst slack %s %.3f" $side $slack]
-    if {$slack < 0} {
+    if {$slack <= 0} {
         lappend failures [format "%s slack is %.3f ns" $check $slack]
     }
 }
