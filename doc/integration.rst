@@ -40,34 +40,32 @@ east   18     y 190.2 to 670.6               ``scan_in[7:0]``, ``scan_out[7:0]``
 Views
 -----
 
-``make views`` writes the hand-off views of the final database and GDS
-into ``build/views/``. For Release 1.1 these are the ECO's,
-``build/eco/final.odb`` and ``build/eco/final.gds``, and for a layout
-built with ``NEW_LAYOUT=1`` they are ``build/final.odb`` and
-``build/final.gds``. Plain ``make`` builds them too,
+``make views`` writes the hand-off views of the final database and GDS,
+``build/final.odb`` and ``build/final.gds``, into ``build/views/``. Plain
+``make`` builds them too,
 after the whole flow when the final database is missing. ``BUILD=FOLDER``
 moves the build, and ``FLOW_THREADS`` sets the threads of each session.
 ``make views-commit`` builds the views and copies the ones that you read
-first into ``views/``: the abstract, the nine timing models and the nine
+first into ``views/``: the abstract, the nine timing models and the 18
 hand-off constraint files. Each of these begins with a line that says that
 ``make views`` generated it, so the committed copy equals the built one.
 
-===========================  =====================================================
-File                         Contents
-===========================  =====================================================
-``tcr_top.gds``              layout, a copy of ``build/final.gds``
-``tcr_top.lef``              abstract with the signal and supply pins
-``tcr_top.v``                netlist without supply pins, fill cells left out
-``tcr_top.pg.v``             netlist with ``VDD`` and ``VSS``, fill cells left out
-``tcr_top_CORNER.spef``      parasitics at one corner
-``tcr_top_MODE_CORNER.lib``  timing model of one mode at one corner
-``tcr_top_MODE_CORNER.sdc``  constraints of one mode at one corner, every port
-                             delay a number
-``tcr_model_MODE.sdc``       constraints from which the mode's models are written
-===========================  =====================================================
+=============================  =====================================================
+File                           Contents
+=============================  =====================================================
+``tcr_top.gds``                layout, a copy of ``build/final.gds``
+``tcr_top.lef``                abstract with the signal and supply pins
+``tcr_top.v``                  netlist without supply pins, fill cells left out
+``tcr_top.pg.v``               netlist with ``VDD`` and ``VSS``, fill cells left out
+``tcr_top_CORNER.spef``        parasitics at one corner
+``tcr_top_MODE_CORNER.lib``    timing model of one mode at one corner
+``tcr_top_MODE_CORNER_G.sdc``  constraints of one mode at one corner for grade
+                               G, every port delay a number
+``tcr_model_MODE.sdc``         constraints from which the mode's models are written
+=============================  =====================================================
 
-MODE is ``hr``, ``lr`` or ``shift``, and CORNER is ``slow_1p08V_125C``,
-``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The library in each model file
+MODE is ``hr``, ``lr`` or ``shift``, CORNER is ``slow_1p08V_125C``,
+``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and G is ``133`` or ``150``. The library in each model file
 has the file's name and holds the cell ``tcr_top``.
 
 ``flow/views.tcl`` writes the layout, abstract, netlists and parasitics in
@@ -77,9 +75,9 @@ of its own. ``flow/views_arrival.tcl`` measures the clock arrivals of each
 mode at each corner, again in a session of its own, and
 ``flow/views_sdc.tcl`` writes the hand-off constraints of that mode and
 corner from them. Each step runs again only when the content of its inputs
-changes, as the flow's stages do. ``make -j3 views`` runs three sessions at
-a time. With one thread per session it took 11 minutes from the rebuilt
-Release 1.0 database, the model comparison included.
+changes, as the flow's stages do. ``make -j6 views`` runs six sessions at
+a time. At two threads per session it took 10 minutes on the development
+build of Release 2.0, the checks and the model comparison included.
 
 Three checks close the target:
 
@@ -110,24 +108,32 @@ analysis swapped stopped with FLW-0073 (46 arcs lacking), and one whose
 constraints named a port ``a_clk`` stopped with FLW-0074. Each ended with
 a non-zero exit.
 
-From run 5's database (Release 1.1) the constraint check found these.
-Each hold figure includes the 50 ps of hold uncertainty.
+Which files serve which grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====  ===================  ===========  ===========  ==========================
-Mode   Corner               Worst setup  Worst hold   Listed by ``check_setup``
-                            slack (ns)   slack (ns)   and passed
-=====  ===================  ===========  ===========  ==========================
-hr     ``slow_1p08V_125C``  0.017        0.243        3 bounded, 8 false paths
-hr     ``typ_1p20V_25C``    2.296        0.129        3 bounded, 8 false paths
-hr     ``fast_1p32V_m40C``  2.829        0.049        3 bounded, 8 false paths
-lr     ``slow_1p08V_125C``  2.402        0.243        3 bounded, 8 false paths
-lr     ``typ_1p20V_25C``    2.830        0.129        3 bounded, 8 false paths
-lr     ``fast_1p32V_m40C``  3.084        0.049        3 bounded, 8 false paths
-shift  ``slow_1p08V_125C``  1.038        0.243        3 bounded
-shift  ``typ_1p20V_25C``    2.830        0.130        3 bounded
-shift  ``fast_1p32V_m40C``  3.084        0.049        3 bounded
-=====  ===================  ===========  ===========  ==========================
+The layout, abstract, netlists, parasitics and the nine timing models
+serve both grades. The models' arcs do not depend on the periods: the hr
+model at the slow corner written with each grade's constraints differs in
+one value of 616, by 0.01 ps (run 6's record). Take the constraint files
+of your grade, ``*_133.sdc`` for 133 MHz and ``*_150.sdc`` for 150 MHz.
+In the 150 MHz files clk_hr runs at 6.666 ns in every mode, aclk at
+13.332 ns in hr, and every bound on a crossing or an asynchronous input
+is 6.666 ns. lr's own clocks and shift are the same in both.
 
+On the development build of Release 2.0 (run 6's record, attempt 3) the
+constraint check found a positive worst setup and hold slack in every
+file. The hr figures, setup / hold in ns, each hold figure with the 50 ps
+of hold uncertainty:
+
+=======  ===================  ===================  ===================
+Grade    ``slow_1p08V_125C``  ``typ_1p20V_25C``    ``fast_1p32V_m40C``
+=======  ===================  ===================  ===================
+133 MHz  +1.029 / +0.170      +2.393 / +0.106      +2.755 / +0.021
+150 MHz  +0.203 / +0.170      +1.751 / +0.106      +2.213 / +0.021
+=======  ===================  ===================  ===================
+
+Each file lists 3 endpoints that a bound alone times and, in hr and lr, 8
+that only false paths reach, and passes them.
 The bounded endpoints are the first synchronizer stages behind ``clk_sel``
 (two) and ``rst_n`` (one). The others are the scan inputs of the first
 flip-flop of each of the eight chains, which only ``scan_in`` reaches.
@@ -146,9 +152,22 @@ Corner               Cell Liberty                  SRAM Liberty                 
 The parasitics are extracted once by OpenRCX with the flow's rules for the
 kit (``IHP_rcx_patterns.rules``), which are nominal only. The slow and fast
 files are the same extraction with every capacitance scaled in the
-``*C_UNIT`` line, by the factors that the sign-off timing uses. You
-therefore read the same parasitics as sign-off does. Resistance is not
-scaled. The fast corner takes the SRAMs at -55 C, because the kit has no
+``*C_UNIT`` line, by the factors that the sign-off timing uses. Resistance
+is not scaled. On the development build of Release 2.0 the slow file was
+byte-identical to the one that sign-off extracted for its own timing,
+apart from its date line, so you read the same parasitics as sign-off.
+
+The hand-off check and the clock arrivals behind the hand-off constraints
+time the cells with the Liberty that sign-off reads: the copy in the
+flow's IHP platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, cell
+revision 0.1.3), and the kit's SRAM Liberty where that copy has none. The
+kit's ``libs.ref`` holds cell revision 0.1.4, about 3.5% slower at the
+slow corner. Release 1.1's check read 0.1.4 and so timed the hr worst path
+at +0.017 ns against sign-off's +0.170 ns. If you time the block with the
+kit's 0.1.4, expect its paths about 4% of their cell delay slower than
+sign-off found them, 0.23 ns on the hr worst path at the slow corner at
+150 MHz. The timing models were written with the kit's 0.1.4 and compared
+with flat timing on the same Liberty, so they carry that margin. The fast corner takes the SRAMs at -55 C, because the kit has no
 SRAM view at -40 C.
 
 Timing models

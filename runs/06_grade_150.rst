@@ -149,3 +149,117 @@ ECO. On attempt 1's routed database it found the one cell::
     eco: after the ECO, setup 0.132 ns, hold 0.027 ns, 0 slew and 0 capacitance misses
 
 against -0.079 ns after attempt 1's ECO on the same extraction.
+
+Sign-off's timing on attempt 3, worst slack per mode and corner (ns,
+setup / hold)::
+
+    133 MHz  hr    slow +1.029/+0.170  typ +2.393/+0.106  fast +2.755/+0.021
+             lr    slow +2.475/+0.170  typ +2.889/+0.106  fast +3.113/+0.021
+             shift slow +2.021/+0.170  typ +2.889/+0.106  fast +3.113/+0.021
+    150 MHz  hr    slow +0.203/+0.170  typ +1.692/+0.106  fast +2.173/+0.021
+             lr    slow +2.075/+0.170  typ +2.489/+0.106  fast +2.713/+0.021
+             shift slow +1.169/+0.170  typ +2.489/+0.106  fast +2.713/+0.021
+
+The worst hold path at the fast corner ends on bank 0's input pins
+(+0.021 ns), from ``accumulator[2].phase2[3]``.
+
+Hold cells
+----------
+
+The three hold repairs put 1,469 delay cells in, every one at its
+endpoint's pin: 1,180 at the tree stage, 261 at global route, and 11 in
+the ECO stage with 17 more for the lr and shift endpoints, none taken back
+for setup. ``scripts/hold_cells.tcl`` on attempt 3's database, with
+sign-off's slow and fast parasitics of each grade::
+
+    hold cells: 1469 delay cells, 0 on a path within 0.50 ns of the setup limit    (150 MHz)
+    hold cells: 1469 delay cells, 0 on a path within 0.50 ns of the setup limit    (133 MHz)
+
+The nearest, on attempt 1 at 150 MHz, had 0.669 ns of setup slack
+(``hold_cts_137`` ahead of bank 3's ``B_DIN[15]``, for 0.101 ns of hold).
+With the reach set to 2 ns the script lists 125 cells, so the listing
+does find cells where there are some. Bank 1's ``mag2[0]`` drives the
+carry chain with no delay cell on it.
+
+SRAM clock leads
+----------------
+
+The clock report on attempt 3, hr at 150 MHz (the figures are the same
+in lr within 0.015 ns, and at 133 MHz)::
+
+    lead u_code_arb.u_codes.u_macro/A_CLK       0.093 ns  min 0.052 max 0.141 over 64 registers
+    lead u_in_unit.u_sbuf0.u_macro/A_CLK        0.157 ns  min -0.061 max 0.231 over 48 registers
+    lead u_in_unit.u_sbuf1.u_macro/A_CLK        0.042 ns  min 0.011 max 0.071 over 48 registers
+    lead u_psum.u_psum0.u_macro/A_CLK          -0.033 ns  min -0.303 max 0.064 over 32 registers
+    lead u_psum.u_psum1.u_macro/A_CLK           0.014 ns  min -0.072 max 0.069 over 32 registers
+    lead u_psum.u_psum2.u_macro/A_CLK           0.102 ns  min -0.010 max 0.185 over 32 registers
+    lead u_psum.u_psum3.u_macro/A_CLK          -0.001 ns  min -0.067 max 0.067 over 32 registers
+
+Every pin is inside the window of -0.35 to 0.40 ns. Bank 0, clocked
+through its gate at leaf level, lags its earliest capture register by
+0.303 ns, and its reads still meet 150 MHz with the slack above. With
+``SRAM_LEAD_MIN_NS=0.2`` the report fails on all 11 clock pins.
+
+Parasitics of the views against sign-off's
+------------------------------------------
+
+Run 5 timed Release 1.1's worst hr path at +0.170 ns at sign-off and at
++0.017 ns in the hand-off constraint check. On attempt 3 the views'
+slow SPEF (``flow/views.tcl``: ``IHP_rcx_patterns.rules`` of the flow's
+platform, one nominal extraction, capacitance scaled by 1.12 through
+``C_UNIT``) and the one that sign-off extracted for its own timing
+(the same rules file from the kit's ``libs.tech/librelane/openrcx``, which
+is byte-identical, the same nominal corner, and capacitance times 1.12,
+as its note says) differ only in the ``*DATE`` line. The resistance and
+capacitance of every net, ``u_trk.nco_freq[1]``'s among them, are
+therefore equal.
+
+The difference lies in the cell Liberty. Sign-off reads
+``sg13g2_stdcell_slow_1p08V_125C.lib`` from the flow's IHP platform,
+revision 0.1.3, while the project's scripts read the kit's
+``libs.ref`` copy, revision 0.1.4, whose gates are about 3.5% slower at
+the slow corner. On the path ``u_trk.nco_freq[1]`` to ``nco_freq[31]``
+at 150 MHz every stage reads 3 to 4% longer with 0.1.4, which adds
+0.030 ns to the launch clock and 0.203 ns to the data::
+
+    hand-off check, kit Liberty 0.1.4        -0.0217 ns
+    hand-off check, platform Liberty 0.1.3   +0.2085 ns
+    sign-off                                 +0.203 ns
+
+The hand-off check and the clock arrivals from which the hand-off
+constraints are resolved now read the platform's copy, as sign-off does.
+The flow still repairs with the kit's 0.1.4, which leaves margin. An
+integrator who times the block with the kit's 0.1.4 should expect the
+block's internal paths about 4% of their cell delay slower than sign-off
+found them: 0.23 ns on the hr worst path at the slow corner.
+
+Hand-off constraint check, attempt 3
+------------------------------------
+
+Worst setup / hold slack of each of the 18 files on the hand-off netlist
+with the views' SPEF (ns). Every file passed.
+
+=====  ================  =================  =================  ==================
+Mode   Grade             slow               typ                fast
+=====  ================  =================  =================  ==================
+hr     133 MHz           +1.029 / +0.170    +2.393 / +0.106    +2.755 / +0.021
+hr     150 MHz           +0.203 / +0.170    +1.751 / +0.106    +2.213 / +0.021
+lr     133 MHz           +2.475 / +0.170    +2.889 / +0.106    +3.113 / +0.021
+lr     150 MHz           +2.075 / +0.170    +2.489 / +0.106    +2.713 / +0.021
+shift  133 MHz           +2.021 / +0.170    +2.889 / +0.106    +3.113 / +0.021
+shift  150 MHz           +1.169 / +0.170    +2.489 / +0.106    +2.713 / +0.021
+=====  ================  =================  =================  ==================
+
+At the slow corner every figure equals sign-off's. At the typical and
+fast corners of the 150 MHz grade the hr setup figures are up to 0.06 ns
+above sign-off's, and hold equals it everywhere.
+
+One set of models for both grades
+---------------------------------
+
+The models' constraints were written once with each grade's periods, and
+the hr model at the slow corner built from each. The two files differ in
+one value of 616, a clock tree arc of ``aclk`` (2.36216 against 2.36217
+ns), so one set of nine models serves both grades. Every model agreed
+with flat timing within its bound (``PASS 9 models agree with flat timing
+within their bounds``).
