@@ -349,8 +349,29 @@ ahead of the registers: skew over every sink 0.853 ns in hr.
 Results
 -------
 
-No layout of the flow as described here has been recorded yet. The
-figures below come from run 4 (``runs/04_clean_signoff.rst``), one
+The flow as described here was first recorded on the development build of
+Release 2.0 (``runs/06_grade_150.rst``, attempt 3), built at 150 MHz. Its
+clock report at the slow corner with the 5% derate, on
+``build/final.odb`` extracted with the platform's nominal rules, gave the
+same figures at both grades:
+
+=========================  ==========  ==================  ==================
+Figure (ns)                Target      hr, routed          lr, routed
+=========================  ==========  ==================  ==================
+insertion delay            2.7         2.453               2.440
+skew, every sink           0.6         0.409               0.409
+crossing skew              0.5         0.226               0.240
+registers alone            \-          2.045 to 2.453      2.031 to 2.440
+SRAM clock pins            \-          2.170 to 2.351      2.156 to 2.337
+=========================  ==========  ==================  ==================
+
+Every SRAM clock pin lay inside its lead window. The largest lag is bank
+0's, 0.303 ns behind its earliest capture register, and the largest lead
+the first sample buffer's, 0.231 ns ahead of its latest. The skew is
+wider than Release 1.0's (0.409 against 0.269 ns) and stays inside the
+0.6 ns target. Where the wider spread comes from was not traced.
+
+The figures below come from run 4 (``runs/04_clean_signoff.rst``), one
 ``make signoff`` from a clean checkout at PMF_COUNT 4 (859 clock gates
 after 748 copies), on the flow of Release 1.0. That flow built the tree
 at 133 MHz, clocked each SRAM at the mean arrival of every register,
