@@ -16,7 +16,18 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
 3    dd3ddef  GDS        +0.352       0.000        +0.041 fast        0         0 router, 0 deck    933,474          03_eco_and_signoff.rst
 4    1f3db6d  GDS        +0.170       0.000        +0.071 fast        0         0 router, 0 deck    934,674          04_clean_signoff.rst
 5    8c6b471  ECO, GDS   +0.170       0.000        +0.071 fast        0         0 router, 0 deck    934,755          05_state_eco.rst
+6a   15b9a27  placement  -0.026 *     -0.038 *     not judged         not run   not run             not kept         06_grade_150.rst
+6b   de1e6ef  GDS        -0.003 *     -0.003 *     +0.021 fast        0         0 router, deck      not kept         06_grade_150.rst
+                                                                                not run
+6c   039ad99  tree       -0.080 *     -0.080 *     +0.086 fast        not run   not run             not kept         06_grade_150.rst
+6d   35a4890  GDS        +0.203 *     0.000 *      +0.021 fast        0         0 router, deck      not kept         06_grade_150.rst
+                                                                                not run
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================
 
 Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
-global route and overflow are run 4's.
+global route and overflow are run 4's. Figures marked * are at the 150 MHz
+grade (6.666 ns); at 133 MHz run 6b had +0.823 ns and run 6d +1.029 ns.
+Runs 6a to 6d are development builds of the new layout: the placement
+trial, attempt 1, attempt 2 (commit 039ad99's flow with an RTL change that was not
+committed, stopped at the tree stage) and attempt 3. Their routed figures come from sign-off's
+timing alone (``--only timing``).
