@@ -161,14 +161,17 @@ The hand-off check and the clock arrivals behind the hand-off constraints
 time the cells with the Liberty that sign-off reads: the copy in the
 flow's IHP platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, cell
 revision 0.1.3), and the kit's SRAM Liberty where that copy has none. The
-kit's ``libs.ref`` holds cell revision 0.1.4, about 3.5% slower at the
-slow corner. Release 1.1's check read 0.1.4 and so timed the hr worst path
-at +0.017 ns against sign-off's +0.170 ns. If you time the block with the
-kit's 0.1.4, expect its paths about 4% of their cell delay slower than
-sign-off found them, 0.23 ns on the hr worst path at the slow corner at
-150 MHz. The timing models were written with the kit's 0.1.4 and compared
-with flat timing on the same Liberty, so they carry that margin. The fast corner takes the SRAMs at -55 C, because the kit has no
-SRAM view at -40 C.
+kit's ``libs.ref`` holds cell revision 0.1.4, whose delay tables are the
+same but which gives each input pin a range of capacitance. The timer
+loads late paths with the top of the range and early paths with the
+bottom, so with 0.1.4 launch and data paths are slower and capture clocks
+faster. That is why Release 1.1's check timed the hr worst path at
++0.017 ns against sign-off's +0.170 ns, with parasitics identical to
+sign-off's. If you time the block with the kit's 0.1.4, expect its
+internal paths up to about 0.23 ns slower at the slow corner than
+sign-off found them, and hold up to about 0.04 ns tighter at the fast
+corner (run 6's record). The timing models were written with the kit's
+0.1.4 and compared with flat timing on the same Liberty.
 
 Timing models
 ~~~~~~~~~~~~~

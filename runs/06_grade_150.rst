@@ -216,11 +216,37 @@ therefore equal.
 
 The difference lies in the cell Liberty. Sign-off reads
 ``sg13g2_stdcell_slow_1p08V_125C.lib`` from the flow's IHP platform,
-revision 0.1.3, while the project's scripts read the kit's
-``libs.ref`` copy, revision 0.1.4, whose gates are about 3.5% slower at
-the slow corner. On the path ``u_trk.nco_freq[1]`` to ``nco_freq[31]``
-at 150 MHz every stage reads 3 to 4% longer with 0.1.4, which adds
-0.030 ns to the launch clock and 0.203 ns to the data::
+revision 0.1.3, while the project's scripts read the kit's ``libs.ref``
+copy, revision 0.1.4. Their delay tables are the same, but 0.1.3 gives
+each input pin one capacitance and 0.1.4 a range around it. The timer
+loads late paths with the top of each range and early paths with the
+bottom, so launch clock and data cells come out 0.3 to 5% slower, capture
+clock cells 0.7 to 2.3% faster, and the wider spread earns more
+reconvergence credit.
+
+Release 1.1 was rebuilt from commit 8c6b471 to check this on run 5's
+path (its DEF before the ECO had Release 1.0's digest, every rebuilt view
+equalled the committed one, and sign-off's timing gave +0.1697 ns on the
+same path). The start flip-flop's Q net, ``u_psum.accumulator[0].mag1[0]``,
+had the same resistance and capacitance in both extractions: 527.7 ohm in
+10 segments and 171.3 fF of wire (40.2 fF to ground, 131.1 fF coupling),
+178.6 fF of load with the pins in the views' session and 178.1 fF in
+sign-off's. The hand-off check's own session, run once with each
+Liberty, gave:
+
+=========================  ======================  ======================
+Path figure (ns)           kit Liberty 0.1.4       platform Liberty 0.1.3
+=========================  ======================  ======================
+launch clock               2.3692                  2.3419
+data arrival               9.2290                  9.0682
+capture clock              9.5915                  9.6217
+reconvergence credit       0.2187                  0.1793
+slack                      +0.0174                 +0.1697
+worst hold                 +0.2427                 +0.2847
+=========================  ======================  ======================
+
+With the platform's Liberty the check gives sign-off's setup and hold
+slack to the picosecond. On the new layout at 150 MHz::
 
     hand-off check, kit Liberty 0.1.4        -0.0217 ns
     hand-off check, platform Liberty 0.1.3   +0.2085 ns
@@ -228,10 +254,13 @@ at 150 MHz every stage reads 3 to 4% longer with 0.1.4, which adds
 
 The hand-off check and the clock arrivals from which the hand-off
 constraints are resolved now read the platform's copy, as sign-off does.
-The flow still repairs with the kit's 0.1.4, which leaves margin. An
-integrator who times the block with the kit's 0.1.4 should expect the
-block's internal paths about 4% of their cell delay slower than sign-off
-found them: 0.23 ns on the hr worst path at the slow corner.
+The flow still repairs with the kit's 0.1.4, which leaves margin. On all
+18 files of Release 1.1 the platform's Liberty gave 0.016 to 0.153 ns
+more setup slack and 0.022 to 0.042 ns more hold slack than the kit's, so
+an integrator who times the block with the kit's 0.1.4 should expect
+internal paths up to about 0.23 ns slower than sign-off found them, and
+hold up to about 0.04 ns tighter (on the new layout, -0.002 ns at the
+fast corner on bank 0's ``A_ADDR[2]`` with 0.1.4, against +0.021 ns).
 
 Hand-off constraint check, attempt 3
 ------------------------------------
