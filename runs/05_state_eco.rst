@@ -223,7 +223,11 @@ ns), the data path up to the last delay cell takes 127 ps longer
 (arrival 8.899 against 8.745 ns), and the capture clock arrives 30 ps
 earlier (9.592 against 9.622 ns), with 40 ps more reconvergence credit.
 The views' SPEF thus times this block slower than sign-off's own
-extraction. Why the two extractions differ was not traced.
+extraction. Why the two extractions differ was not traced here. Run 6's
+record traces it: the two SPEF files are identical apart from their date
+line, and the difference comes from the cell Liberty that the check read
+(the kit's revision 0.1.4 against the platform copy's 0.1.3 that
+sign-off reads).
 
 Every model agreed with flat timing of the block within its bound. Under
 ideal conditions (step inputs, no load) no setup, hold, latest
@@ -231,17 +235,17 @@ clock-to-output or clock tree arc differed by more than 0.1 ps in any
 mode or corner. The largest differences under the other conditions, model
 less flat, in ns:
 
-=====  ======  ===========  =============  ==============  ===============
-Mode   Corner  Driven setup Driven hold    Driven clock    Earliest clock
-                                           to output       to output
-=====  ======  ===========  =============  ==============  ===============
-hr     slow    -0.0550      0.0503         -0.0434         0.0805
-hr     fast    0.0068       -0.0097        -0.0132         0.0468
-lr     slow    -0.0550      0.0503         -0.0443         0.0915
-lr     fast    0.0068       -0.0096        -0.0133         0.0493
-shift  slow    -0.0576      0.0541         -0.0304         0.0768
-shift  fast    0.0147       -0.0157        -0.0108         0.0448
-=====  ======  ===========  =============  ==============  ===============
+=====  ======  ============  =============  ==============  ===============
+Mode   Corner  Driven setup  Driven hold    Driven clock    Earliest clock
+                                            to output       to output
+=====  ======  ============  =============  ==============  ===============
+hr     slow    -0.0550       0.0503         -0.0434         0.0805
+hr     fast    0.0068        -0.0097        -0.0132         0.0468
+lr     slow    -0.0550       0.0503         -0.0443         0.0915
+lr     fast    0.0068        -0.0096        -0.0133         0.0493
+shift  slow    -0.0576       0.0541         -0.0304         0.0768
+shift  fast    0.0147        -0.0157        -0.0108         0.0448
+=====  ======  ============  =============  ==============  ===============
 
 The integration notes give the typical corner, the bounds and their
 derivation.
