@@ -230,8 +230,8 @@ cover it.
        grade's sign-off configuration sets per mode. The stand-alone
        hand-off constraints are written for each grade.
      - the grade's sign-off (``signoff/tcr150.toml``) in all three
-       modes, and its ``rebuilt`` check of the 150 MHz constraint
-       views, will cover it
+       modes and its ``rebuilt`` check of the 150 MHz constraint views,
+       both passed in run 6, and the hand-off check of all 18 files
    * - G2
      - A register added to cut logic depth adds a cycle to
        SEARCH_CYCLES, to the hand-over or to a register read. The bench
@@ -240,21 +240,23 @@ cover it.
      - serious
      - Logic is moved only between the existing registers.
      - the bench at 6.666 ns (``bench`` check of
-       ``signoff/tcr150.toml``) on each RTL change, before layout, will
-       cover it
+       ``signoff/tcr150.toml``), which passed on the RTL before layout
+       and on the one RTL change tried (run 6, attempt 2, not kept); the
+       release keeps the RTL unchanged
    * - G3
      - At 6.666 ns an SRAM read leaves about -0.10 ns if its clock pin
        may arrive up to 0.6 ns after its capture register. Three
        attempts that reach detailed routing before this shows cost a day
        of machine time.
      - serious
-     - Each SRAM clock pin leads its capture registers by a lead budgeted
-       per macro from the placement trial, which the clock report
-       prints, and every ``clk_core`` sink stays within 0.6 ns
-       (specification, "SRAM read path"). Each attempt is judged at
-       placement or at the tree stage.
-     - the clock report at the tree stage of each attempt, and the
-       grade's sign-off timing in hr, will cover it
+     - Each SRAM clock pin's lead over its capture registers is held to
+       a window sized from the placement trial (-0.35 to +0.40 ns),
+       which the clock report prints and checks, and every ``clk_core``
+       sink stays within 0.6 ns (specification, "SRAM read path"). Each
+       attempt is judged at placement or at the tree stage.
+     - the placement trial and the tree stage of each attempt (run 6),
+       the clock report at both grades, and the grade's sign-off timing
+       in hr, which passed in run 6
    * - G4
      - A new layout that misses 150 MHz and is no better than Release
        1.1 at 133 MHz replaces Release 1.1 all the same.
@@ -264,5 +266,5 @@ cover it.
        at sign-off (+0.170 ns) and in the hand-off constraint check
        (+0.017 ns).
      - the 133 MHz sign-off (``signoff/tcr.toml``) and the hand-off
-       check of the hr slow constraints on the new layout, against
-       run 5, will cover it
+       check of the hr slow constraints on the new layout: +1.029 ns
+       at both in run 6, against run 5's +0.170 and +0.017 ns
