@@ -617,9 +617,10 @@ rule.
 The unit tests in ``tests/unit/ctrl/run.sh`` check these bounds: 110
 switches between running clocks at random phase (ten of them interrupted),
 32 switches away from a clock stopped high or low, and AXI traffic of
-every kind across about 40 switches, with both read users running. They
-and the mode-switch simulation clock ``clk_hr`` at 7.518 ns, so the
-figures of the 150 MHz grade have not been simulated.
+every kind across about 40 switches, with both read users running. The
+unit tests clock ``clk_hr`` at 7.518 ns only. The mode-switch simulation
+on the final netlist runs at both grades, with ``clk_hr`` at 7.518 and
+6.666 ns against pulse limits of 3.383 and 3.000 ns (run 6).
 
 Modes
 -----
