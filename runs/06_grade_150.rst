@@ -292,3 +292,38 @@ one value of 616, a clock tree arc of ``aclk`` (2.36216 against 2.36217
 ns), so one set of nine models serves both grades. Every model agreed
 with flat timing within its bound (``PASS 9 models agree with flat timing
 within their bounds``).
+
+Release run
+-----------
+
+Run 6 is one ``make -j4 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 51e75f5, with
+``build/`` a new empty folder under ``/var/cache`` and an empty ``HOME``.
+It rebuilt everything from synthesis, wrote the views, ran both sign-off
+configurations side by side and every project check at both grades
+beside them. The flow took 75 minutes to GDS from the start of
+synthesis (14:42 to 15:57) and the views 10 more. Its ``final.def`` was
+byte-identical to attempt 3's (sha256 ``b50996c97e6faa6d...``), and so
+were the 28 committed views against the ones it built (``rebuilt``, 19 of
+19 items in each configuration).
+
+The project's checks, from the run's log::
+
+    mode switch 133 slow: narrowest high 3.819 ns, low 3.699 ns, switch 3.06 old and 3.03 new cycles, 11.79 new cycles from a stopped clock, PASS
+    mode switch 133 fast: narrowest high 3.789 ns, low 3.729 ns, switch 3.01 old and 3.02 new cycles, 12.62 new cycles from a stopped clock, PASS
+    mode switch 150 slow: narrowest high 3.393 ns, low 3.273 ns, switch 3.05 old and 3.01 new cycles, 13.44 new cycles from a stopped clock, PASS
+    mode switch 150 fast: narrowest high 3.363 ns, low 3.303 ns, switch 3.02 old and 3.01 new cycles, 13.33 new cycles from a stopped clock, PASS
+    reset xcheck: passed
+    outline: every target met
+    clock report hr 133: PASS
+    clock report lr 133: PASS
+    clock report hr 150: PASS
+    clock report lr 150: PASS
+    scan_shift: 8 passed, 0 failed
+
+The clock reports gave insertion delay 2.453 ns (hr) and 2.440 ns (lr),
+skew over every sink 0.409 ns, and clk_core to aclk skew 0.226 and
+0.240 ns, the same at both grades, and every SRAM lead as given above.
+The outline check measured 53.1% at the floorplan and 57.4% in the final
+database. Static drop at each grade's power was 0.81 mV (0.07%) at
+133 MHz and 0.92 mV (0.08%) at 150 MHz on the worst rail.
