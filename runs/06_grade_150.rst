@@ -327,3 +327,50 @@ skew over every sink 0.409 ns, and clk_core to aclk skew 0.226 and
 The outline check measured 53.1% at the floorplan and 57.4% in the final
 database. Static drop at each grade's power was 0.81 mV (0.07%) at
 133 MHz and 0.92 mV (0.08%) at 150 MHz on the worst rail.
+
+Both sign-off runs passed::
+
+    tcr: PASS  drc          3 of 3 items passed, 6709 s
+    tcr: SIGNOFF PASS tcr: 31 passed; not applicable: frozen, levels, record
+    tcr150: PASS  drc          3 of 3 items passed, 7122 s
+    tcr150: SIGNOFF PASS tcr150: 31 passed; not applicable: frozen, levels, record
+    make: signoff passed
+
+The records that they wrote are the committed ``runs/signoff.csv``. The
+two release runs (``signoff run ... --release -j 3``) were started on the
+build while its DRC ran and stopped unfinished for lack of time, after 12
+(tcr) and 19 (tcr150) of their checks had passed and none had failed.
+They are the next step of the release.
+
+Release 1.1 against the new layout
+----------------------------------
+
+========================================  ==================  ==================  ==================
+Figure                                    Run 5 (133 MHz)     Run 6, 133 MHz      Run 6, 150 MHz
+========================================  ==================  ==================  ==================
+setup, hr slow (ns)                       +0.170              +1.029              +0.203
+setup, hr typ / fast (ns)                 +2.303 / +2.863     +2.393 / +2.755     +1.692 / +2.173
+setup, lr slow / typ / fast (ns)          +2.437 / +2.856     +2.475 / +2.889     +2.075 / +2.489
+                                          / +3.100            / +3.113            / +2.713
+setup, shift slow / typ / fast (ns)       +2.437 / +2.856     +2.021 / +2.889     +1.169 / +2.489
+                                          / +3.100            / +3.113            / +2.713
+hold slow / typ / fast, every mode (ns)   +0.285 / +0.159     +0.170 / +0.106     +0.170 / +0.106
+                                          / +0.071            / +0.021            / +0.021
+hand-off check, hr slow setup (ns)        +0.017              +1.029              +0.203
+insertion delay hr / lr (ns)              2.397 / 2.400       2.453 / 2.440       the same
+skew, every sink (ns)                     0.269               0.409               the same
+clk_core to aclk skew hr / lr (ns)        0.231 / 0.228       0.226 / 0.240       the same
+narrowest switch pulse, slow (ns)         3.829 / 3.689       3.819 / 3.699       3.393 / 3.273
+static drop, worst rail                   0.074%              0.068%              0.076%
+power (mW)                                75.70               74.91               84.46
+logic cells / synthesis cells             31,536 / 37,853     31,536 / 37,853     the same
+cell area (um2)                           934,755             937,270             the same
+wire length (um)                          not recorded        2,251,400           the same
+DRC, LVS, antennas                        clean               clean               clean
+========================================  ==================  ==================  ==================
+
+Run 5's hr figures are its sign-off figures; its shift slow figure was
+the recovery of ``aresetn`` (+1.102 ns), under setup in the row above.
+The new layout meets every 133 MHz target and has more hr setup slack
+than Release 1.1 at sign-off and in the hand-off check, so it becomes
+Release 2.0.

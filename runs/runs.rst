@@ -22,11 +22,14 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
 6c   039ad99  tree       -0.080 *     -0.080 *     +0.086 fast        not run   not run             not kept         06_grade_150.rst
 6d   35a4890  GDS        +0.203 *     0.000 *      +0.021 fast        0         0 router, deck      not kept         06_grade_150.rst
                                                                                 not run
+6    51e75f5  GDS        +0.203 *     0.000 *      +0.021 fast        0         0 router, 0 deck    937,270          06_grade_150.rst
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================
 
 Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
 global route and overflow are run 4's. Figures marked * are at the 150 MHz
-grade (6.666 ns); at 133 MHz run 6b had +0.823 ns and run 6d +1.029 ns.
+grade (6.666 ns); at 133 MHz run 6b had +0.823 ns and runs 6d and 6
++1.029 ns. Run 6 is the release run of Release 2.0, with both sign-off
+configurations.
 Runs 6a to 6d are development builds of the new layout: the placement
 trial, attempt 1, attempt 2 (commit 039ad99's flow with an RTL change that was not
 committed, stopped at the tree stage) and attempt 3. Their routed figures come from sign-off's

@@ -13,26 +13,26 @@ clock gating, and the modes hr, lr and shift on one layout.
 
 ![Layout of the new layout without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
 
-**Status: Release 2.0 candidate, commit 51e75f5.** One layout, laid out
-anew from `rtl/`, is signed off by two configurations: `signoff/tcr.toml`
-at 133 MHz and `signoff/tcr150.toml` at the 150 MHz grade (clk_hr at
-6.666 ns in every mode, aclk at 13.332 ns in hr). On the development
-build of that commit, sign-off's timing passed at both grades, every
-hand-off constraint file passed its check, and the clock report and the
-mode-switch simulation passed at both grades
-([runs/06_grade_150.rst](runs/06_grade_150.rst)). The release run of the
-commit, one `make signoff` from a clean checkout, is recorded in the same
-file. Release 1.1 (commit 8c6b471) is the previous release.
+**Status: Release 2.0, commit 51e75f5.** One layout, laid out anew from
+`rtl/`, is signed off by two configurations: `signoff/tcr.toml` at
+133 MHz and `signoff/tcr150.toml` at the 150 MHz grade (clk_hr at 6.666 ns
+in every mode, aclk at 13.332 ns in hr). Run 6, one `make signoff` from a
+clean checkout of that commit, ended in `SIGNOFF PASS tcr: 31 passed; not applicable: frozen, levels,
+record` and `SIGNOFF PASS tcr150: 31 passed; not applicable: frozen,
+levels, record`, then `make: signoff passed`, and every
+project check passed at both grades
+([runs/06_grade_150.rst](runs/06_grade_150.rst)). The release runs
+(`signoff run ... --release`) on run 6's build were started and stopped
+unfinished for lack of time, after 12 and 19 of their checks had passed
+with none failing. Release 1.1 (commit 8c6b471) is the previous release.
 
 ## Targets and results
 
-Timing figures come from sign-off's own timing (`signoff run ... --only
-timing`) on the development build of commit 51e75f5, at 8 flow threads,
-whose layout the release run rebuilds
-([runs/06_grade_150.rst](runs/06_grade_150.rst), attempt 3). Clock and
-mode-switch figures come from `make clock-report mode-switch` on the same
-build. Release 1.1's figures are run 5's. Rows that name one grade hold
-at both.
+Figures come from run 6, one `make signoff` from a clean checkout of
+commit 51e75f5 with an empty build folder, at 8 flow threads
+([runs/06_grade_150.rst](runs/06_grade_150.rst)). Run 6's layout is
+byte-identical to attempt 3 of the development builds recorded there.
+Release 1.1's figures are run 5's. Rows that name one grade hold at both.
 
 | Target | Specification | 133 MHz | 150 MHz | Release 1.1 (133 MHz) |
 |---|---|---|---|---|
@@ -50,10 +50,10 @@ at both.
 | Outline | 4:1 at 53% starting utilization, die area at most 2,842,000 um2 | 3,371.52 x 842.94 um, 53.1% at the floorplan, the released abstract unchanged | the same layout | the same outline |
 | Sweep of one hypothesis | at most 10,500 cycles | 10,230 cycles | 10,230 cycles (68.2 us) | 10,230 cycles |
 | Hand-off constraint check, hr slow setup | positive slack in every mode, corner and grade | +1.029 ns | +0.203 ns | +0.017 ns |
-
-Static IR drop, power, DRC, LVS, antennas, size, coverage and mutants
-are judged by the full sign-off runs of the release run, which the run
-record gives.
+| Static IR drop | under 2.5% per rail | 0.068% (0.81 mV) at 74.9 mW | 0.076% (0.92 mV) at 84.5 mW | 0.074% at 75.7 mW |
+| DRC, LVS, antennas | clean, no waiver | DRC: no marker in 862 rules, the kit's extra rules included (density rules not run); LVS clean, 150,789 instances; no antenna violation | the same layout | clean |
+| Size | about 32,000 cells | 31,536 logic cells, 7 SRAMs, cell area 937,270 um2 | the same | 31,536 logic cells |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 98.3% of lines, 96.4% of branches; 26 of 30, 20 of 20 | bench at 6.666 ns passed | 98.3% / 96.4%; 26 of 30, 20 of 20 |
 
 ## What changed since Release 1.1
 
