@@ -368,8 +368,16 @@ SRAM clock pins            \-          2.170 to 2.351      2.156 to 2.337
 Every SRAM clock pin lay inside its lead window. The largest lag is bank
 0's, 0.303 ns behind its earliest capture register, and the largest lead
 the first sample buffer's, 0.231 ns ahead of its latest. The skew is
-wider than Release 1.0's (0.409 against 0.269 ns) and stays inside the
-0.6 ns target. Where the wider spread comes from was not traced.
+wider than Release 1.1's (0.409 against 0.269 ns) and stays inside the
+0.6 ns target. ``scripts/clock_skew_trace.tcl`` groups the registers'
+arrivals by clock gate, trunk tap and delay buffers; on run 6's database
+the middle 98% of the registers lie within 0.188 ns (Release 1.1: 0.158
+ns on its slow view SPEF), and the ends are gated branches: one register
+alone behind a gate copy that hangs a level higher in tap 1's subtree
+(2.045 ns), and six AXI registers on tap 0, which the tree builder delays
+by two balancing buffers to a mean of 2.388 ns against 2.264 to 2.290 ns
+on taps 1 to 4 (2.453 ns). ``runs/06_grade_150.rst``, "Clock skew
+trace", gives the figures.
 
 The figures below come from run 4 (``runs/04_clean_signoff.rst``), one
 ``make signoff`` from a clean checkout at PMF_COUNT 4 (859 clock gates

@@ -293,6 +293,49 @@ ns), so one set of nine models serves both grades. Every model agreed
 with flat timing within its bound (``PASS 9 models agree with flat timing
 within their bounds``).
 
+Clock skew trace
+----------------
+
+The clock report gave a skew over every clk_core sink of 0.409 ns, against
+0.269 ns for Release 1.1. ``scripts/clock_skew_trace.tcl`` groups the
+clk_core registers' arrivals, in hr at the slow corner, by clock gate, by
+trunk tap and by the delay buffers that the tree builder put on each
+branch. It was run on run 6's ``final.odb`` with the SPEF of its clock
+report (``final_hr_133.spef``), and on Release 1.1's ``final.odb`` with
+that release's slow-corner view SPEF (capacitance x1.12, so 0.274 ns
+where Release 1.1's clock report read 0.269 ns)::
+
+    run 6:  all      7783 registers, mean 2.304, from 2.045 to 2.453 ns, spread 0.409 ns, 1st to 99th percentile 0.188 ns
+    run 6:  free     5983 registers, mean 2.310, from 2.108 to 2.400 ns, spread 0.292 ns, 1st to 99th percentile 0.138 ns
+    run 6:  gated    1800 registers, mean 2.285, from 2.045 to 2.453 ns, spread 0.409 ns, 1st to 99th percentile 0.234 ns
+    R1.1:   all      7783 registers, mean 2.358, from 2.177 to 2.451 ns, spread 0.274 ns, 1st to 99th percentile 0.158 ns
+    R1.1:   free     5983 registers, mean 2.357, from 2.198 to 2.412 ns, spread 0.215 ns, 1st to 99th percentile 0.125 ns
+    R1.1:   gated    1800 registers, mean 2.362, from 2.177 to 2.451 ns, spread 0.274 ns, 1st to 99th percentile 0.195 ns
+
+The body of the distribution widened little (1st to 99th percentile
+0.188 against 0.158 ns). The skew is set by a few registers at each end,
+all behind clock-gate copies:
+
+- Earliest, 2.045 ns: ``u_psum.accumulator[0].stored[16]``, the only
+  register behind copy 8 of ``u_psum.u_gate0``. The gate hangs from the
+  third level of tap 1's subtree (``clkbuf_3_0_0_clk_tap_1_net``), so its
+  clock path has 10 cells where every other register's has 11 to 14. The
+  next is a matched-filter tap register behind a gate copy on tap 4
+  (2.071 ns); the earliest free register is at 2.108 ns.
+- Latest, 2.453 ns: six AXI write-data and strobe registers behind copy 4
+  of ``_57686``, on tap 0 at the west end. The tree builder put two delay
+  buffers between the trunk and tap 0 (``delaybuf_18`` and
+  ``delaybuf_19_core_tree``), which bring tap 0's mean to 2.388 ns, while
+  taps 1 to 4 average 2.264 to 2.290 ns. In Release 1.1 most of tap 0's
+  registers passed no delay buffer (76 at a mean of 2.291 ns, 39 behind
+  three at 2.372 ns), and the tap means lay between 2.291 and 2.393 ns.
+
+The new tree is faster on the middle taps (mean arrival 2.304 against
+2.358 ns) while tap 0's balance delay stayed as long, and one small gated
+branch sits a level higher than the rest. Neither is a fault: the skew
+stays 0.19 ns inside its 0.6 ns target, and every path's hold and setup
+slack is in the sign-off figures. The flow was not changed for it.
+
 Release run
 -----------
 
