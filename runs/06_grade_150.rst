@@ -395,7 +395,7 @@ setup, hr slow (ns)                       +0.170              +1.029            
 setup, hr typ / fast (ns)                 +2.303 / +2.863     +2.393 / +2.755     +1.692 / +2.173
 setup, lr slow / typ / fast (ns)          +2.437 / +2.856     +2.475 / +2.889     +2.075 / +2.489
                                           / +3.100            / +3.113            / +2.713
-setup, shift slow / typ / fast (ns)       +2.437 / +2.856     +2.021 / +2.889     +1.169 / +2.489
+setup, shift slow / typ / fast (ns)       +1.102 / +2.856     +2.021 / +2.889     +1.169 / +2.489
                                           / +3.100            / +3.113            / +2.713
 hold slow / typ / fast, every mode (ns)   +0.285 / +0.159     +0.170 / +0.106     +0.170 / +0.106
                                           / +0.071            / +0.021            / +0.021
@@ -412,8 +412,10 @@ wire length (um)                          not recorded        2,251,400         
 DRC, LVS, antennas                        clean               clean               clean
 ========================================  ==================  ==================  ==================
 
-Run 5's hr figures are its sign-off figures; its shift slow figure was
-the recovery of ``aresetn`` (+1.102 ns), under setup in the row above.
+Every figure is the sign-off run's worst slack at that mode and corner.
+The shift slow figures are the recovery of ``aresetn`` at AXI registers
+(run 6: ``u_axi_regs.u_core.lr_symbol_chips[2]``, from its sign-off
+``setup.rpt``), which sign-off counts as setup.
 The new layout meets every 133 MHz target and has more hr setup slack
 than Release 1.1 at sign-off and in the hand-off check, so it becomes
 Release 2.0.
