@@ -181,7 +181,7 @@ loaded. With several corners in one session, every model would get the
 slow corner's clock-to-output delays and hide hold misses at the chip.
 ``flow/timing_model.tcl`` reads the cell and SRAM Liberty of its own corner
 alone, and every model agrees with a flat session of its own corner to
-0.07 ps (see `Models against flat timing`_). The models of one mode at the three corners can be read together, one per
+0.1 ps (see `Models against flat timing`_). The models of one mode at the three corners can be read together, one per
 corner. Models of different modes hold different arcs, so read one mode
 at a time.
 
@@ -218,21 +218,21 @@ shift  253    235 on ``scan_clk``, 4 on ``clk_hr``, 4 on ``clk_lr``, 10 clock tr
 
 The clock tree paths give the insertion delay from each clock pin to the
 registers, without derates. These are the rising-edge figures of the
-run-4 models in ns, minimum to maximum:
+committed models (run 6, Release 2.0) in ns, minimum to maximum:
 
 =====  ============  ===============  ===============  ===============
 Mode   Clock         slow             typ              fast
 =====  ============  ===============  ===============  ===============
-hr     ``clk_hr``    0.211 to 2.260   0.135 to 1.438   0.094 to 0.982
-lr     ``clk_lr``    0.229 to 2.261   0.146 to 1.438   0.100 to 0.982
-hr/lr  ``aclk``      2.086 to 2.304   1.318 to 1.466   0.898 to 1.004
-shift  ``scan_clk``  2.003 to 2.349   1.257 to 1.491   0.855 to 1.021
+hr     ``clk_hr``    0.204 to 2.317   0.130 to 1.474   0.091 to 1.009
+lr     ``clk_lr``    0.210 to 2.299   0.134 to 1.464   0.094 to 1.002
+hr/lr  ``aclk``      1.989 to 2.289   1.262 to 1.459   0.866 to 1.002
+shift  ``scan_clk``  1.909 to 2.347   1.201 to 1.488   0.817 to 1.021
 =====  ============  ===============  ===============  ===============
 
 The minimum of the selected clock belongs to the glitch-free mux's own
 flip-flops next to the pin, and the maximum to the registers behind the
 tree. The clock that the mode does not select reaches only its side of the
-mux, 0.25 ns at most at slow.
+mux, 0.22 ns at most at slow.
 
 A model session fails when the parasitics or the model's constraints name
 something that the database lacks, and when a port lacks an arc that its
@@ -265,25 +265,26 @@ your constraints must override as the block's constraints do:
 =====  ==========================  ====================================  ==================================
 Mode   Port                        Arcs in the model                     Treatment at the chip
 =====  ==========================  ====================================  ==================================
-hr     ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to 7.518 ns, no hold check
-hr     ``rst_n``                   ``aclk``, ``clk_hr``                  bound to 7.518 ns, no hold check
-hr     ``aresetn``                 ``aclk``, ``clk_hr``, ``clk_lr``      bound to 7.518 ns, no hold check
+hr     ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to one period, no hold check
+hr     ``rst_n``                   ``aclk``, ``clk_hr``                  bound to one period, no hold check
+hr     ``aresetn``                 ``aclk``, ``clk_hr``, ``clk_lr``      bound to one period, no hold check
 hr     ``scan_in``, ``scan_out``   ``clk_hr``                            false path
 hr     ``scan_en``, ``scan_mode``  none                                  held at 0
-lr     ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to 7.518 ns, no hold check
-lr     ``rst_n``                   ``aclk``, ``clk_lr``                  bound to 7.518 ns, no hold check
-lr     ``aresetn``                 ``aclk``, ``clk_hr``, ``clk_lr``      bound to 7.518 ns, no hold check
+lr     ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to one period, no hold check
+lr     ``rst_n``                   ``aclk``, ``clk_lr``                  bound to one period, no hold check
+lr     ``aresetn``                 ``aclk``, ``clk_hr``, ``clk_lr``      bound to one period, no hold check
 lr     ``scan_in``, ``scan_out``   ``clk_lr``                            false path
 lr     ``scan_en``, ``scan_mode``  none                                  held at 0
-shift  ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to 7.518 ns, no hold check
-shift  ``rst_n``                   ``scan_clk``                          bound to 7.518 ns, no hold check
-shift  ``aresetn``                 ``scan_clk``, ``clk_hr``, ``clk_lr``  bound to 7.518 ns, no hold check
+shift  ``clk_sel``                 ``clk_hr``, ``clk_lr``                bound to one period, no hold check
+shift  ``rst_n``                   ``scan_clk``                          bound to one period, no hold check
+shift  ``aresetn``                 ``scan_clk``, ``clk_hr``, ``clk_lr``  bound to one period, no hold check
 shift  ``scan_in``, ``scan_out``   ``scan_clk``                          10.0 ns budget, as every data port
 shift  ``scan_en``, ``scan_mode``  none                                  held at 1
 =====  ==========================  ====================================  ==================================
 
-Bound an asynchronous input with ``set_max_delay 7.518
--ignore_clock_latency`` and ``set_false_path -hold``, so that the setup and
+Bound an asynchronous input to one clk_hr period, ``set_max_delay 7.518
+-ignore_clock_latency`` at 133 MHz and ``set_max_delay 6.666
+-ignore_clock_latency`` at 150 MHz, with ``set_false_path -hold``, so that the setup and
 hold arcs of its synchronizers and clears are never taken as a synchronous
 interface. In hr and lr the chain ports carry nothing while ``scan_en`` is
 low, and the shift models time them.
@@ -360,31 +361,32 @@ from what the model leaves out:
   flat timing. The comparison runs without derates and reports that
   amount, which you must add as margin on the block's input paths.
 
-These are the worst differences, model less flat, in ns, from run 5's
-database (Release 1.1). Under ideal conditions no difference exceeded
-0.07 ps in any class except the earliest clock-to-output path.
+These are the worst differences, model less flat, in ns, from run 6's
+database (Release 2.0, ``build/reports/compare_models.txt``). Under ideal
+conditions no difference exceeded 0.1 ps in any class except the earliest
+clock-to-output path.
 
 =====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
 Mode   Corner   Loaded clock  Driven setup    Driven hold     Driven clock    Driven clock    Earliest clock  Derates
                 to output                                     to output       tree path       to output       on checks
 =====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
-hr     slow     -0.0054       -0.0550         0.0503          -0.0434         -0.0387         0.0805          0.252
-hr     typ      -0.0051       -0.0208         0.0180          -0.0256         -0.0208         0.0604          0.157
-hr     fast     -0.0032       0.0068          -0.0097         -0.0132         -0.0102         0.0468          0.106
-lr     slow     -0.0054       -0.0550         0.0503          -0.0443         -0.0389         0.0915          0.252
-lr     typ      -0.0051       -0.0208         0.0180          -0.0259         -0.0208         0.0659          0.157
-lr     fast     -0.0032       0.0068          -0.0096         -0.0133         -0.0101         0.0493          0.106
-shift  slow     -0.0054       -0.0576         0.0541          -0.0304         -0.0387         0.0768          0.385
-shift  typ      -0.0051       -0.0210         0.0195          -0.0192         -0.0208         0.0579          0.238
-shift  fast     -0.0032       0.0147          -0.0157         -0.0108         -0.0102         0.0448          0.152
+hr     slow     -0.0055       -0.0490         0.0445          -0.0408         -0.0369         0.0878          0.210
+hr     typ      -0.0054       -0.0197         0.0169          -0.0243         -0.0195         0.0618          0.131
+hr     fast     -0.0052       -0.0059         -0.0055         -0.0145         -0.0093         0.0473          0.088
+lr     slow     -0.0055       -0.0490         0.0445          -0.0421         -0.0366         0.1023          0.210
+lr     typ      -0.0054       -0.0197         0.0169          -0.0246         -0.0192         0.0692          0.131
+lr     fast     -0.0052       -0.0060         -0.0055         -0.0144         -0.0095         0.0505          0.088
+shift  slow     -0.0055       -0.0525         0.0495          -0.0300         -0.0369         0.0837          0.350
+shift  typ      -0.0054       -0.0218         0.0206          -0.0192         -0.0195         0.0590          0.215
+shift  fast     -0.0052       -0.0060         -0.0052         -0.0127         -0.0095         0.0450          0.138
 =====  =======  ============  ==============  ==============  ==============  ==============  ==============  =========
 
-The bound of each of those arcs was, at slow, fast: loaded clock to
-output 0.0083 and 0.0079, driven setup and hold 0.197 and 0.089, driven
-clock to output 0.054 and 0.027, driven clock tree path 0.048 and 0.020,
-and earliest clock to output 0.84 and 0.35. The last column is 5% of data
-plus clock delay of the worst setup or hold arc (``s_axi_wvalid`` in hr
-and lr, ``aresetn`` in shift). For hold at a chip register behind an
+The bound of each of those arcs was, in hr at slow and fast: loaded
+clock to output 0.0090 and 0.0115, driven setup and hold 0.179 and 0.061,
+driven clock to output 0.052 and 0.030, driven clock tree path 0.046 and
+0.020, and earliest clock to output 0.80 and 0.34. The last column is 5%
+of data plus clock delay of the worst setup or hold arc
+(``s_axi_awvalid`` in hr and lr, ``aresetn`` in shift). For hold at a chip register behind an
 output, allow the earliest change to come up to the "Earliest clock to
 output" figure before the model's delay. No change comes before the mean
 clock arrival at the block's registers.
@@ -411,7 +413,7 @@ analysis and exception.
 =========  ===============================  ======================================
 Mode       ``clk_core`` from                Held by case analysis
 =========  ===============================  ======================================
-hr         ``clk_hr``, 7.518 ns             ``scan_mode``, ``scan_en`` at 0,
+hr         ``clk_hr``, 7.518 or 6.666 ns    ``scan_mode``, ``scan_en`` at 0,
                                             mux enables on the high-rate input
 lr         ``clk_lr``, 10.0 ns              ``scan_mode``, ``scan_en`` at 0,
                                             mux enables on the low-rate input
@@ -428,26 +430,27 @@ which a ``set_propagated_clock`` command now does. The numbers come from
 the clock arrivals at the file's own corner, and each group of delays is
 headed by a comment with that arrival.
 
-These are the mean clock arrivals at the block's registers on run 5's
-database (Release 1.1), in ns, each measured in a session of its own corner
-as sign-off does:
+These are the mean clock arrivals at the block's registers on run 6's
+database (Release 2.0), in ns, each measured in a session of its own corner
+as sign-off does (``build/reports/view_arrival_*``). They are the same
+for both grades' files:
 
 =====  ============  =====  =====  =====
 Mode   Clock         slow   typ    fast
 =====  ============  =====  =====  =====
-hr     ``clk_core``  2.216  1.398  0.946
-hr     ``aclk``      2.253  1.427  0.973
-lr     ``clk_core``  2.215  1.397  0.945
-lr     ``aclk``      2.253  1.427  0.973
-shift  ``scan_clk``  2.233  1.404  0.954
+hr     ``clk_core``  2.211  1.395  0.944
+hr     ``aclk``      2.243  1.423  0.973
+lr     ``clk_core``  2.191  1.383  0.937
+lr     ``aclk``      2.243  1.423  0.973
+shift  ``scan_clk``  2.216  1.394  0.949
 =====  ============  =====  =====  =====
 
 ``clk_core`` is defined at the output of the glitch-free mux, and the
 timer adds its arrival there to every port delay on ``clk_core``. The
 numbers on ``clk_core`` therefore hold the mean arrival less that arrival:
-1.836 ns at slow, 1.163 ns at typ and 0.788 ns at fast in hr, and within
+1.816 ns at slow, 1.151 ns at typ and 0.781 ns at fast in hr, and within
 1 ps of those in lr. A file with the slow corner's numbers, read at the
-fast corner, would set every input minimum delay about 1.05 ns late and so
+fast corner, would set every input minimum delay about 1.04 ns late and so
 pass hold paths that miss.
 
 With a reference register, the timer took that register's late arrival
@@ -466,14 +469,17 @@ Clocks and port budgets
 
 The chip supplies every clock at the block's north pins. ``clk_hr`` and
 ``clk_lr`` are asynchronous to each other, and ``aclk`` must be half the
-selected clock, edge-aligned with it at the pins.
+selected clock, edge-aligned with it at the pins. Figures in brackets
+are the 150 MHz grade's.
 
 ============  ============  ============  ==========================================
 Clock         hr (ns)       lr (ns)       shift (ns)
 ============  ============  ============  ==========================================
 ``clk_hr``    7.518         7.518         7.518
+              (6.666)       (6.666)       (6.666)
 ``clk_lr``    10.0          10.0          10.0
 ``aclk``      15.036        20.0          40.0
+              (13.332)
 ``scan_clk``  \-            \-            40.0
 ============  ============  ============  ==========================================
 
@@ -497,8 +503,9 @@ Ports                                      Clock     hr (ns)    lr (ns)    shift
 =========================================  ========  =========  =========  =========
 
 ``clk_sel``, ``rst_n`` and ``aresetn`` are asynchronous. The block's SDC
-bounds each of them to 7.518 ns from its pin and checks no hold, and the
-chip's SDC should do the same.
+bounds each of them to one clk_hr period from its pin (7.518 ns, or
+6.666 ns in the 150 MHz grade) and checks no hold, and the chip's SDC
+should do the same.
 
 Integration rules
 -----------------
@@ -548,22 +555,23 @@ to each gate that a block output drives.
 Power and static drop
 ---------------------
 
-The sign-off power figure is 75.7 mW at the slow corner in hr (run 5):
-30.9 mW in the clock network, 38.4 mW in the registers, 4.1 mW in the
-logic and 2.4 mW in the SRAMs, with 13 uW of leakage. The activity comes
-from the testbench's workload run, which sweeps Doppler hypotheses over
-stored sample blocks at the stated throughput, simulated without cell
-delays, so glitch power is left out. Treat the
-figure as an estimate for the chip's supply budget.
+The sign-off power figures are 74.9 mW at 133 MHz and 84.5 mW at
+150 MHz, at the slow corner in hr (run 6, Release 2.0). At 133 MHz that
+is 30.0 mW in the clock network, 38.4 mW in the registers, 4.1 mW in the
+logic and 2.4 mW in the SRAMs, with 13 uW of leakage; at 150 MHz 33.9,
+43.3, 4.6 and 2.7 mW. The activity comes from the testbench's workload
+run, which sweeps Doppler hypotheses over stored sample blocks at the
+stated throughput, simulated without cell delays, so glitch power is left
+out. Treat the figures as estimates for the chip's supply budget.
 
 The sign-off ``ir`` check feeds the grid as ideal supplies at the block's
-TopMetal1 pin shapes (165 of VDD and 168 of VSS) and found 0.89 mV of
-static drop on the worst rail at that power, 0.074% of 1.2 V (run 5). Of
-the specification's 2.5% per rail (30 mV), the block therefore takes less
-than 1 mV and leaves 29.1 mV, about 97%, to the chip's grid between its
-bumps and the block's TopMetal1 pins. That figure assumes that every
-TopMetal1 strap is fed along its length from TopMetal2, as the chip's grid
-must do.
+TopMetal1 pin shapes (165 of VDD and 168 of VSS) and found 0.81 mV of
+static drop on the worst rail at the 133 MHz power (0.068% of 1.2 V) and
+0.92 mV at the 150 MHz power (0.076%), in run 6. Of the specification's
+2.5% per rail (30 mV), the block therefore takes less than 1 mV and
+leaves 29.1 mV, about 97%, to the chip's grid between its bumps and the
+block's TopMetal1 pins. That figure assumes that every TopMetal1 strap is
+fed along its length from TopMetal2, as the chip's grid must do.
 
 Scan
 ----
@@ -593,14 +601,33 @@ What was not checked on the block
 Status
 ------
 
-The views of Release 1.1 come from run 5, one ``make signoff`` from a
-clean checkout that rebuilt Release 1.0's layout, made the STATE change
-on it as a functional ECO and wrote the views of the result. The
-abstract is the same file as Release 1.0's, since the ECO keeps the
-outline, the pins and every placed cell. The timing models moved by at
-most 36 ps, on the clock-to-output arc of ``s_axi_rdata[5]`` at the slow
-corner. The ECO changed the wires of 25 nets and of no other: the 23
-that it touched, and a gated clock leaf of two Doppler registers and one
-logic net that the router took up beside them. The committed text views in ``views/`` equal the
-ones that run 5 built, which the sign-off ``rebuilt`` check confirms on
-every run.
+The views of Release 2.0 come from run 6, one ``make signoff`` from a
+clean checkout of commit 51e75f5 that laid the block out anew from
+``rtl/`` and wrote the views of the result. The abstract is Release 1.0's
+file, unchanged, since the new layout keeps the outline, the pins and the
+grid. The committed text views in ``views/`` equal the ones that run 6
+built, which the sign-off ``rebuilt`` check of each configuration
+confirms (19 of 19 items). The files that run 6 built, in bytes:
+
+==================================  ===========  ==============================
+File                                Size         Committed
+==================================  ===========  ==============================
+``tcr_top.gds``                     54,545,096   no (build only)
+``tcr_top.lef``                     38,838       yes
+``tcr_top.v``                       6,512,963    no
+``tcr_top.pg.v``                    7,936,048    no
+``tcr_top_CORNER.spef``             42,943,202   no, one per corner
+                                    to 205
+``tcr_top_MODE_CORNER.lib``         118,012 to   yes, nine
+                                    118,653
+``tcr_top_MODE_CORNER_G.sdc``       3,564 to     yes, eighteen
+                                    4,077
+``tcr_model_MODE.sdc``              663 to 725   no
+==================================  ===========  ==============================
+
+The netlists, the SPEF and the GDS are rebuilt from the committed files by
+``make views``.
+
+Release 1.1's views came from run 5, which rebuilt Release 1.0's layout
+and made the STATE change on it as a functional ECO; its timing models
+moved from Release 1.0's by at most 36 ps.

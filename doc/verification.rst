@@ -506,10 +506,11 @@ a dwell of two.
 The sign-off ``gatesim`` check runs every run on the synthesized netlist
 of the RTL (``build/1_synth.v``) and on the netlist of
 ``build/final.odb``, from three random starts and from all ones, with the
-cells' Liberty functions and no delays. In run 5 (Release 1.1), whose
-final netlist was that of the functional ECO on Release 1.0's layout,
-all eleven runs passed on both netlists (22 of 22 items), ``state``
-among them.
+cells' Liberty functions and no delays. In run 6 (Release 2.0), on the
+netlist of the new layout, all eleven runs passed on both netlists in
+each configuration (22 of 22 items), ``state`` among them. In run 5
+(Release 1.1), whose final netlist was that of the functional ECO on
+Release 1.0's layout, they passed as well.
 
 Mutants
 ~~~~~~~
@@ -876,8 +877,9 @@ The run took 84 s, most of it in the simulation. ``scripts/scan_shift.sh
 netlist that it writes. On that netlist chain 3 failed with 157 of 257
 bits wrong, the other seven passed, and the script exited with an error.
 
-On run 5's build the script shifted every chain of the final netlist of
-Release 1.1 (``scan_shift: 8 passed, 0 failed``).
+In run 6 the script shifted every chain of the final netlist of Release
+2.0 (``scan_shift: 8 passed, 0 failed``), as it did on run 5's build for
+Release 1.1.
 
 Apart from that 0.1 ns the simulation has no delays. It does not try
 capture (``scan_en`` low with ``scan_mode`` high).
