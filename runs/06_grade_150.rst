@@ -281,7 +281,15 @@ shift  150 MHz           +1.169 / +0.170    +2.489 / +0.106    +2.713 / +0.021
 
 At the slow corner every figure equals sign-off's. At the typical and
 fast corners of the 150 MHz grade the hr setup figures are up to 0.06 ns
-above sign-off's, and hold equals it everywhere.
+above sign-off's, and hold equals it everywhere. There the worst hr path
+starts at an input port: in run 6's sign-off at 150 MHz, typical corner,
+it runs from ``sym_ready`` to ``u_out_unit.u_symbol_fifo.count[4]``
+(+1.692 ns, from ``sta.tsv``). Sign-off counts the input delay from a
+reference register's late clock arrival, the hand-off file from the mean
+arrival, which gives a port path a little more setup slack
+(doc/integration.rst, "Modes and constraints"). At 133 MHz an internal
+path is worse than any port path at every corner, so the figures are
+equal.
 
 One set of models for both grades
 ---------------------------------
