@@ -387,11 +387,31 @@ Both sign-off runs passed::
     tcr150: SIGNOFF PASS tcr150: 31 passed; not applicable: frozen, levels, record
     make: signoff passed
 
-The records that they wrote are the committed ``runs/signoff.csv``. The
-two release runs (``signoff run ... --release -j 3``) were started on the
-build while its DRC ran and stopped unfinished for lack of time, after 12
-(tcr) and 19 (tcr150) of their checks had passed and none had failed.
-They are the next step of the release.
+The records that they wrote are the committed ``runs/signoff.csv``.
+
+The release runs came next, on the same build (``build/`` under
+``/var/cache``, final.def sha256 ``b50996c97e6faa6d...``), from a
+checkout of commit 4421417, which differs from 51e75f5 in documents and
+run records only, with an empty ``HOME``. The two ran side by side,
+``signoff run signoff/tcr.toml --release -j 7`` and ``signoff run
+signoff/tcr150.toml --release -j 7``, and took 47 and 48 minutes::
+
+    tcr: PASS  drc          3 of 3 items passed, 1602 s
+    tcr: PASS  faults       1 of 1 items passed, 149 s
+    tcr: PASS  record       17 of 17 items passed, 0 s
+    tcr: SIGNOFF PASS tcr: 32 passed; not applicable: frozen, levels
+    tcr150: PASS  drc          3 of 3 items passed, 1876 s
+    tcr150: PASS  faults       1 of 1 items passed, 144 s
+    tcr150: PASS  record       17 of 17 items passed, 0 s
+    tcr150: SIGNOFF PASS tcr150: 32 passed; not applicable: frozen, levels
+
+``record`` compared each run's figures with ``runs/signoff.csv`` and
+found all 17 within 2%. Every figure equals the ``--record`` run's:
+setup slack 1.0289 ns (133 MHz) and 0.20289 ns (150 MHz), hold 0.021195
+ns, power 74.906 and 84.457 mW, 59,958 timed endpoints. Both reports say
+``"release": true`` with nothing left unrun. An earlier attempt at the
+two release runs, started while run 6's DRC still ran, had been stopped
+unfinished for lack of time after 12 and 19 checks had passed.
 
 Release 1.1 against the new layout
 ----------------------------------

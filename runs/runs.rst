@@ -29,7 +29,8 @@ Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
 global route and overflow are run 4's. Figures marked * are at the 150 MHz
 grade (6.666 ns); at 133 MHz run 6b had +0.823 ns and runs 6d and 6
 +1.029 ns. Run 6 is the release run of Release 2.0, with both sign-off
-configurations.
+configurations; ``signoff run ... --release`` of each on run 6's build
+ended in SIGNOFF PASS (32 passed each).
 Runs 6a to 6d are development builds of the new layout: the placement
 trial, attempt 1, attempt 2 (commit 039ad99's flow with an RTL change that was not
 committed, stopped at the tree stage) and attempt 3. Their routed figures come from sign-off's

@@ -21,10 +21,12 @@ clean checkout of that commit, ended in `SIGNOFF PASS tcr: 31 passed; not applic
 record` and `SIGNOFF PASS tcr150: 31 passed; not applicable: frozen,
 levels, record`, then `make: signoff passed`, and every
 project check passed at both grades
-([runs/06_grade_150.rst](runs/06_grade_150.rst)). The release runs
-(`signoff run ... --release`) on run 6's build were started and stopped
-unfinished for lack of time, after 12 and 19 of their checks had passed
-with none failing. Release 1.1 (commit 8c6b471) is the previous release.
+([runs/06_grade_150.rst](runs/06_grade_150.rst)). The release runs on
+run 6's build then ended in `SIGNOFF PASS tcr: 32 passed; not
+applicable: frozen, levels` and `SIGNOFF PASS tcr150: 32 passed; not
+applicable: frozen, levels`, each with its `record` check within 2% of
+[runs/signoff.csv](runs/signoff.csv). Both grades are signed off.
+Release 1.1 (commit 8c6b471) is the previous release.
 
 ## Targets and results
 
