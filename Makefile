@@ -369,6 +369,41 @@ compare-models: $(REPORTS)/compare_models.txt
 
 views: $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(VIEW_CHECKS)
 
+# Chip-level read of the views: two copies of the block in one chip netlist,
+# timed flat in OpenSTA with each hand-off constraint file. The block alone
+# is timed from the same files first. With one chip SPEF of both copies
+# (scripts/chip_spef.py) each copy must give the block-alone figures; with
+# the block's SPEF read once for each copy by read_spef -path the
+# differences are only measured. Not part of views or signoff.
+STA ?= sta
+CHIP := $(BUILD)/chip_read
+CHIP_READS := $(foreach set,$(VIEW_SETS),$(REPORTS)/chip_read_$(set).txt)
+.PHONY: chip-read
+$(STAMPS)/chip_spef_%.sha: $(VIEWS)/tcr_top.lef FORCE
+	$(call stamp,chip_spef_$*,$(VIEWS)/tcr_top_$*.spef scripts/chip_spef.py,)
+$(CHIP)/tcr_chip_%.spef: $(STAMPS)/chip_spef_%.sha
+	@mkdir -p $(CHIP)
+	@echo "make: chip SPEF $*"
+	@python3 scripts/chip_spef.py $(VIEWS)/tcr_top_$*.spef p,r > $@
+chip_read_run = env $(call view_vars,$(call view_mode,$(1)),$(call view_grade,$(1))) VIEWS=$(VIEWS) SET=$(1) OUT=$(CHIP) \
+	PARASITICS=$(2) ALONE=$(CHIP)/alone_$(1).txt CHECK=$(REPORTS)/check_view_sdc_$(1).txt \
+	CHIP_SPEF=$(CHIP)/tcr_chip_$(call view_set_corner,$(1)).spef \
+	$(STA) -no_splash -exit scripts/chip_read.tcl > $(LOGS)/chip_read_$(1)_$(2).log 2>&1 \
+	&& tail -1 $(LOGS)/chip_read_$(1)_$(2).log | grep -q ": PASS$$" \
+	|| { grep -E "^chip read.*(FAIL|rror)|^Error" $(LOGS)/chip_read_$(1)_$(2).log | head -5; exit 1; }
+$(STAMPS)/chip_read_%.sha: $(REPORTS)/check_view_sdc_%.txt FORCE
+	$(call stamp,chip_read_$*,$(REPORTS)/check_view_sdc_$*.txt $(VIEWS)/tcr_top_$*.sdc $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef scripts/chip_read.tcl scripts/chip_sdc.py scripts/chip_spef.py $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
+$(foreach set,$(VIEW_SETS),$(eval $(REPORTS)/chip_read_$(set).txt: $(CHIP)/tcr_chip_$(call view_set_corner,$(set)).spef))
+$(REPORTS)/chip_read_%.txt: $(STAMPS)/chip_read_%.sha
+	@echo "make: chip read $*"
+	@mkdir -p $(CHIP)
+	@$(call chip_read_run,$*,alone)
+	@$(call chip_read_run,$*,flat)
+	@$(call chip_read_run,$*,path)
+	@cat $(foreach mode,alone flat path,$(LOGS)/chip_read_$*_$(mode).log) | grep "^chip read" > $@
+	@grep -E "(flat|path): u_p worst|PASS" $@
+chip-read: $(CHIP_READS)
+
 # The hand-off check again with the cell Liberty that the sign-off timing
 # reads, which is an older revision than the kit's. This one only measures:
 # it fails when a session gives no slack, never on the slack itself.

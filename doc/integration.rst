@@ -461,8 +461,45 @@ with ``tcr_top_hr.sdc`` therefore had 0.11 ns to 0.16 ns more slack than
 with ``constraints/tcr_hr.sdc`` at an input, and as much less at an
 output.
 
-To time both copies flat, read the netlist once, link the chip, and read
-each corner's SPEF once for each copy with ``read_spef -path INSTANCE``.
+Timing both copies flat
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make chip-read`` times the two copies as the die holds them, in
+OpenSTA. ``scripts/chip_read.tcl`` writes a chip netlist with two
+instances of ``tcr_top``, ``u_p`` and ``u_r``, and brings each block port
+out as a chip port ``p_PORT`` or ``r_PORT``. It reads ``tcr_top.v`` under
+both and each hand-off constraint file, which ``scripts/chip_sdc.py``
+repeats for each copy with its ports, pins and clocks renamed. Each of
+the 18 files is timed three ways: the block alone, as the hand-off check
+does; the chip with one SPEF of both copies; and the chip with the
+block's SPEF read once for each copy.
+
+Do not read the block's SPEF with ``read_spef -path`` alone. OpenSTA then
+keeps each port net's parasitics on the copy's own net below the chip
+net. A net that is driven from outside the block, every input and clock
+included, is timed without the block's share of its wire, and an output
+net's parasitics end at the block pin. ``report_parasitic_annotation``
+lists 310 drivers as partly annotated. On run 6's views, against the
+block alone, that gave port paths up to 0.208 ns more setup slack
+(``sym_ready`` in hr at slow, whose wire in the block carries 78 fF) and
+up to 0.085 ns less hold slack (``smp_q[2]`` in shift at slow), and
+internal paths up to 3.8 ps more setup slack through the clock port nets.
+
+Put each port net's share inside the block into the chip's own parasitics
+of that net instead. ``scripts/chip_spef.py`` does this for the chip of
+the check, whose ports sit at the block pins: it writes both copies'
+nets into one SPEF under ``u_p/`` and ``u_r/``, and names every net that
+reaches a block port after the chip net. Coupling capacitors at cell
+pins of a port net are written grounded at the pin, because OpenSTA drops
+them there when the pin's own net is the copy's net (0.83 fF on
+``sym_ready``, 1.3 ps) and grounds coupling capacitors in any case. With
+that SPEF every net with loads was annotated, and both copies gave the
+block-alone worst setup and hold slack of internal and port paths to
+0.1 ps, with the block alone's timed endpoints (19,986 setup and 19,959
+hold in hr and lr, 20,125 and 18,098 in shift), in all 18 files
+(runs/06_grade_150.rst, "Chip-level read").
+Your chip extraction must join its part of each port net to the block's
+in the same way.
 
 Clocks and port budgets
 -----------------------
@@ -592,9 +629,11 @@ What was not checked on the block
 
 - The kit's density rules. Metal fill is the chip's, so the block's GDS
   holds no fill and the sign-off DRC runs without the density deck.
-- No chip-level run has read the abstract, the models or the SPEF. The
-  models were compared with flat timing of the block alone, with zero port
-  delays, and without derates.
+- No chip has read the abstract or the models. The models were compared
+  with flat timing of the block alone, with zero port delays, and without
+  derates. The netlist, the SPEF and the hand-off constraints were read
+  in a chip of two copies (``make chip-read``), with the chip's ports at
+  the block pins and no chip wiring.
 - The block's own drop assumes ideal supplies at its TopMetal1 pins, so
   the chip's drop to those pins is not in it.
 

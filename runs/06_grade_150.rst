@@ -344,6 +344,60 @@ branch sits a level higher than the rest. Neither is a fault: the skew
 stays 0.19 ns inside its 0.6 ns target, and every path's hold and setup
 slack is in the sign-off figures. The flow was not changed for it.
 
+Chip-level read
+---------------
+
+``scripts/chip_read.tcl`` times a chip netlist with two copies of the
+block in OpenSTA, with each of the 18 hand-off constraint files repeated
+for each copy (``scripts/chip_sdc.py``); doc/integration.rst, "Timing both
+copies flat", says how. It was run on run 6's views, three sessions a
+file at one thread each: the block alone, the chip with one SPEF of both
+copies from ``scripts/chip_spef.py`` (judged), and the chip with the
+block's SPEF read once for each copy by ``read_spef -path`` (measured).
+Every session of all 18 files ended in PASS.
+
+The block-alone session equalled the hand-off check in every file. With
+the chip SPEF, ``report_parasitic_annotation`` found no partly annotated
+driver and 1,070 drivers without parasitics, all without loads (dummy
+clock loads, unused SRAM outputs, the chip ports of the block's open
+inputs), and each copy's worst setup and hold slack of internal and of
+port paths differed from the block alone by 0.0000 ns in all 18 files.
+
+With ``read_spef -path`` the differences from the block alone, chip less
+block, over the 18 files:
+
+==============  ==============================  ==============================
+Paths           Largest                         Smallest
+==============  ==============================  ==============================
+setup, port     +0.2082 ns, ``sym_ready`` to    +0.0275 ns, ``aresetn``
+                the symbol FIFO count, hr slow  recovery, shift fast 133
+                133
+hold, port      -0.0180 ns, ``s_axi_bresp[1]``  -0.0853 ns, ``smp_q[2]`` to
+                out, hr typ 133                 ``sample_q[2]``, shift slow
+                                                133
+setup,          +0.0038 ns, the glitch-free     0.0000 ns
+internal        mux's ``give`` to ``enable``,
+                lr slow 133
+hold, internal  0.0000 ns                       0.0000 ns
+==============  ==============================  ==============================
+
+A first chip SPEF kept the coupling capacitors at the cell pins of port
+nets. OpenSTA dropped them (0.83 fF on ``sym_ready``), and the port setup
+figure at hr typ 133 came out 1.3 ps above the block alone and the
+session failed (``u_p worst port setup slack 2.5784 ns differs from the
+block alone (2.5771 ns)``); the script now writes them grounded at the
+pin.
+
+Each judged failure was seen on a bad input, with hr slow at 150 MHz: a
+chip SPEF without the parasitics of one internal net (``_00000_``) failed
+with ``u_p/_44356_/Y on u_p/_00000_ lacks parasitics``; a constraint file
+with ``u_hr.enable*`` renamed failed on the two unmatched pins and on one
+more timed endpoint than the block alone; a block-alone session held to
+the 133 MHz file's check failed with ``worst setup slack 0.2029 ns, the
+hand-off check found 1.029 ns``. ``scripts/chip_sdc.py`` stopped on a
+``set_clock_groups`` line and ``scripts/chip_spef.py`` on a connection
+that it does not know.
+
 Release run
 -----------
 

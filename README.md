@@ -81,6 +81,9 @@ Release 1.1's figures are run 5's. Rows that name one grade hold at both.
   1.1's check (+0.017 against +0.170 ns) was the Liberty revision, not the
   parasitics, which are identical ([doc/integration.rst](doc/integration.rst)).
 - The project's checks run at both grades.
+- The clk_core skew (0.409 ns against 0.269 ns) is traced to two gated
+  branches at the ends of the arrival spread (`scripts/clock_skew_trace.tcl`,
+  [doc/clock_tree.rst](doc/clock_tree.rst)).
 
 Release 1.1 is rebuilt from its commit: `git checkout 8c6b471`, then
 `make signoff`, which lays out Release 1.0's RTL, checks its DEF against
@@ -98,8 +101,13 @@ Open:
   have no effect at all ([doc/verification.rst](doc/verification.rst),
   "Mutants").
 - The kit's density rules are not run, since metal fill is the chip's.
-- No chip-level run has read the views. The models carry no derate, which
-  the integrator adds as margin (integration notes).
+- No chip has read the abstract or the timing models. A chip netlist of
+  two copies read the netlist, the SPEF and the hand-off constraints, and
+  each copy gave the block-alone slack in all 18 files; with the block's
+  SPEF read per copy by `read_spef -path`, OpenSTA leaves out the block's
+  share of each port net, and port paths came out up to 0.21 ns
+  optimistic ([doc/integration.rst](doc/integration.rst)). The models
+  carry no derate, which the integrator adds as margin.
 
 ## What you need
 
@@ -133,6 +141,7 @@ calls it.
 | `make views`, `make views-commit` | the hand-off views alone, and a copy of the text views into [views/](views/) |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | one stage and those before it, each kept as a database in `build/` |
 | `make test-mf` | the matched filter against the reference model at PMF_COUNT 3, 4 and 5 |
+| `make chip-read` | two copies of the block in one chip netlist, timed flat in OpenSTA with each hand-off constraint file; each copy must give the block-alone figures ([doc/integration.rst](doc/integration.rst), "Timing both copies flat") |
 
 A stage reruns when the content of its inputs changes. `build/` may be a
 link to a cache folder.
