@@ -587,7 +587,9 @@ The abstract carries no antenna figures. A chip net that enters the
 block can therefore break the antenna rule in the GDS while the chip's
 router reports none. On every chip net that enters the block, place an antenna
 diode (``sg13g2_antennanp``) next to the block's input pin, and one next
-to each gate that a block output drives.
+to each gate that a block output drives. Inside the block, a stricter copy
+of the kit's antenna deck, which credits only diodes over 0.16 um2, found
+no violation on run 6's GDS (runs/06_grade_150.rst).
 
 Power and static drop
 ---------------------

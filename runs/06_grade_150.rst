@@ -398,6 +398,21 @@ hand-off check found 1.029 ns``. ``scripts/chip_sdc.py`` stopped on a
 ``set_clock_groups`` line and ``scripts/chip_spef.py`` on a connection
 that it does not know.
 
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck counts a driver's diffusion as protection of a
+gate even where only a higher metal joins the two, so it can pass a gate
+that is exposed while the lower metals are etched. As a probe, a copy of the kit's ``antenna.drc`` in
+which only a diode over 0.16 um2 protects a net, and no net counts as
+protected otherwise, was run by KLayout on run 6's ``final.gds``
+(``klayout -b -r strict.drc -rd input=final.gds -rd topcell=tcr_top``).
+The copy was made by ``sed`` in a scratch folder and is not part of the
+project. It took 36 minutes on one thread and reported no violation in
+any of its rules (Ant.a to Ant.i). It says nothing about chip nets that
+enter the block, whose gates the chip must protect
+(doc/integration.rst, "Supply and layers").
+
 Release run
 -----------
 
