@@ -350,11 +350,13 @@ Chip-level read
 ``scripts/chip_read.tcl`` times a chip netlist with two copies of the
 block in OpenSTA, with each of the 18 hand-off constraint files repeated
 for each copy (``scripts/chip_sdc.py``); doc/integration.rst, "Timing both
-copies flat", says how. It was run on run 6's views, three sessions a
-file at one thread each: the block alone, the chip with one SPEF of both
-copies from ``scripts/chip_spef.py`` (judged), and the chip with the
-block's SPEF read once for each copy by ``read_spef -path`` (measured).
-Every session of all 18 files ended in PASS.
+copies flat", says how. Each file gets three sessions: the block alone, the chip with one SPEF
+of both copies from ``scripts/chip_spef.py`` (judged), and the chip with
+the block's SPEF read once for each copy by ``read_spef -path``
+(measured). The sessions were first run by hand on run 6's views, then by
+``make -j6 chip-read FLOW_THREADS=2`` on run 6's build from a checkout of
+commit 8586bbe, which rebuilt nothing else and took 10 minutes. All 54
+sessions ended in PASS both times, with the same figures.
 
 The block-alone session equalled the hand-off check in every file. With
 the chip SPEF, ``report_parasitic_annotation`` found no partly annotated
