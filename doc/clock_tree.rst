@@ -366,7 +366,7 @@ SRAM clock pins            \-          2.170 to 2.351      2.156 to 2.337
 =========================  ==========  ==================  ==================
 
 Every SRAM clock pin lay inside its lead window. The largest lag is bank
-0's, 0.303 ns behind its earliest capture register, and the largest lead
+0's B port, 0.306 ns behind its earliest capture register, and the largest lead
 the first sample buffer's, 0.231 ns ahead of its latest. The skew is
 wider than Release 1.1's (0.409 against 0.269 ns) and stays inside the
 0.6 ns target. ``scripts/clock_skew_trace.tcl`` groups the registers'

@@ -184,20 +184,30 @@ carry chain with no delay cell on it.
 SRAM clock leads
 ----------------
 
-The clock report on attempt 3, hr at 150 MHz (the figures are the same
-in lr within 0.015 ns, and at 133 MHz)::
+The clock report of run 6, hr at 150 MHz; the figures are the same at
+133 MHz, and lr's minimum and maximum are the same to the ps. Each pin's
+lead is the mean clk_core arrival at the macro's own capture registers
+less the arrival at the pin, with the least and the most over those
+registers::
 
-    lead u_code_arb.u_codes.u_macro/A_CLK       0.093 ns  min 0.052 max 0.141 over 64 registers
+    lead u_code_arb.u_codes.u_macro/A_CLK       0.088 ns  min 0.046 max 0.137 over 64 registers
     lead u_in_unit.u_sbuf0.u_macro/A_CLK        0.157 ns  min -0.061 max 0.231 over 48 registers
     lead u_in_unit.u_sbuf1.u_macro/A_CLK        0.042 ns  min 0.011 max 0.071 over 48 registers
     lead u_psum.u_psum0.u_macro/A_CLK          -0.033 ns  min -0.303 max 0.064 over 32 registers
-    lead u_psum.u_psum1.u_macro/A_CLK           0.014 ns  min -0.072 max 0.069 over 32 registers
-    lead u_psum.u_psum2.u_macro/A_CLK           0.102 ns  min -0.010 max 0.185 over 32 registers
+    lead u_psum.u_psum0.u_macro/B_CLK          -0.037 ns  min -0.306 max 0.061 over 32 registers
+    lead u_psum.u_psum1.u_macro/A_CLK           0.013 ns  min -0.073 max 0.069 over 32 registers
+    lead u_psum.u_psum1.u_macro/B_CLK           0.018 ns  min -0.069 max 0.073 over 32 registers
+    lead u_psum.u_psum2.u_macro/A_CLK           0.104 ns  min -0.010 max 0.188 over 32 registers
+    lead u_psum.u_psum2.u_macro/B_CLK           0.053 ns  min -0.060 max 0.137 over 32 registers
     lead u_psum.u_psum3.u_macro/A_CLK          -0.001 ns  min -0.067 max 0.067 over 32 registers
+    lead u_psum.u_psum3.u_macro/B_CLK          -0.007 ns  min -0.073 max 0.061 over 32 registers
+
+The report recorded earlier on attempt 3 listed the A ports within
+0.005 ns of these.
 
 Every pin is inside the window of -0.35 to 0.40 ns. Bank 0, clocked
 through its gate at leaf level, lags its earliest capture register by
-0.303 ns, and its reads still meet 150 MHz with the slack above. With
+0.306 ns at its B port (0.303 ns at A), and its reads still meet 150 MHz with the slack above. With
 ``SRAM_LEAD_MIN_NS=0.2`` the report fails on all 11 clock pins.
 
 Parasitics of the views against sign-off's

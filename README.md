@@ -46,7 +46,7 @@ Release 1.1's figures are run 5's. Rows that name one grade hold at both.
 | clk_core insertion delay through the mux | under 2.7 ns | hr 2.453 ns, lr 2.440 ns | the same | 2.397 / 2.400 ns |
 | clk_core skew over every sink | under 0.6 ns | hr 0.409 ns, lr 0.409 ns | the same | 0.269 ns |
 | clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.226 ns, lr 0.240 ns | the same | 0.231 / 0.228 ns |
-| SRAM clock pin lead over its capture registers | lag at most 0.35 ns, lead at most 0.40 ns | every pin within, bank 0 lags its earliest capture register by 0.303 ns | the same | not measured |
+| SRAM clock pin lead over its capture registers | lag at most 0.35 ns, lead at most 0.40 ns | every pin within, bank 0 lags its earliest capture register by 0.306 ns | the same | not measured |
 | Narrowest clk_core pulse in a mode switch | 45% of the faster period | slow 3.819 / 3.699 ns, fast 3.789 / 3.729 ns, bound 3.383 ns | slow 3.393 / 3.273 ns, fast 3.363 / 3.303 ns, bound 3.000 ns | 3.829 / 3.689 ns |
 | Switch time | four cycles of each clock | at most 3.06 old and 3.03 new cycles; 12.62 from a stopped clock (bound 15) | at most 3.05 and 3.01; 13.44 from a stopped clock | 3.06 / 3.02; 12.62 |
 | Outline | 4:1 at 53% starting utilization, die area at most 2,842,000 um2 | 3,371.52 x 842.94 um, 53.1% at the floorplan, the released abstract unchanged | the same layout | the same outline |
