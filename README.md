@@ -113,9 +113,10 @@ Open:
 
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
   signs the block off.
-- Yosys 0.69 with read_slang, OpenROAD 26Q2, Verilator 5, Icarus Verilog
-  13, KLayout 0.30, and Python 3.11 or later with NumPy (`.ci/run`
-  installs NumPy if it is missing).
+- Yosys 0.69 with read_slang, OpenROAD 26Q2, OpenSTA 3.1 (`sta`, for
+  `make chip-read` only), Verilator 5, Icarus Verilog 13, KLayout 0.30,
+  and Python 3.11 or later with NumPy (`.ci/run` installs NumPy if it is
+  missing).
 - The IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts in
   `$FLOW_HOME` (its IHP platform files are read in place).
 
