@@ -302,7 +302,7 @@ $(VIEWS)/tcr_top_%.lib: $(STAMPS)/view_lib_%.sha
 # Mean clock arrival at the registers of one mode at one corner and grade,
 # named MODE_CORNER_GRADE
 $(STAMPS)/view_arrival_%.sha: $(VIEWS)/tcr_top.lef FORCE
-	$(call stamp,view_arrival_$*,$(FINAL)/final.odb $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
+	$(call stamp,view_arrival_$*,$(FINAL)/final.odb $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef constraints/tcr_$(call view_mode,$*).sdc $(SDC_COMMON) $(SIGNOFF_SDC) flow/views_arrival.tcl flow/signoff_liberty.tcl $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
 $(REPORTS)/view_arrival_%.txt: $(STAMPS)/view_arrival_%.sha
 	@echo "make: clock arrival $*"
 	@env $(call view_vars,$(call view_mode,$*),$(call view_grade,$*)) \
@@ -321,7 +321,7 @@ $(VIEWS)/tcr_top_%.sdc: $(STAMPS)/view_sdc_%.sha
 # Read each hand-off constraint file on the hand-off netlist at its own
 # corner, and hold its periods and bounds to its grade
 $(STAMPS)/check_view_sdc_%.sha: $(VIEWS)/tcr_top_%.sdc FORCE
-	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef scripts/check_view_sdc.tcl flow/grade.py $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
+	$(call stamp,check_view_sdc_$*,$< $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef scripts/check_view_sdc.tcl flow/signoff_liberty.tcl flow/grade.py $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
 $(REPORTS)/check_view_sdc_%.txt: $(STAMPS)/check_view_sdc_%.sha
 	@echo "make: hand-off constraints $* on the netlist"
 	@SDC=$(VIEWS)/tcr_top_$*.sdc MODE=$(call view_mode,$*) CORNER=$(call view_set_corner,$*) \
@@ -392,7 +392,7 @@ chip_read_run = env $(call view_vars,$(call view_mode,$(1)),$(call view_grade,$(
 	&& tail -1 $(LOGS)/chip_read_$(1)_$(2).log | grep -q ": PASS$$" \
 	|| { grep -E "^chip read.*(FAIL|rror)|^Error" $(LOGS)/chip_read_$(1)_$(2).log | head -5; exit 1; }
 $(STAMPS)/chip_read_%.sha: $(REPORTS)/check_view_sdc_%.txt FORCE
-	$(call stamp,chip_read_$*,$(REPORTS)/check_view_sdc_$*.txt $(VIEWS)/tcr_top_$*.sdc $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef scripts/chip_read.tcl scripts/chip_sdc.py scripts/chip_spef.py $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
+	$(call stamp,chip_read_$*,$(REPORTS)/check_view_sdc_$*.txt $(VIEWS)/tcr_top_$*.sdc $(VIEWS)/tcr_top.v $(VIEWS)/tcr_top_$(call view_set_corner,$*).spef scripts/chip_read.tcl scripts/chip_sdc.py scripts/chip_spef.py flow/signoff_liberty.tcl $(SETTINGS),$(call view_vars,$(call view_mode,$*),$(call view_grade,$*)))
 $(foreach set,$(VIEW_SETS),$(eval $(REPORTS)/chip_read_$(set).txt: $(CHIP)/tcr_chip_$(call view_set_corner,$(set)).spef))
 $(REPORTS)/chip_read_%.txt: $(STAMPS)/chip_read_%.sha
 	@echo "make: chip read $*"

@@ -8,18 +8,10 @@ set views $::env(VIEWS)
 set mode_sdc constraints/tcr_$mode.sdc
 
 # Load this corner alone, as sign-off does. With the three corners in one
-# session, the timer gave clk_core other arrivals than sign-off's.
-set role [lindex [split $corner _] 0]
-# Time the cells as sign-off does, with the flow platform's copies of the
-# kit's Liberty where it has them (hand-off check, same reason)
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-    set libs [glob -nocomplain $platform_dir/lib/${master}_${role}_*.lib]
-    if {![llength $libs]} {
-        set libs [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
-    }
-    read_liberty [lindex $libs 0]
-}
+# session, the timer gave clk_core other arrivals than sign-off's. Time the
+# cells with the Liberty that sign-off reads (hand-off check, same reason).
+source flow/signoff_liberty.tcl
+read_signoff_liberty $corner
 read_db $::env(IN)
 
 # Read the mode's constraints on the built tree, and the parasitics after

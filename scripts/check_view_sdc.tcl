@@ -7,7 +7,6 @@ set views $::env(VIEWS)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set config $::env(CONFIG)
-set role [lindex [split $corner _] 0]
 
 # Read the kit's LEF, since OpenROAD links a netlist only against LEF masters
 read_lef $tech_lef
@@ -16,22 +15,10 @@ foreach lef $sram_lefs {
     read_lef $lef
 }
 
-# Read the Liberty that sign-off reads: the copies in the flow's IHP
-# platform where it has them, else the kit's. The kit's libs.ref holds a
-# later revision of the cells (0.1.4 against 0.1.3), up to about 4% slower
-# at the slow corner. CELL_LIB_DIR times the cells with another copy.
-set cell_lib_dir $platform_dir/lib
-if {[info exists ::env(CELL_LIB_DIR)]} {
-    set cell_lib_dir $::env(CELL_LIB_DIR)
-}
-read_liberty $cell_lib_dir/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-    set libs [glob -nocomplain $platform_dir/lib/${master}_${role}_*.lib]
-    if {![llength $libs]} {
-        set libs [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
-    }
-    read_liberty [lindex $libs 0]
-}
+# Read the Liberty that sign-off reads. CELL_LIB_DIR times the cells with
+# another copy.
+source flow/signoff_liberty.tcl
+set cell_lib_dir [read_signoff_liberty $corner [expr {[info exists ::env(CELL_LIB_DIR)] ? $::env(CELL_LIB_DIR) : ""}]]
 puts "check view sdc: cells timed with $cell_lib_dir"
 
 # Link the netlist

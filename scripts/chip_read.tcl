@@ -94,14 +94,8 @@ if {$chip} {
 }
 
 # Libraries as the hand-off check reads them
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-foreach master $sram_masters {
-    set libs [glob -nocomplain $platform_dir/lib/${master}_${role}_*.lib]
-    if {![llength $libs]} {
-        set libs [glob $kit/sg13g2_sram/lib/${master}_${role}_*.lib]
-    }
-    read_liberty [lindex $libs 0]
-}
+source flow/signoff_liberty.tcl
+read_signoff_liberty $corner
 read_verilog $views/$top.v
 if {$chip} {
     read_verilog $chip_netlist
