@@ -366,7 +366,13 @@ the block's SPEF read once for each copy by ``read_spef -path``
 (measured). The sessions were first run by hand on run 6's views, then by
 ``make -j6 chip-read FLOW_THREADS=2`` on run 6's build from a checkout of
 commit 8586bbe, which rebuilt nothing else and took 10 minutes. All 54
-sessions ended in PASS both times, with the same figures.
+sessions ended in PASS both times, with the same figures. After the
+Liberty reading of the clock arrivals, the hand-off check and the chip
+read moved into ``flow/signoff_liberty.tcl`` (commit 7ecc943), ``make
+-j6 views chip-read FLOW_THREADS=2`` on the same build reran those three
+steps alone: the arrivals, and so the hand-off constraint files, came out
+unchanged, the 28 committed text views equalled the built ones, the 18
+hand-off checks passed and the 54 chip-read sessions passed again.
 
 The block-alone session equalled the hand-off check in every file. With
 the chip SPEF, ``report_parasitic_annotation`` found no partly annotated
