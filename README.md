@@ -81,9 +81,19 @@ Release 1.1's figures are run 5's. Rows that name one grade hold at both.
   1.1's check (+0.017 against +0.170 ns) was the Liberty revision, not the
   parasitics, which are identical ([doc/integration.rst](doc/integration.rst)).
 - The project's checks run at both grades.
-- The clk_core skew (0.409 ns against 0.269 ns) is traced to two gated
-  branches at the ends of the arrival spread (`scripts/clock_skew_trace.tcl`,
-  [doc/clock_tree.rst](doc/clock_tree.rst)).
+- `make chip-read` times two copies of the block in one chip netlist with
+  every hand-off constraint file, and `scripts/chip_spef.py` writes a chip
+  SPEF that keeps each port net whole.
+
+Closed since Release 1.1, besides the grade itself:
+
+- The hand-off check's 0.15 ns difference from sign-off: the Liberty
+  revision, as above.
+- The wider clk_core skew (0.409 ns against 0.269 ns, within 0.6 ns):
+  traced to gated branches at the two ends of the arrival spread, while
+  98% of the registers lie within 0.188 ns (`scripts/clock_skew_trace.tcl`,
+  [doc/clock_tree.rst](doc/clock_tree.rst)). The flow was not changed for
+  it.
 
 Release 1.1 is rebuilt from its commit: `git checkout 8c6b471`, then
 `make signoff`, which lays out Release 1.0's RTL, checks its DEF against
@@ -96,7 +106,8 @@ Open:
   the interface document gives no rule for it
   ([doc/verification.rst](doc/verification.rst)). It is a functional
   change for a later release.
-- The abstract carries no antenna figures.
+- The abstract carries no antenna figures. Inside the block a stricter
+  copy of the kit's antenna deck found no violation (run 6's GDS).
 - Two mutants survive for lack of a port-visible effect, and two more
   have no effect at all ([doc/verification.rst](doc/verification.rst),
   "Mutants").
