@@ -58,7 +58,8 @@ Carrier mixer
 ~~~~~~~~~~~~~
 
 Bin ``b`` of a search has the NCO step
-``d = DOPPLER_START + b * DOPPLER_STEP`` (16 bits, wrapping). Sample ``n``
+``d = DOPPLER_START + b * DOPPLER_STEP`` (16 bits, wrapping), with the
+register values that "Peak and detection" gives for that bin. Sample ``n``
 of a block is rotated by ``-theta_n``:
 
 .. code-block:: text
@@ -88,13 +89,22 @@ For a half-chip phase ``phi`` (0 to 2045) and a segment ``g`` (0 to 15):
 
    I_g(phi) = sum over c = 0..63 of c_(64g+c) * I'[(phi + 128g + 2c) mod 2046]
    Q_g(phi) = sum over c = 0..63 of c_(64g+c) * Q'[(phi + 128g + 2c) mod 2046]
-   S(phi)   = sum over dwell blocks of sum over g of |I_g(phi)| + |Q_g(phi)|
+   M_g(phi) = mag(I_g(phi), Q_g(phi))
+   S(phi)   = sum over dwell blocks of sum over g of M_g(phi)
+
+   mag(x, y) = max(a, b, a - (a >> 3) + (b >> 1), b - (b >> 3) + (a >> 1))
+               with a = |x| and b = |y|
 
 ``phi`` is therefore the sample index within the block at which chip 0
-of the code begins. A filter output is at most 64 x 7 = 448 in
-magnitude, a segment's ``|I| + |Q|`` at most 896, one block adds at most
-16 x 896 = 14,336 to a phase and a dwell of two at most 28,672, so the
-16-bit sums never saturate.
+of the code begins. ``mag`` is the approximation
+``max(A, A - A/8 + B/2)`` of the magnitude, with ``A`` the larger and
+``B`` the smaller component, written so that no compare comes before the
+adds. Without the rounding of the shifts it lies from 3.0% below to 0.8%
+above the true magnitude, whatever the residual carrier phase. A filter
+output is at most 64 x 7 = 448 in magnitude, a segment's magnitude at
+most 448 - 56 + 224 = 616, one block adds at most 16 x 616 = 9,856 to a
+phase and a dwell of two at most 19,712, so the 16-bit sums never
+saturate.
 
 Peak and detection
 ~~~~~~~~~~~~~~~~~~
@@ -106,10 +116,15 @@ the phase, bin and peak are handed to tracking and shown in ACQ_RESULT
 and ACQ_PEAK. Otherwise a new search starts on newer blocks. SEARCHES
 counts completed searches either way. ACQ_RESULT, ACQ_PEAK and ACQ_BLOCK
 keep the values of the last hand-over until the next one. The code and
-the dwell are taken at the start of a search, while DOPPLER_START,
-DOPPLER_STEP, DOPPLER_BINS and THRESHOLD are read as each bin starts, so
-write them while the channel is idle, or follow the writes with
-COMMAND.RESTART.
+the dwell are taken at the start of a search, and so is DOPPLER_START
+for the step of bin 0. The step of each later bin is formed from
+DOPPLER_START and DOPPLER_STEP as they stand in the core three cycles
+before the bin starts, and DOPPLER_BINS is read as each bin ends, to
+decide whether another bin follows. A write during a search therefore
+applies to the bins that start after it, and the hand-over carries the
+step with which the best bin was swept. THRESHOLD is compared with the
+peak once, with the value in force when the result is ready. To search with one set of values throughout, write them while
+the channel is idle, or follow the writes with COMMAND.RESTART.
 
 Search schedule
 ---------------
@@ -206,10 +221,10 @@ mixer sum, rounding constant       -146 to 162            9, signed
 mixer output before ``sat7``       -10 to 10              5, signed
 mixed component                    -7 to 7                4, signed
 filter output ``I_g``, ``Q_g``     -448 to 448            10, signed
-segment ``|I| + |Q|``              0 to 896               10
-sum of P segment magnitudes        0 to 896P              12 for P of 3 and 4,
+segment magnitude ``M_g``          0 to 616               10
+sum of P segment magnitudes        0 to 616P              12 for P of 3 and 4,
                                                           13 for P of 5
-phase sum ``S``                    0 to 28,672            16 (15 needed)
+phase sum ``S``                    0 to 19,712            16 (15 needed)
 level sum of a block               0 to 523,776           19
 search length                      up to 916,352 cycles   24 (SEARCH_CYCLES)
 phase                              0 to 2,045             11
@@ -227,7 +242,7 @@ in 10 bits. With every mixed component within 7, the bounds given under
 and the banks need no saturation logic.
 
 The phase sums have one spare bit. CONTROL.DWELL2 limits the dwell to
-two blocks, so a sum cannot pass 28,672, and the running peak never sees
+two blocks, so a sum cannot pass 19,712, and the running peak never sees
 tied saturated values. The level sum counts ``|-128|`` as 128, so a block
 adds at most 2,046 x 256. The longest search is 32 bins at a dwell of
 two with three filters (32 x 2 x 14,318 = 916,352 cycles plus latency),
@@ -269,6 +284,8 @@ Doppler offset of half a bin           0.22 dB           DOPPLER_STEP of
                                                          128 (reset value)
 Doppler offset of half a bin           3.9 dB            DOPPLER_STEP of
                                                          512
+magnitude approximation                0 to 3.0%,        residual carrier
+                                       0 to 0.27 dB      phase
 =====================================  ================  =================
 
 A data transition costs the segment that spans it in the same way,
@@ -280,6 +297,15 @@ partial matched filters follow the PMF-FFT acquisition of "Design of
 Transceiver Integrated System for Inter-satellite Link Communication"
 (section 3.2.1) without its FFT stage, so the bins alone cover the
 Doppler range and the roll-off applies at every bin edge.
+
+The magnitude approximation ("Correlation and sums") takes the phase of
+each segment's correlation. In the uplink's own bin that phase is the
+same in every segment, since the mixer restarts at ``n = 0``, so the whole
+peak takes one factor, from 0.970 to 1.008 of the true magnitude. A bin
+128 units away keeps 0.900 of the amplitude (``x`` of 1/4 above) and
+takes at most 1.008, 0.907 in all. At the reset DOPPLER_STEP the segment
+magnitudes of the uplink's own bin are therefore at least 0.58 dB above
+those of its neighbours without noise, whatever the carrier phase.
 
 Matched filter structure
 ------------------------
@@ -402,13 +428,13 @@ set. It then releases both buffers and waits for blocks. COMMAND.RESTART,
 a change of mode and a loss of lock in track make it give up the search,
 let the running pass drain, release both buffers and wait for new blocks.
 Clearing ENABLE does the same and leaves it idle. At the end of a search
-with a peak of at least THRESHOLD, the step of the best bin is found again
-by stepping from DOPPLER_START, which takes up to 32 cycles, and the phase,
-step and block are handed to tracking together with ``acq_done``. The
-sequencer then stays in track until a restart or until ENABLE is cleared.
-Below THRESHOLD it searches again on the next block. The configuration is
-read while the search runs, so a write during a search applies to the bins
-that follow.
+with a peak of at least THRESHOLD, the sequencer counts through the bins
+up to the best one, which takes up to 32 cycles, and hands the phase, the
+step with which the best bin was swept and the block to tracking together
+with ``acq_done``. The sequencer then stays in track until a restart or
+until ENABLE is cleared. Below THRESHOLD it searches again on the next
+block. A write during a search applies to the bins that start after it,
+as "Peak and detection" gives.
 
 STATE is 1 while ``acq_active`` or ``acq_done`` is high, and otherwise
 follows tracking (0 idle, 2 pull-in, 3 track). ``acq_active`` covers
@@ -1174,7 +1200,11 @@ The reset values of LOOP (FLL_SHIFT 2, PLL_P_SHIFT 2, PLL_I_SHIFT 6,
 DLL_SHIFT 4) pull a Doppler error of half a bin (64 units of 2^-16 cycle
 per sample) in within about ten segments. The frequency discriminator is
 unambiguous up to a quarter cycle per segment, that is 128 units, and a
-larger error is not pulled in.
+larger error is not pulled in. Folded, the discriminator repeats every
+256 units, so an error from 128 to 256 units drives the loop on to half
+a cycle per segment, where both folded discriminators read no error.
+The coherence test of the lock detector keeps CARRIER_LOCK clear there,
+so lock is lost after LOSS_EPOCHS periods and acquisition runs again.
 
 Lock detectors
 ~~~~~~~~~~~~~~
@@ -1191,7 +1221,21 @@ where each magnitude is the engine's output for ``P / 4``, which is 3.29
 times ``|P / 4|``. CODE_LOCK is set for a period with ``r`` above
 LOCK_THRESHOLD, and CARRIER_LOCK for a period spent in track with
 CODE_LOCK where at least three quarters of the strong segments had a
-folded angle within 45 degrees. Both flags are updated early in the first
+folded angle within 45 degrees and at least half of them were coherent.
+
+A segment is coherent when the engine's magnitude of its prompt ``P`` is
+at least 7/8 of the sum of the engine's magnitudes of ``P1 / 4`` and
+``P2 / 4``, the prompt sums over the samples with ``t mod 128`` below 64
+and from 64 on (``P = P1 + P2``). The engine finds the first half's
+magnitude in the middle of the segment and the second half's after the
+code loop's update. With no residual carrier the ratio is 1, and a data
+transition inside a strong segment leaves both halves with one sign, so
+the ratio stays 1. A residual of half a cycle a segment turns the second
+half a quarter cycle from the first and gives 0.71, below 7/8; the
+threshold lies at a turn of 58 degrees between the halves, that is 165
+units of 2^-16 cycle per sample. Symbols shorter than a segment can put
+two transitions into one, so that its halves differ in sign, and the
+test therefore asks for only half of the strong segments. Both flags are updated early in the first
 segment after each period boundary, CARRIER_LOCK only after a whole
 period in track. The ratio is independent of the level, as the table shows for
 periods measured in the unit test.

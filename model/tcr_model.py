@@ -153,13 +153,23 @@ def correlate_direct(mixed_i, mixed_q, bits, phase):
     for g in range(WORDS):
         index = (phase + 128 * g + 2 * np.arange(WORD_CHIPS)) % BLOCK
         segment = chips[WORD_CHIPS * g:WORD_CHIPS * (g + 1)]
-        total += abs(int((segment * mixed_i[index]).sum())) + abs(int((segment * mixed_q[index]).sum()))
+        total += int(magnitude(int((segment * mixed_i[index]).sum()), int((segment * mixed_q[index]).sum())))
     return total
+
+
+def magnitude(value_i, value_q):
+    """A filter's magnitude: the largest of |I|, |Q|, |I| - (|I| >> 3) + (|Q| >> 1)
+    and |Q| - (|Q| >> 3) + (|I| >> 1). Works on integers and integer arrays."""
+    a = np.abs(value_i)
+    b = np.abs(value_q)
+    blend_i = a - (a >> 3) + (b >> 1)
+    blend_q = b - (b >> 3) + (a >> 1)
+    return np.maximum(np.maximum(a, b), np.maximum(blend_i, blend_q))
 
 
 def magnitude_sums(mixed_i, mixed_q, spectra):
     corr_i, corr_q = correlate(mixed_i, mixed_q, spectra)
-    return (np.abs(corr_i) + np.abs(corr_q)).sum(axis=1)
+    return magnitude(corr_i, corr_q).sum(axis=1)
 
 
 # Peak and detection

@@ -89,6 +89,12 @@ module acq_ctrl #(
     reg [5:0]           bin;
     reg [15:0]          doppler;
     reg [15:0]          doppler_step;
+    reg [15:0]          doppler_start;
+    reg [15:0]          bin_offset;
+    reg [15:0]          start_delayed;
+    reg [15:0]          bin_doppler;
+    reg [15:0]          last_doppler;
+    reg [15:0]          best_doppler;
     reg [15:0]          last_seen;
     reg [5:0]           best_bin;
     reg [19:0]          cycles;
@@ -112,7 +118,7 @@ module acq_ctrl #(
     wire [3:0] pass_word = {1'b0, pass} * PMF_COUNT[3:0];
     wire [3:0] top_word = last_pass ? 4'd15 : pass_word + PMF_COUNT[3:0] - 4'd1;
     wire [3:0] request = timer[3:0] - TAP_TIME[3:0];
-    wire [15:0] next_doppler = doppler + doppler_step;
+    wire [5:0]  next_bin = bin + 6'd1;
 
     // hold the pass settings until the next start
     assign replay_buf = search_buf ^ sweep;
@@ -139,7 +145,7 @@ module acq_ctrl #(
     // hand over the results
     assign acq_active = state == WAIT || state == SEARCH || state == DRAIN || state == SELECT;
     assign acq_phase = st_acq_phase;
-    assign acq_step = doppler;
+    assign acq_step = best_doppler;
     assign acq_block = st_acq_block;
     assign st_search_cycles = {4'd0, st_cycles};
 
@@ -149,7 +155,7 @@ module acq_ctrl #(
     wire        full_steady = buf_full == full_seen;
     wire [1:0]  searched = dwell2 ? 2'b11 : (search_buf ? 2'b10 : 2'b01);
 
-    // Register the stamp comparison and the Doppler step, because the
+    // Register the stamp comparison and the Doppler registers, because the
     // subtraction and the mode set select leave too little of the cycle
     // for the logic behind them. A stamp changes only in the cycle in which
     // its buffer fills, so a search starts only on a buffer state that has
@@ -161,12 +167,32 @@ module acq_ctrl #(
             stamp1_newer <= 1'b0;
             stamp1_older <= 1'b0;
             doppler_step <= 16'd0;
+            doppler_start <= 16'd0;
         end else begin
             full_seen <= buf_full;
             stamps_consecutive <= stamp_difference == 16'h0001 || stamp_difference == 16'hffff;
             stamp1_newer <= !stamp_difference[15];
             stamp1_older <= stamp_difference == 16'hffff;
             doppler_step <= cfg_dopp_step;
+            doppler_start <= cfg_dopp_start;
+        end
+    end
+
+    // The step of the next bin, DOPPLER_START + (bin + 1) * DOPPLER_STEP,
+    // formed afresh every cycle from the registers in a pipeline of three
+    // stages (the registers above, the product, the sum). A bin lasts
+    // thousands of cycles, so the value is settled when the next bin starts.
+    // A value that the registers hold at a clock edge reaches the step of a
+    // bin that starts three edges later or after.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_offset <= 16'd0;
+            start_delayed <= 16'd0;
+            bin_doppler <= 16'd0;
+        end else begin
+            bin_offset <= doppler_step * {10'd0, next_bin};
+            start_delayed <= doppler_start;
+            bin_doppler <= start_delayed + bin_offset;
         end
     end
 
@@ -200,6 +226,8 @@ module acq_ctrl #(
             doppler <= 16'd0;
             last_seen <= 16'd0;
             best_bin <= 6'd0;
+            last_doppler <= 16'd0;
+            best_doppler <= 16'd0;
             cycles <= 20'd0;
             st_cycles <= 20'd0;
             buf_release <= 2'b00;
@@ -234,10 +262,12 @@ module acq_ctrl #(
                 psum_pass_start <= 1'b1;
 
                 // The previous bin's final pass has reached the peak by now,
-                // and a higher peak can only have come from it.
+                // and a higher peak can only have come from it. Keep the step
+                // with which that bin was swept.
                 if (pass == 3'd0 && !sweep && bin != 6'd0 && peak_sum > last_seen) begin
                     last_seen <= peak_sum;
                     best_bin <= bin - 6'd1;
+                    best_doppler <= last_doppler;
                 end
             end
 
@@ -280,6 +310,7 @@ module acq_ctrl #(
                             doppler <= cfg_dopp_start;
                             last_seen <= 16'd0;
                             best_bin <= 6'd0;
+                            best_doppler <= cfg_dopp_start;
                             cycles <= 20'd0;
                             psum_peak_clear <= 1'b1;
                             replay_start <= 1'b1;
@@ -308,8 +339,9 @@ module acq_ctrl #(
                                     sweep <= 1'b1;
                                 end else begin
                                     sweep <= 1'b0;
-                                    bin <= bin + 6'd1;
-                                    doppler <= next_doppler;
+                                    bin <= next_bin;
+                                    doppler <= bin_doppler;
+                                    last_doppler <= doppler;
                                 end
                             end
                             replay_start <= 1'b1;
@@ -334,12 +366,13 @@ module acq_ctrl #(
                         end else begin
                             st_searches <= st_searches + 8'd1;
                             st_cycles <= cycles;
-                            if (peak_sum > last_seen)
+                            if (peak_sum > last_seen) begin
                                 best_bin <= bin;
+                                best_doppler <= doppler;
+                            end
                             if (peak_sum >= cfg_threshold) begin
-                                // find the step of the best bin again
+                                // count up to the best bin before the hand-over
                                 bin <= 6'd0;
-                                doppler <= cfg_dopp_start;
                                 state <= SELECT;
                             end else begin
                                 buf_release <= searched;
@@ -362,8 +395,7 @@ module acq_ctrl #(
                         buf_release <= searched;
                         state <= TRACK;
                     end else begin
-                        bin <= bin + 6'd1;
-                        doppler <= next_doppler;
+                        bin <= next_bin;
                     end
                 end
 

@@ -115,14 +115,22 @@ module pmf (
         end
     endgenerate
 
-    // take |I| + |Q|
+    // Magnitude: the largest of |I|, |Q| and the two blends x - x/8 + y/2.
+    // Without the rounding of the shifts this is max(M, M - M/8 + m/2), with
+    // M the larger and m the smaller component, which lies from 3.0% below
+    // to 0.8% above the true magnitude whatever the carrier phase. Taking
+    // both blends saves the compare ahead of the adds.
     wire [9:0] sum_i = sums[9:0];
     wire [9:0] sum_q = sums[19:10];
     wire [9:0] abs_i = sum_i[9] ? 10'd0 - sum_i : sum_i;
     wire [9:0] abs_q = sum_q[9] ? 10'd0 - sum_q : sum_q;
+    wire [9:0] blend_i = abs_i - {3'd0, abs_i[9:3]} + {1'd0, abs_q[9:1]};
+    wire [9:0] blend_q = abs_q - {3'd0, abs_q[9:3]} + {1'd0, abs_i[9:1]};
+    wire [9:0] larger_abs = (abs_i >= abs_q) ? abs_i : abs_q;
+    wire [9:0] larger_blend = (blend_i >= blend_q) ? blend_i : blend_q;
 
     always @(posedge clk) begin
-        magnitude <= enabled ? abs_i + abs_q : 10'd0;
+        magnitude <= enabled ? ((larger_blend >= larger_abs) ? larger_blend : larger_abs) : 10'd0;
     end
 
 endmodule

@@ -395,6 +395,7 @@ module tcr_top #(
         .cfg_pullin_epochs  (cfg_pullin_epochs),
         .cfg_lock_threshold (cfg_lock_threshold),
         .cfg_loss_epochs    (cfg_loss_epochs),
+        .cfg_enable         (cfg_enable),
         .acq_active         (acq_active),
         .acq_done           (acq_done),
         .acq_phase          (acq_phase),

@@ -9,6 +9,7 @@ module trk (
     input  wire [7:0]  cfg_pullin_epochs,
     input  wire [7:0]  cfg_lock_threshold,
     input  wire [7:0]  cfg_loss_epochs,
+    input  wire        cfg_enable,
 
     input  wire        acq_active,
     input  wire        acq_done,
@@ -61,6 +62,9 @@ module trk (
     localparam TASK_CODE_STEP    = 4'd7;
     localparam TASK_LOCK_START   = 4'd8;
     localparam TASK_LOCK_WAIT    = 4'd9;
+    localparam TASK_HALF_START   = 4'd10;
+    localparam TASK_HALF_WAIT    = 4'd11;
+    localparam TASK_FIRST_WAIT   = 4'd12;
 
     // control state
     reg        running;
@@ -81,6 +85,7 @@ module trk (
     reg  [10:0]        position;
     reg  [10:0]        position_last;
     reg                segment_end;
+    reg                half_end;
     reg                epoch_end;
     reg                chip_edge;
     reg                start_now;
@@ -99,6 +104,15 @@ module trk (
     reg  signed [15:0] split_sum_i;
     reg  signed [15:0] split_sum_q;
 
+    // prompt sum over the first half of the segment, then over the second
+    reg  signed [15:0] half_sum_i;
+    reg  signed [15:0] half_sum_q;
+    reg                half_request;
+    reg                first_valid;
+    reg  [15:0]        first_magnitude;
+    reg  [15:0]        whole_magnitude;
+    reg                segment_strong;
+
     // lock and code loop inputs
     reg  [8:0]         level_value;
     reg  [18:0]        level_sum;
@@ -106,6 +120,7 @@ module trk (
     reg  [18:0]        magnitude_sum;
     reg  [4:0]         strong_count;
     reg  [4:0]         good_count;
+    reg  [4:0]         coherent_count;
     reg                sums_restart;
     reg                segment_first;
     reg  signed [15:0] code_discriminator;
@@ -149,6 +164,7 @@ module trk (
     wire               active;
     wire               take_sample;
     wire               stop;
+    wire               track_enable;
     wire [11:0]        index_difference;
     wire [10:0]        sample_position;
     wire [9:0]         early_index;
@@ -195,6 +211,9 @@ module trk (
     wire               ratio_ok;
     wire               carrier_ok;
     wire               loss_reached;
+    wire [19:0]        whole_scaled;
+    wire [19:0]        halves_scaled;
+    wire               coherent;
     // The low bits of these values are dropped on purpose.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [13:0] rotation_rounded;
@@ -210,6 +229,13 @@ module trk (
     assign active       = (trk_state != IDLE);
     assign take_sample  = live_valid & active;
     assign stop         = acq_active | trk_lost;
+
+    // CONTROL.ENABLE stops tracking. This term reaches only the control
+    // registers of tracking (state, run and lock flags, the loss detector
+    // and the prompt strobe); the common stop term above, which also holds
+    // the carrier and code NCOs, is left as it is. A hand-over in the same
+    // cycle wins, so tracking takes it and stops one cycle later.
+    assign track_enable = cfg_enable | acq_done;
     assign carrier_freq = nco_freq;
 
     // position of the sample in the local code period
@@ -274,12 +300,14 @@ module trk (
         if (!rst_n) begin
             position_last <= 11'd0;
             segment_end   <= 1'b0;
+            half_end      <= 1'b0;
             epoch_end     <= 1'b0;
             chip_edge     <= 1'b0;
             start_now     <= 1'b0;
         end else if (stage[0]) begin
             position_last <= position;
             segment_end   <= running & (position[10:7] != position_last[10:7]);
+            half_end      <= running & (position[10:7] == position_last[10:7]) & position[6] & ~position_last[6];
             epoch_end     <= epoch_end_now;
             chip_edge     <= (position[10:1] != position_last[10:1]);
             start_now     <= start_known & ~running & (position == {start_segment, 7'd0});
@@ -378,6 +406,23 @@ module trk (
         end
     end
 
+    // Keep the prompt sum of the segment's first half (samples with t mod 128
+    // below 64), taken as the first sample of the second half comes, and at
+    // the dump replace it by the sum of the second half. Samples come at
+    // least 8 cycles apart, so the sums hold every earlier sample by then.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_sum_i <= 16'sd0;
+            half_sum_q <= 16'sd0;
+        end else if (stage[1] & half_end) begin
+            half_sum_i <= prompt_sum_i;
+            half_sum_q <= prompt_sum_q;
+        end else if (dump) begin
+            half_sum_i <= prompt_sum_i - half_sum_i;
+            half_sum_q <= prompt_sum_q - half_sum_q;
+        end
+    end
+
     // Segment dump. The code discriminator projects early minus late on
     // the quadrant of the prompt, so a data transition does not turn it.
     // Both parts are halved to fit 16 bits, and negated by inversion,
@@ -459,6 +504,11 @@ module trk (
                 pullin_count <= pullin_count + 8'd1;
             if (task_state == TASK_LOCK_START)
                 lock_pending <= 1'b0;
+            if (~track_enable) begin
+                trk_state    <= IDLE;
+                running      <= 1'b0;
+                lock_pending <= 1'b0;
+            end
         end
     end
 
@@ -471,7 +521,7 @@ module trk (
             prompt_strobe  <= 1'b0;
             prompt_product <= 10'sd0;
         end else begin
-            prompt_strobe <= stage[3] & sample_track & running;
+            prompt_strobe <= stage[3] & sample_track & running & track_enable;
             if (stage[3])
                 prompt_product <= prompt_value;
         end
@@ -483,9 +533,11 @@ module trk (
     assign prompt_epoch = sample_epoch;
     assign symbol_reset = sample_reset;
 
-    // Vectoring engine, in turn: the prompt angle and magnitude each segment,
-    // the code discriminator over the prompt magnitude, and the magnitude
-    // sum over the input level each code period.
+    // Vectoring engine, in turn: the magnitude of the first half's prompt
+    // in the middle of each segment; then, after the segment, the prompt
+    // angle and magnitude, the code discriminator over the prompt magnitude
+    // and the magnitude of the second half's prompt; and the magnitude sum
+    // over the input level each code period.
     always @(*) begin
         cordic_start  = 1'b0;
         cordic_linear = 1'b1;
@@ -496,6 +548,11 @@ module trk (
             cordic_linear = 1'b0;
             cordic_x      = prompt_sum_i >>> 2;
             cordic_y      = prompt_sum_q >>> 2;
+        end else if (((task_state == TASK_IDLE) & half_request) | (task_state == TASK_HALF_START)) begin
+            cordic_start  = (task_state == TASK_IDLE) | first_valid;
+            cordic_linear = 1'b0;
+            cordic_x      = half_sum_i >>> 2;
+            cordic_y      = half_sum_q >>> 2;
         end else if (task_state == TASK_CODE_START) begin
             cordic_start = prompt_strong & (cordic_magnitude[15:1] != 15'd0);
         end else if (task_state == TASK_LOCK_START) begin
@@ -623,8 +680,18 @@ module trk (
 
     // lock detectors
     assign ratio_ok     = (cordic_z > $signed({4'd0, cfg_lock_threshold, 4'd0})) & (level_epoch != 14'd0);
-    assign carrier_ok   = ({good_count, 2'b00} >= {1'b0, strong_count, 1'b0} + {2'b00, strong_count}) & (strong_count != 5'd0);
+    assign carrier_ok   = ({good_count, 2'b00} >= {1'b0, strong_count, 1'b0} + {2'b00, strong_count}) & ({coherent_count, 1'b0} >= {1'b0, strong_count}) & (strong_count != 5'd0);
     assign loss_reached = ({1'b0, loss_count} + 9'd1 >= {1'b0, cfg_loss_epochs});
+
+    // A segment is coherent when its prompt magnitude is at least 7/8 of the
+    // sum of its halves' magnitudes. A residual carrier of half a cycle a
+    // segment, where the folded discriminators read no error, turns the
+    // second half a quarter cycle from the first and gives 0.71. A data
+    // transition in a strong segment leaves both halves with one sign, and
+    // gives 1.
+    assign whole_scaled  = {1'b0, whole_magnitude, 3'b000};
+    assign halves_scaled = ({4'd0, first_magnitude} + {4'd0, cordic_magnitude}) * 20'd7;
+    assign coherent      = first_valid & (whole_scaled >= halves_scaled);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -641,6 +708,12 @@ module trk (
             magnitude_sum     <= 19'd0;
             strong_count      <= 5'd0;
             good_count        <= 5'd0;
+            coherent_count    <= 5'd0;
+            half_request      <= 1'b0;
+            first_valid       <= 1'b0;
+            first_magnitude   <= 16'd0;
+            whole_magnitude   <= 16'd0;
+            segment_strong    <= 1'b0;
             loss_count        <= 8'd0;
             carrier_lock      <= 1'b0;
             code_lock         <= 1'b0;
@@ -652,12 +725,16 @@ module trk (
             code_error    <= 16'sd0;
             prompt_strong <= 1'b0;
             average_valid <= 1'b0;
+            half_request  <= 1'b0;
+            first_valid   <= 1'b0;
             loss_count    <= 8'd0;
             carrier_lock  <= 1'b0;
             code_lock     <= 1'b0;
             trk_lost      <= 1'b0;
         end else if (stop) begin
             task_state   <= TASK_IDLE;
+            half_request <= 1'b0;
+            first_valid  <= 1'b0;
             carrier_lock <= 1'b0;
             code_lock    <= 1'b0;
             trk_lost     <= 1'b0;
@@ -666,6 +743,18 @@ module trk (
                 TASK_IDLE: begin
                     if (dump)
                         task_state <= TASK_CARRIER_WAIT;
+                    else if (half_request)
+                        task_state <= TASK_FIRST_WAIT;
+                end
+
+                // magnitude of the first half
+                TASK_FIRST_WAIT: begin
+                    if (cordic_done) begin
+                        first_magnitude <= cordic_magnitude;
+                        first_valid     <= 1'b1;
+                        half_request    <= 1'b0;
+                        task_state      <= TASK_IDLE;
+                    end
                 end
 
                 // angle error: phase change in pull-in, phase in track
@@ -680,6 +769,8 @@ module trk (
                         magnitude_sum     <= (segment_first ? 19'd0 : magnitude_sum) + {3'd0, magnitude};
                         strong_count      <= (segment_first ? 5'd0 : strong_count) + {4'd0, loop_track & magnitude_strong};
                         good_count        <= (segment_first ? 5'd0 : good_count) + {4'd0, loop_track & magnitude_strong & (folded_theta[15] ? folded_theta > -16'sd8192 : folded_theta < 16'sd8192)};
+                        segment_strong    <= loop_track & magnitude_strong;
+                        whole_magnitude   <= magnitude;
                         task_state        <= TASK_FREQUENCY;
                     end
                 end
@@ -701,7 +792,7 @@ module trk (
                     if (cordic_start)
                         task_state <= TASK_CODE_WAIT;
                     else
-                        task_state <= TASK_LOCK_START;
+                        task_state <= TASK_HALF_START;
                 end
 
                 TASK_CODE_WAIT: begin
@@ -731,7 +822,25 @@ module trk (
                         code_error <= code_error_next[15:0];
                     end
                     if (slip_allowed)
-                        task_state <= TASK_LOCK_START;
+                        task_state <= TASK_HALF_START;
+                end
+
+                // magnitude of the second half, then the carrier lock count
+                TASK_HALF_START: begin
+                    if (cordic_start) begin
+                        task_state <= TASK_HALF_WAIT;
+                    end else begin
+                        coherent_count <= segment_first ? 5'd0 : coherent_count;
+                        task_state     <= TASK_LOCK_START;
+                    end
+                end
+
+                TASK_HALF_WAIT: begin
+                    if (cordic_done) begin
+                        coherent_count <= (segment_first ? 5'd0 : coherent_count) + {4'd0, segment_strong & coherent};
+                        first_valid    <= 1'b0;
+                        task_state     <= TASK_LOCK_START;
+                    end
                 end
 
                 TASK_LOCK_START: begin
@@ -760,6 +869,17 @@ module trk (
                     task_state <= TASK_IDLE;
                 end
             endcase
+            if (stage[1] & half_end) begin
+                half_request <= 1'b1;
+                first_valid  <= 1'b0;
+            end
+            if (dump)
+                half_request <= 1'b0;
+            if (~track_enable) begin
+                carrier_lock <= 1'b0;
+                code_lock    <= 1'b0;
+                trk_lost     <= 1'b0;
+            end
         end
     end
 

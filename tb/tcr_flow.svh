@@ -730,3 +730,72 @@ task automatic land_around_handovers(input int max_cycles);
     $display("[%0t] STATE %0d, %0d and %0d read on the cycles before, of and after the hand-over",
              $time, handover_reads[0], handover_reads[1], handover_reads[2]);
 endtask
+
+// A CONTROL write crosses as a STATUS read does. Its request rises on the aclk edge after the
+// handshake and the core takes the configuration in the cycle that begins on the next one, so it
+// holds the new value from the fifth cycle after the edge that takes the write. The stop run checks
+// this count, because a clear held from the hand-over cycle on lets that hand-over through and one
+// held from the cycle before does not.
+localparam int CONTROL_LATENCY = 5;
+
+// Land a CONTROL write so that the core holds the new value from the given cycle on
+task automatic control_in_cycle(input int unsigned cycle, input logic [31:0] value);
+    int unsigned taken;
+    int waited;
+    taken = cycle - CONTROL_LATENCY;
+    bus_take();
+    if (taken[0] != aclk_cycle_parity)
+        bench_fail($sformatf("no CONTROL write can reach cycle %0d", cycle));
+    if (bench_cycle + 8 > taken)
+        bench_fail($sformatf("cycle %0d comes too soon to land a CONTROL write on it", cycle));
+    wait (bench_cycle == taken - 3);
+    if (bench_cycle - axi_busy_cycle < 32)
+        bench_fail("an access came too close before a timed CONTROL write");
+    s_axi_awaddr = CONTROL;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+
+    // the handshake comes on the edge that begins the cycle taken
+    wait (bench_cycle == taken - 1);
+    if (!s_axi_awready)
+        bench_fail("a timed CONTROL write was not taken at once");
+    wait (bench_cycle == taken);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+
+    waited = 0;
+    do begin
+        @(negedge aclk);
+        waited++;
+        if (waited > AXI_TIMEOUT)
+            bench_fail("a timed CONTROL write has no response");
+    end while (!s_axi_bvalid);
+    if (s_axi_bresp !== OKAY)
+        bench_fail($sformatf("a timed CONTROL write: response %0d", s_axi_bresp));
+    @(negedge aclk);
+    s_axi_bready = 0;
+    axi_idle_lines();
+    bus_give();
+endtask
+
+// Cycle in which a later sample will be offered, with no slip before it
+task automatic sample_cycle(input int unsigned index, output int unsigned cycle);
+    if (up_k + 3 > index)
+        bench_fail($sformatf("sample %0d comes too soon to be timed", index));
+    wait (up_k == index - 3);
+    cycle = bench_cycle + 32;
+endtask
+
+// Hold one sample back if no CONTROL write can reach the cycle that comes offset cycles after a sample
+task automatic align_samples(input int offset);
+    int unsigned count;
+    count = up_k;
+    wait (up_k != count);
+    if (((bench_cycle + offset - CONTROL_LATENCY) & 1) != aclk_cycle_parity) begin
+        smp_slip = 1;
+        wait (!smp_slip);
+    end
+endtask

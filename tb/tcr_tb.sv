@@ -446,9 +446,7 @@ module tcr_tb;
     int unsigned hand_sample;
 
     task automatic wait_handover(input int max_cycles, input bit exact);
-        logic [31:0] value;
         int waited;
-        int sweeps;
         waited = 0;
         forever begin
             wait_aclk(64);
@@ -464,6 +462,13 @@ module tcr_tb;
         end
         hand_searches = status_searches(status);
         hand_sample = up_k;
+        read_results(exact);
+    endtask
+
+    // Read and check the results of the last hand-over
+    task automatic read_results(input bit exact);
+        logic [31:0] value;
+        int sweeps;
         reg_read(ACQ_RESULT, value);
         hand_phase = int'(value[10:0]);
         hand_bin = int'(value[21:16]);
@@ -579,7 +584,7 @@ module tcr_tb;
 
         case (test)
             "registers", "workload", "lowrate", "bankedge", "strong", "backpressure", "reacquire",
-            "corereset", "axireset", "modeswitch", "state": run_go = 1;
+            "corereset", "axireset", "modeswitch", "state", "stop": run_go = 1;
             default: bench_fail({"unknown test ", test});
         endcase
     end
@@ -676,6 +681,14 @@ module tcr_tb;
         wait (run_go);
         if (test == "state") begin
             run_state();
+            bench_pass();
+        end
+    end
+
+    initial begin
+        wait (run_go);
+        if (test == "stop") begin
+            run_stop();
             bench_pass();
         end
     end

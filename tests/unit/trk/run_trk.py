@@ -221,7 +221,7 @@ def run(binary, scenario, corrupt, period):
     name, code, phi0, units, _, _, _, chips, _, _, periods, error, extra = scenario
     sample_path = os.path.join(BUILD, f"{name}.hex")
     signal, count = make_samples(scenario, sample_path)
-    acq_step = int(round(units / 128.0)) * 128
+    acq_step = extra.get("handover", int(round(units / 128.0)) * 128)
     arguments = [binary, f"+samples={sample_path}", f"+codes={os.path.join(BUILD, 'codes.hex')}",
                  f"+count={count}", f"+acq_sample={2 * BLOCK}", f"+acq_phase={(phi0 + error) % BLOCK}",
                  f"+acq_step={acq_step & 0xFFFF}", f"+symbol_chips={chips}", f"+code={code}",

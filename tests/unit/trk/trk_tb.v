@@ -79,6 +79,7 @@ module trk_tb;
         .cfg_pullin_epochs  (track_value[7:0]),
         .cfg_lock_threshold (track_value[15:8]),
         .cfg_loss_epochs    (track_value[23:16]),
+        .cfg_enable         (1'b1),
         .acq_active         (acq_active),
         .acq_done           (acq_done),
         .acq_phase          (acq_phase),
