@@ -114,7 +114,10 @@ largest ``S(phi)`` over every phase and bin. Equal sums resolve to the
 lower bin, then to the lower phase. If the peak is at least THRESHOLD,
 the phase, bin and peak are handed to tracking and shown in ACQ_RESULT
 and ACQ_PEAK. Otherwise a new search starts on newer blocks. SEARCHES
-counts completed searches either way. ACQ_RESULT, ACQ_PEAK and ACQ_BLOCK
+counts a search either way once its result is ready. "Common registers"
+in the interface document gives that cycle and the searches that a
+RESTART, an ENABLE clear or a mode change gives up uncounted. ACQ_RESULT,
+ACQ_PEAK and ACQ_BLOCK
 keep the values of the last hand-over until the next one. The code and
 the dwell are taken at the start of a search, and so is DOPPLER_START
 for the step of bin 0. The step of each later bin is formed from
@@ -349,7 +352,7 @@ Pipeline
 Stage                                           Cycles
 ==============================================  ==========
 sample address to mixer output                  4
-mixer output to the magnitude total             P + 3
+mixer output to the magnitude total             P + 4
 magnitude total to the write-back in bank 0     6
 write-back to idle (result chain and peak)      3
 ==============================================  ==========
@@ -357,8 +360,9 @@ write-back to idle (result chain and peak)      3
 The replay reads a buffer word at the first sample of a pass and at every
 lane 0, and the read data is registered at the macro in the input unit. The
 mixer looks up the table in one cycle and rotates in the next. The adder
-trees are registered after levels 2, 4 and 6, and ``|I| + |Q|`` has a
-register of its own. The magnitude chain has one register per filter after
+trees are registered after levels 2, 4 and 6. The magnitude takes two
+registers, one after the larger and smaller components are chosen and one
+after the blend. The magnitude chain has one register per filter after
 the first, and the partial-sum bus has one register per bank, from bank 3
 next to the last filter to bank 0.
 
@@ -371,7 +375,7 @@ its start, after the previous results have reached the peak. Both come well
 before the first phase of the pass, which follows a fill of at least 127
 cycles.
 
-SEARCH_CYCLES is therefore B x D sweeps of the schedule plus P + 16 cycles.
+SEARCH_CYCLES is therefore B x D sweeps of the schedule plus P + 17 cycles.
 It counts from the cycle in which the first pass starts to the cycle in
 which the partial-sum unit is idle, three cycles after the last write-back.
 The unit test measured these figures with three bins and a dwell of one.
@@ -379,9 +383,9 @@ The unit test measured these figures with three bins and a dwell of one.
 ====  ===============  =============  ==============
 P     sweep schedule   SEARCH_CYCLES  sweep_cycles
 ====  ===============  =============  ==============
-3     14,318           42,973         14,324
-4     10,228           30,704         10,234
-5     10,228           30,705         10,235
+3     14,318           42,974         14,324
+4     10,228           30,705         10,235
+5     10,228           30,706         10,235
 ====  ===============  =============  ==============
 
 Partial-sum banks
@@ -456,9 +460,10 @@ Clearing ENABLE stops tracking as well. Take cycle n as the first
 ``clk_core`` cycle in which the configuration with ENABLE clear is in the
 core. In pull-in or track, tracking returns to idle at the end of cycle n
 and acquisition does not start, so STATE goes from 2 or 3 to 0 directly.
-CARRIER_LOCK and CODE_LOCK clear on the same edge. No symbol beat or mark
-is formed after that edge, not even from a sample that is already in the
-tracking pipeline, because the ENABLE term also clears the prompt strobe.
+CARRIER_LOCK and CODE_LOCK clear on the same edge. The ENABLE term also
+clears the prompt strobe, so a sample in the tracking pipeline whose
+prompt has not yet reached the output unit makes no beat. "Symbol stream"
+in the interface document gives the samples that still make beats.
 If n is the hand-over cycle, the hand-over takes precedence. Tracking
 enters pull-in and stops one edge later, so STATE reads 1, 1, 2 and 0 from
 cycle n - 1, and no beat is formed. A clear that meets a loss of lock, the
@@ -1334,7 +1339,11 @@ Queue
 ~~~~~
 
 The FIFO holds 16 beats, the one on the port included, and drives
-``sym_data``, ``sym_mark`` and ``sym_valid`` from flip-flops. A beat made
+``sym_data``, ``sym_mark`` and ``sym_valid`` from flip-flops. A beat is
+made in the seventh cycle after the one that begins on the edge taking
+the sample that ends its symbol or starts its code period. A mark that
+follows a symbol of the same sample is made one cycle later. When the
+FIFO is empty, the beat is on the port from the next cycle. A beat made
 while 16 are held is dropped and sets OVERFLOW, even if a beat leaves in
 the same cycle. A drop in the same cycle as COMMAND.CLEAR leaves OVERFLOW
 set.

@@ -158,13 +158,11 @@ def correlate_direct(mixed_i, mixed_q, bits, phase):
 
 
 def magnitude(value_i, value_q):
-    """A filter's magnitude: the largest of |I|, |Q|, |I| - (|I| >> 3) + (|Q| >> 1)
-    and |Q| - (|Q| >> 3) + (|I| >> 1). Works on integers and integer arrays."""
-    a = np.abs(value_i)
-    b = np.abs(value_q)
-    blend_i = a - (a >> 3) + (b >> 1)
-    blend_q = b - (b >> 3) + (a >> 1)
-    return np.maximum(np.maximum(a, b), np.maximum(blend_i, blend_q))
+    """A filter's magnitude max(M, M - (M >> 3) + (m >> 1)), with M the larger and m the
+    smaller of |I| and |Q|. Works on integers and integer arrays."""
+    larger = np.maximum(np.abs(value_i), np.abs(value_q))
+    smaller = np.minimum(np.abs(value_i), np.abs(value_q))
+    return np.maximum(larger, larger - (larger >> 3) + (smaller >> 1))
 
 
 def magnitude_sums(mixed_i, mixed_q, spectra):
@@ -240,8 +238,8 @@ def search_cycles(pmf_count, bins, dwell):
 
 
 def search_cycles_register(pmf_count, bins, dwell):
-    """SEARCH_CYCLES as the register shows it, P + 16 cycles longer than the sweeps."""
-    return search_cycles(pmf_count, bins, dwell) + pmf_count + 16
+    """SEARCH_CYCLES as the register shows it, P + 17 cycles longer than the sweeps."""
+    return search_cycles(pmf_count, bins, dwell) + pmf_count + 17
 
 
 # Channel state

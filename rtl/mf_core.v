@@ -21,7 +21,7 @@ module mf_core #(
     // so that its magnitude meets the running total without delay registers.
     // The line therefore holds P - 2 samples beyond the 128P of a pass.
     localparam LENGTH = 128 * PMF_COUNT + PMF_COUNT - 3;
-    localparam LATENCY = PMF_COUNT + 3;
+    localparam LATENCY = PMF_COUNT + 4;
 
     // shift the delay line
     reg [4*LENGTH-1:0] line_i;

@@ -115,22 +115,27 @@ module pmf (
         end
     endgenerate
 
-    // Magnitude: the largest of |I|, |Q| and the two blends x - x/8 + y/2.
-    // Without the rounding of the shifts this is max(M, M - M/8 + m/2), with
-    // M the larger and m the smaller component, which lies from 3.0% below
-    // to 0.8% above the true magnitude whatever the carrier phase. Taking
-    // both blends saves the compare ahead of the adds.
+    // Magnitude: max(M, M - M/8 + m/2), with M the larger and m the smaller
+    // of |I| and |Q|, over two cycles. The blend exceeds M exactly when
+    // m/2 exceeds M/8, so that compare runs beside the add.
     wire [9:0] sum_i = sums[9:0];
     wire [9:0] sum_q = sums[19:10];
     wire [9:0] abs_i = sum_i[9] ? 10'd0 - sum_i : sum_i;
     wire [9:0] abs_q = sum_q[9] ? 10'd0 - sum_q : sum_q;
-    wire [9:0] blend_i = abs_i - {3'd0, abs_i[9:3]} + {1'd0, abs_q[9:1]};
-    wire [9:0] blend_q = abs_q - {3'd0, abs_q[9:3]} + {1'd0, abs_i[9:1]};
-    wire [9:0] larger_abs = (abs_i >= abs_q) ? abs_i : abs_q;
-    wire [9:0] larger_blend = (blend_i >= blend_q) ? blend_i : blend_q;
+    wire       i_larger = abs_i >= abs_q;
+
+    reg [9:0] larger;
+    reg [8:0] smaller_half;
 
     always @(posedge clk) begin
-        magnitude <= enabled ? ((larger_blend >= larger_abs) ? larger_blend : larger_abs) : 10'd0;
+        larger       <= enabled ? (i_larger ? abs_i : abs_q) : 10'd0;
+        smaller_half <= enabled ? (i_larger ? abs_q[9:1] : abs_i[9:1]) : 9'd0;
+    end
+
+    wire [9:0] blend = larger - {3'd0, larger[9:3]} + {1'b0, smaller_half};
+
+    always @(posedge clk) begin
+        magnitude <= (smaller_half > {2'd0, larger[9:3]}) ? blend : larger;
     end
 
 endmodule

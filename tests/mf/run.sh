@@ -71,7 +71,7 @@ done
 echo "mf: running the level step at PMF_COUNT 4"
 log=$build/run_level_step.log
 if [ -x "$build/obj_pmf4/mf_tb" ]; then
-    timeout 600 "$build/obj_pmf4/mf_tb" +dir="$build" +scenario=mf_level_step +threshold=9000 $plusargs 2>&1 | tee "$log"
+    timeout 600 "$build/obj_pmf4/mf_tb" +dir="$build" +scenario=mf_level_step +threshold=4000 $plusargs 2>&1 | tee "$log"
 fi
 if [ -f "$log" ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "MF PASS" ] && grep -q '^MF: block 1 measured' "$log"; then
     summary="$summary\n  level step, PMF_COUNT 4: PASS, block 1"

@@ -87,9 +87,9 @@ def sums(mixed_i, mixed_q, chips):
     part_i = (mixed_i[index] * segments).sum(axis=2)
     part_q = (mixed_q[index] * segments).sum(axis=2)
     # the filter magnitude of "Correlation and sums"
-    a = np.abs(part_i)
-    b = np.abs(part_q)
-    value = np.maximum(np.maximum(a, b), np.maximum(a - (a >> 3) + (b >> 1), b - (b >> 3) + (a >> 1)))
+    larger = np.maximum(np.abs(part_i), np.abs(part_q))
+    smaller = np.minimum(np.abs(part_i), np.abs(part_q))
+    value = np.maximum(larger, larger - (larger >> 3) + (smaller >> 1))
     return value.sum(axis=1)
 
 
