@@ -54,10 +54,7 @@ all: timing check-floorplan views
 
 FORCE:
 
-# The released layout is the ENABLE-stop ECO on Release 2.0's database.
-# FINAL=$(BUILD) takes Release 2.0's own layout instead (views, checks).
-ECO := $(BUILD)/eco
-FINAL ?= $(ECO)
+FINAL := $(BUILD)
 FINAL_SYNTH := $(FINAL)/1_synth.v
 
 # Synthesis
@@ -192,84 +189,6 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds: $(BUILD)/final.odb
 
 gds: $(FINAL)/final.gds $(FINAL_SYNTH)
 
-# Release 2.1: the ENABLE stop, an ECO on Release 2.0's routed layout.
-# rtl/ and tb/ stay Release 2.0's. make eco-copy writes patched copies of
-# both under $(ECO), from eco/rtl.patch and eco/tb.patch, and writes them
-# again whenever the content of rtl/, tb/ or eco/ changes. The ECO's
-# sign-off configurations and its synthesis read these copies.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-TB_SOURCES := $(sort $(wildcard tb/*.sv tb/*.svh))
-.PHONY: eco-copy eco-synth eco-designs
-$(STAMPS)/eco_copy.sha: FORCE
-	$(call stamp,eco_copy,$(RTL) $(TB_SOURCES) $(ECO_PATCHES),)
-$(ECO)/copy.sha: $(STAMPS)/eco_copy.sha
-	@echo "make: patched copies of rtl/ and tb/ in $(ECO)"
-	@rm -rf $(ECO)/rtl $(ECO)/tb $@
-	@mkdir -p $(ECO)/tb
-	@cp -r rtl $(ECO)/rtl
-	@cp $(TB_SOURCES) $(ECO)/tb/
-	@for patch in $(ECO_PATCHES); do patch --quiet --forward --no-backup-if-mismatch -p1 -d $(ECO) < $$patch \
-	|| { echo "make: $$patch does not apply"; exit 1; }; done
-	@! find $(ECO) -name "*.rej" -o -name "*.orig" | grep .
-	@cd $(ECO) && sha256sum rtl/*.v tb/* > copy.sha
-eco-copy: $(ECO)/copy.sha
-
-# The design files of the ECO configurations follow design.json and
-# designs/tcr150.json (scripts/eco_designs.py writes them; this checks them)
-eco-designs:
-	@python3 scripts/eco_designs.py --check
-
-# Synthesis of the patched RTL, which equiv compares with the ECO's netlist
-$(STAMPS)/eco_synth.sha: $(ECO)/copy.sha FORCE
-	$(call stamp,eco_synth,$(ECO)/copy.sha flow/synth.tcl flow/units.py $(SETTINGS),PMF_COUNT=$(PMF_COUNT))
-$(ECO)/1_synth.v: $(STAMPS)/eco_synth.sha
-	@echo "make: synthesis of the patched RTL with PMF_COUNT=$(PMF_COUNT)"
-	@mkdir -p $(ECO)/reports
-	@RTL_DIR=$(ECO)/rtl NETLIST=$@ REPORTS=$(ECO)/reports yosys -q -l $(LOGS)/eco_synth.log -c flow/synth.tcl
-	@python3 flow/units.py $(ECO)/reports/synth_stat.json $(PMF_COUNT) | tee $(ECO)/reports/synth_cells.txt
-eco-synth: $(ECO)/1_synth.v
-
-# Release 2.0's final database, rebuilt from the frozen scripts, must be
-# run 6's layout before the ECO starts from it
-.PHONY: release-2.0-digest eco-enable
-$(REPORTS)/release_2_0_digest.txt: $(BUILD)/final.def eco/release_2_0.sha256
-	@mkdir -p $(REPORTS)
-	@expected=$$(grep -v "^#" eco/release_2_0.sha256 | awk '{print $$1}'); \
-	actual=$$(sha256sum $(BUILD)/final.def | awk '{print $$1}'); \
-	if [ "$$expected" = "$$actual" ]; then echo "release 2.0 digest: PASS $$actual" | tee $@; \
-	else echo "release 2.0 digest: FAIL $(BUILD)/final.def is $$actual, run 6 gave $$expected"; exit 1; fi
-release-2.0-digest: $(REPORTS)/release_2_0_digest.txt
-
-# The ECO stage: new gates on Release 2.0's routed database, then the
-# finishing stage of the flow on the result
-$(STAMPS)/final_extract.sha: $(BUILD)/final.odb FORCE
-	$(call stamp,final_extract,$< flow/extract.tcl $(SETTINGS),)
-$(BUILD)/final.spef: $(STAMPS)/final_extract.sha
-	@echo "make: extract Release 2.0's final layout"
-	@IN=$(BUILD)/final.odb OUT=$@ $(OPENROAD) -log $(LOGS)/final_extract.log flow/extract.tcl > /dev/null \
-	|| { tail -20 $(LOGS)/final_extract.log; exit 1; }
-
-$(STAMPS)/eco_enable.sha: $(BUILD)/final.odb $(BUILD)/final.spef $(REPORTS)/release_2_0_digest.txt FORCE
-	$(call stamp,eco_enable,$(BUILD)/final.odb $(BUILD)/final.spef $(REPORTS)/release_2_0_digest.txt flow/eco_enable.tcl flow/hold.tcl $(SETTINGS) $(SDC_FLOW),)
-$(ECO)/12_enable.odb: $(STAMPS)/eco_enable.sha
-	@echo "make: ENABLE-stop ECO"
-	@mkdir -p $(ECO)/reports
-	@IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef OUT=$@ REPORTS=$(ECO)/reports SDC=$(SDC_HR) \
-	$(OPENROAD) -log $(LOGS)/eco_enable.log flow/eco_enable.tcl > $(LOGS)/eco_enable.out 2>&1 \
-	|| { tail -20 $(LOGS)/eco_enable.log; grep -E "^(Error|\[ERROR)" $(LOGS)/eco_enable.out; exit 1; }
-	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(LOGS)/eco_enable.log
-	@grep -E "^eco enable: (Release|trial|routed|term|added|[0-9]+ (start|router)|no touched)" $(LOGS)/eco_enable.log
-eco-enable: $(ECO)/12_enable.odb
-
-$(STAMPS)/eco_finish.sha: $(ECO)/12_enable.odb FORCE
-	$(call stamp,eco_finish,$< flow/finish.tcl $(CORNER_STAGE) $(SDC_FLOW),)
-$(ECO)/final.odb: $(STAMPS)/eco_finish.sha
-	@echo "make: finish the ECO"
-	@IN=$(ECO)/12_enable.odb OUT=$@ SDC=$(SDC_HR) $(OPENROAD) -log $(LOGS)/eco_finish.log flow/finish.tcl > $(LOGS)/eco_finish.out 2>&1 \
-	|| { tail -20 $(LOGS)/eco_finish.log; grep -E "^(Error|\[ERROR)" $(LOGS)/eco_finish.out; exit 1; }
-	@grep -E "^finish[ :]" $(LOGS)/eco_finish.log
-$(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds: $(ECO)/final.odb
-
 # Clock tree targets in hr and lr, with the constraints of one grade
 # (clock-report-133 or clock-report-150) or of both (clock-report). Each
 # mode gets its own grade variables from the sign-off configuration.
@@ -314,10 +233,9 @@ ci-flow:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) timing check-floorplan units
 	@$(MAKE) --no-print-directory early
 
-ci: ci-flow eco-copy eco-designs
-	signoff run signoff/tcr.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff-ci
-	signoff run signoff/tcr_enable_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-eco
-	signoff run signoff/tcr150_enable_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-eco150
+ci: ci-flow
+	signoff run signoff/tcr_enable_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/tcr150_enable_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci150
 
 # Matched filter at PMF_COUNT 3, 4 and 5 against the reference model
 test-mf:
@@ -332,8 +250,7 @@ clean-flow:
 # corner alone, and every model is compared with flat timing of the block.
 VIEWS := $(FINAL)/views
 # The abstract gains the antenna figures of each signal pin from the routed
-# DEF (scripts/abstract_antenna.py). ABSTRACT_ANTENNA=0 leaves them out, as
-# Release 2.0's abstract was written.
+# DEF (scripts/abstract_antenna.py). ABSTRACT_ANTENNA=0 leaves them out.
 ABSTRACT_ANTENNA ?= 1
 VIEW_MODES := hr lr shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -529,7 +446,7 @@ view-liberty: $(VIEW_LIBERTY_CHECKS)
 
 # Copy the views that an integrator reads first into the repository. Each
 # begins with the same header line in the build, so both copies are equal.
-VIEWS_COMMITTED := $(if $(filter $(ECO),$(FINAL)),views,views/release-2.0)
+VIEWS_COMMITTED := views
 views-commit: views
 	@mkdir -p $(VIEWS_COMMITTED)
 	@cp $(VIEWS)/tcr_top.lef $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(VIEWS_COMMITTED)/
@@ -551,9 +468,8 @@ $(MODE_SWITCHES): mode-switch-%: $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(FI
 	scripts/mode_switch.sh
 
 # No control output unknown after reset, on the RTL and the synthesized netlist
-FINAL_RTL := $(if $(filter $(ECO),$(FINAL)),$(ECO)/rtl,rtl)
 reset-xcheck: $(FINAL_SYNTH)
-	@OUT=$(CHECKS)/reset_xcheck NETLIST=$(FINAL_SYNTH) RTL_DIR=$(FINAL_RTL) scripts/reset_xcheck.sh
+	@OUT=$(CHECKS)/reset_xcheck NETLIST=$(FINAL_SYNTH) RTL_DIR=rtl scripts/reset_xcheck.sh
 
 # Outline and utilization, on the final database or else the placed one
 outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(BUILD)/7_scan.odb)
@@ -569,7 +485,7 @@ outline: $(BUILD)/2_floorplan.odb $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B
 SIGNOFF_CHECKS := mode-switch-133 mode-switch-150 reset-xcheck outline clock-report-133 clock-report-150 scan-shift
 SIGNOFF_133 ?= tcr_enable_eco
 SIGNOFF_150 ?= tcr150_enable_eco
-signoff: gds views eco-copy
+signoff: gds views
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/failed.txt
 	@{ signoff run signoff/$(SIGNOFF_133).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_133) 2>&1 \

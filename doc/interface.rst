@@ -146,6 +146,11 @@ never cleared asynchronously by it. It takes effect there two to three
 sees the earlier state. ``rst_n`` must be held low for at least four
 ``aclk`` cycles, so that the aclk side sees every core reset.
 
+``aresetn`` must be held low for at least one ``aclk`` cycle. It clears
+every flop that it reaches asynchronously, the synchronizers of the clock
+multiplexer included, and ``clk_core`` stops and starts again as after a
+longer reset.
+
 Samples
 -------
 
@@ -176,25 +181,31 @@ code epoch of the tracked signal while the channel is in track. The
 output FIFO holds 16 beats. A beat made while it is full is dropped, and
 STATUS.OVERFLOW is set until COMMAND.CLEAR.
 
-When CONTROL.ENABLE is cleared, no beat is made after the edge that ends
-cycle n of the clear ("Channel state" below). The FIFO is not emptied. A
-beat that ``sym_valid`` presents stays unchanged until ``sym_ready`` takes
-it, and the beats queued behind it, with any made up to that edge, leave
-in order as usual.
+When CONTROL.ENABLE is cleared, samples taken up to the edge that begins
+cycle n - 5 of the clear ("Channel state" below) still make their beats,
+and later samples make none. The FIFO is not emptied. A beat that
+``sym_valid`` presents stays unchanged until ``sym_ready`` takes it, and
+the beats queued behind it, with those still being made, leave in order
+as usual.
 
 Register access
 ---------------
 
 The slave handles one access at a time. A write is accepted when both
 AWVALID and WVALID are high, and AWREADY and WREADY rise together. When a
-read and a write are both waiting in the same cycle, the write is taken
-first. BVALID and RVALID are held until their ready. A new access is
+read and a write are both waiting, the write is taken first. The slave
+chooses on the edge on which it raises AWREADY and WREADY, or ARREADY. A
+read whose ARREADY has risen completes even if a write arrives before its
+handshake. BVALID and RVALID are held until their ready. A new access is
 accepted only after the response of the previous one.
 
 Accesses are of two kinds:
 
 - Register-file accesses (ID, CONTROL, THRESHOLD, TRACK and the mode sets)
-  complete in the aclk domain within 4 ``aclk`` cycles. A write updates the
+  complete in the aclk domain within 4 ``aclk`` cycles, counted from the
+  first edge on which the whole request is presented while the slave is
+  idle to the first edge on which BVALID or RVALID is high. The block
+  takes two. A write updates the
   register file at once and is sent to the core's copy in the background,
   in the order of the writes. A later core-bound access waits until every
   earlier configuration write has reached the core.
@@ -207,7 +218,9 @@ Responses: OKAY (0) for a completed access, SLVERR (2) for an unmapped
 address, a write to a read-only register, or a core-bound access while the
 core is in reset. A failed read returns 0. WSTRB selects the bytes written
 in the register file and in the code store. A write with WSTRB of 0 has no
-effect and responds OKAY.
+effect. It responds OKAY, or SLVERR where any write to that address would
+(a read-only or unmapped address, or a core-bound address while the core
+is in reset).
 
 A ``clk_sel`` change may happen during any access. Accesses in flight are
 delayed, never corrupted or lost, and complete with the right data.
@@ -244,8 +257,16 @@ Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  ==============================================
 
 STATE: 0 idle, 1 acquisition, 2 pull-in, 3 track. MODE_LR is 1 while
-``clk_core`` runs from ``clk_lr``. SEARCHES counts completed searches
-modulo 256. "Channel state" below gives STATE cycle by cycle.
+``clk_core`` runs from ``clk_lr``. "Channel state" below gives STATE cycle
+by cycle.
+
+SEARCHES counts searches modulo 256, whether or not their peak reaches
+THRESHOLD. A search is counted once its result is ready, in the cycle
+that begins SEARCH_CYCLES cycles after the first cycle of its first
+sweep, and SEARCHES shows the new count from the next cycle. A RESTART,
+an ENABLE clear or a mode change whose cycle n ("Channel state") is that
+cycle or an earlier one gives the search up uncounted. A search given up
+later, during the selection of the best bin, has already been counted.
 
 Channel state
 ~~~~~~~~~~~~~
@@ -306,7 +327,10 @@ BIN`` ``clk_core`` cycles after the rising edge that takes the last
 sample of the searched block (of the later block at a dwell of two).
 SEARCH_CYCLES and BIN are the values that the hand-over leaves in those
 registers. Pull-in then ends at a code period boundary, as the
-specification describes, and STATE goes from 2 to 3.
+specification describes, and STATE goes from 2 to 3. STATE reads 3 from
+the third cycle after the one that begins on the edge taking the first
+sample of that code period (t = 0 in the specification's "Carrier and
+replica").
 
 On a loss of lock, acquisition starts on the same edge on which tracking
 stops, so STATE goes from 3 to 1 directly. CARRIER_LOCK and CODE_LOCK are
@@ -355,8 +379,11 @@ STATUS read waits for the configuration, so the 0 of cycle n cannot be
 read, and the first read that responds OKAY returns STATE 1, or 0 if
 ENABLE is clear. The same holds when the configuration with ENABLE set
 reaches the core after a CONTROL write, so a STATUS read that follows
-that write returns 1. ``aresetn`` stops ``clk_core``, so no cycle follows
-cycle n until the release, and the slave answers nothing meanwhile.
+that write returns 1. ``aresetn`` stops ``clk_core``. If it falls while
+``clk_core`` is high, no cycle follows cycle n until the release. If it
+falls while ``clk_core`` is low, one more rising edge comes first, and
+STATE reads 0 in that cycle, which no read can see because the slave is
+in reset. The slave answers nothing until the release.
 It also clears ENABLE, so after it STATE reads 0 until ENABLE is written.
 
 Mode sets

@@ -470,8 +470,7 @@ cycle n - 1, and no beat is formed. A clear that meets a loss of lock, the
 end of pull-in or a mode switch also takes STATE to 0. The term reaches
 only the control registers of tracking (its state, run and lock flags, the
 loss detector and the prompt strobe) and leaves the carrier and code NCOs
-to the common stop term. Release 2.0 did not stop tracking when ENABLE was
-cleared, so STATE stayed at 2 or 3 and beats kept coming.
+to the common stop term.
 
 Setting ENABLE again acts as when it is first set. The sequencer releases
 both buffers and starts the search on the next complete block. Neither

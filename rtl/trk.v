@@ -65,6 +65,8 @@ module trk (
     localparam TASK_HALF_START   = 4'd10;
     localparam TASK_HALF_WAIT    = 4'd11;
     localparam TASK_FIRST_WAIT   = 4'd12;
+    localparam TASK_HALF_SCALE   = 4'd13;
+    localparam TASK_HALF_COUNT   = 4'd14;
 
     // control state
     reg        running;
@@ -109,7 +111,7 @@ module trk (
     reg  signed [15:0] half_sum_q;
     reg                half_request;
     reg                first_valid;
-    reg  [15:0]        first_magnitude;
+    reg  [19:0]        half_magnitude;
     reg  [15:0]        whole_magnitude;
     reg                segment_strong;
 
@@ -212,7 +214,6 @@ module trk (
     wire               carrier_ok;
     wire               loss_reached;
     wire [19:0]        whole_scaled;
-    wire [19:0]        halves_scaled;
     wire               coherent;
     // The low bits of these values are dropped on purpose.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -689,9 +690,10 @@ module trk (
     // second half a quarter cycle from the first and gives 0.71. A data
     // transition in a strong segment leaves both halves with one sign, and
     // gives 1.
-    assign whole_scaled  = {1'b0, whole_magnitude, 3'b000};
-    assign halves_scaled = ({4'd0, first_magnitude} + {4'd0, cordic_magnitude}) * 20'd7;
-    assign coherent      = first_valid & (whole_scaled >= halves_scaled);
+    // The sum of the halves and its scaling by 7 take a cycle each, ahead of
+    // the compare, because the three adds do not fit in one cycle.
+    assign whole_scaled = {1'b0, whole_magnitude, 3'b000};
+    assign coherent     = first_valid & (whole_scaled >= half_magnitude);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -711,7 +713,7 @@ module trk (
             coherent_count    <= 5'd0;
             half_request      <= 1'b0;
             first_valid       <= 1'b0;
-            first_magnitude   <= 16'd0;
+            half_magnitude    <= 20'd0;
             whole_magnitude   <= 16'd0;
             segment_strong    <= 1'b0;
             loss_count        <= 8'd0;
@@ -750,7 +752,7 @@ module trk (
                 // magnitude of the first half
                 TASK_FIRST_WAIT: begin
                     if (cordic_done) begin
-                        first_magnitude <= cordic_magnitude;
+                        half_magnitude  <= {4'd0, cordic_magnitude};
                         first_valid     <= 1'b1;
                         half_request    <= 1'b0;
                         task_state      <= TASK_IDLE;
@@ -837,10 +839,20 @@ module trk (
 
                 TASK_HALF_WAIT: begin
                     if (cordic_done) begin
-                        coherent_count <= (segment_first ? 5'd0 : coherent_count) + {4'd0, segment_strong & coherent};
-                        first_valid    <= 1'b0;
-                        task_state     <= TASK_LOCK_START;
+                        half_magnitude <= half_magnitude + {4'd0, cordic_magnitude};
+                        task_state     <= TASK_HALF_SCALE;
                     end
+                end
+
+                TASK_HALF_SCALE: begin
+                    half_magnitude <= {half_magnitude[16:0], 3'b000} - half_magnitude;
+                    task_state     <= TASK_HALF_COUNT;
+                end
+
+                TASK_HALF_COUNT: begin
+                    coherent_count <= (segment_first ? 5'd0 : coherent_count) + {4'd0, segment_strong & coherent};
+                    first_valid    <= 1'b0;
+                    task_state     <= TASK_LOCK_START;
                 end
 
                 TASK_LOCK_START: begin

@@ -1,9 +1,51 @@
-# Rainbowfish-TCR: what the sign-off configurations of both grades share, for
-# Release 2.0's layout and for the ENABLE-stop ECO on it
+# Rainbowfish-TCR: what the sign-off configurations of both grades share
 
 # The build folder, which a run may move (-D build=FOLDER)
 [vars]
 build = "build"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+# Faults that the bench must catch, each in the run that checks its rule
+[[fault]]
+patch = "tests/faults/state_idle_at_handover.patch"
+fails = "bench:run/test=state"
+
+[[fault]]
+patch = "tests/faults/enable_stop_missing.patch"
+fails = "bench:run/test=stop"
+
+[[fault]]
+patch = "tests/faults/magnitude_sum_of_components.patch"
+fails = "bench:run/test=ownbin"
+
+[[fault]]
+patch = "tests/faults/lock_without_coherence.patch"
+fails = "bench:run/test=falselock"
+
+[[fault]]
+patch = "tests/faults/bin_step_accumulated.patch"
+fails = "bench:run/test=midwrite"
+
+# Hand-off views that are committed, against the ones that make views builds
+[[rebuilt]]
+committed = "views/tcr_top.lef"
+built = "$build/views/tcr_top.lef"
+
+[[rebuilt]]
+committed = "views/tcr_top_*_*.lib"
+built = "$build/views/tcr_top_*_*.lib"
+
+[[rebuilt]]
+committed = "views/tcr_top_*_*_133.sdc"
+built = "$build/views/tcr_top_*_*_133.sdc"
+
+[[rebuilt]]
+committed = "views/tcr_top_*_*_150.sdc"
+built = "$build/views/tcr_top_*_*_150.sdc"
 
 # In shift the tester drives and strobes every data port at the scan ports' budget
 [[timing.port]]
