@@ -46,7 +46,7 @@ scan_replace
 unset_dont_touch $unscanned
 puts "floorplan: [llength $unscanned] flip-flops kept out of scan"
 
-# Size the core for the target utilization
+# Count the cell and macro area
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -61,19 +61,13 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-puts [format "floorplan: %d cells of %.0f um2, macros %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
+puts [format "floorplan: %d cells of %.0f um2, macros %.0f um2" $cells $cell_area $macro_area]
 
-# Derive the core from the die's aspect ratio, in whole rows and sites
-set site_width 0.48
-set row_height 3.78
+# Take the outline fixed at the RTL freeze
 set mx $core_margin_x
 set my $core_margin_y
-set r $aspect_ratio
-set b [expr {2 * ($r * $my - $mx)}]
-set height [expr {(-$b + sqrt($b * $b + 4 * $r * $core_area)) / (2 * $r)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round(($r * ($height + 2 * $my) - 2 * $mx) / $site_width) * $site_width}]
+set width $core_width
+set height $core_height
 set die_width [expr {$width + 2 * $mx}]
 set die_height [expr {$height + 2 * $my}]
 initialize_floorplan -site $site \

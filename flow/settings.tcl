@@ -38,10 +38,16 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set site CoreSite
-set target_utilization 0.53
-set aspect_ratio 4.0
+# The outline was sized at the RTL freeze for 53% utilization at 4:1, in
+# whole rows and sites, and stays fixed so that the die holds its area limit
+set core_width 3344.64
+set core_height 812.70
 set core_margin_x 13.44
 set core_margin_y 15.12
+
+# The tree, the repairs and the hold cells add about four points, and the
+# router was clean at 57% final
+set start_utilization_limit 0.55
 set scan_enable_port scan_en
 set scan_excluded {u_clk_ctrl.u_gfmux.* *_sync.stage1*}
 

@@ -37,12 +37,14 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= 0.01}] \
-    [format "starting utilization %.1f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+verdict [expr {$utilization <= $start_utilization_limit}] \
+    [format "starting utilization %.1f%%, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization_limit}]]
 lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
-set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-verdict [expr {abs($ratio - $aspect_ratio) <= 0.02 * $aspect_ratio}] \
-    [format "die %.2f x %.2f um, aspect %.3f against %.1f" $die_right $die_top $ratio $aspect_ratio]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+verdict [expr {abs($die_right - $die_left - $die_width) < 0.001 && abs($die_top - $die_bottom - $die_height) < 0.001}] \
+    [format "die %.2f x %.2f um against the fixed outline of %.2f x %.2f um" \
+    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_width $die_height]
 
 # Everything else on the placed database
 puts "check: reading $::env(PLACED)"

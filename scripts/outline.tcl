@@ -1,6 +1,8 @@
 # Outline and utilization
 
 source flow/settings.tcl
+set fixed_die_width [expr {$core_width + 2 * $core_margin_x}]
+set fixed_die_height [expr {$core_height + 2 * $core_margin_y}]
 set misses 0
 
 # Report a figure against its target, allowing the stated tolerance
@@ -60,8 +62,15 @@ set final_utilization [expr {100.0 * $final_used / ($final_core_width * $final_c
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um (%.0f um2)" \
     $die_width $die_height $final_core_width $final_core_height [expr {$final_core_width * $final_core_height}]]
 puts [format "outline: cells and macros %.0f um2 at the start, %.0f um2 in the final database" $start_used $final_used]
-target "aspect ratio of the die" [expr {$die_width / $die_height}] $aspect_ratio [expr {0.01 * $aspect_ratio}] %.3f
-target "starting utilization (%)" $start_utilization [expr {100.0 * $target_utilization}] 1.0 %.1f
+target "die width (um)" $die_width $fixed_die_width 0.001 %.2f
+target "die height (um)" $die_height $fixed_die_height 0.001 %.2f
+target "aspect ratio of the die" [expr {$die_width / $die_height}] 4.0 0.04 %.3f
+if {$start_utilization <= 100.0 * $start_utilization_limit} {
+    puts [format "outline: starting utilization %.1f%%, at most %.0f%%, met" $start_utilization [expr {100.0 * $start_utilization_limit}]]
+} else {
+    puts [format "outline: starting utilization %.1f%%, at most %.0f%%, MISSED" $start_utilization [expr {100.0 * $start_utilization_limit}]]
+    incr misses
+}
 puts [format "outline: final utilization %.1f%%" $final_utilization]
 target "macros" $macros 7 0 %d
 
