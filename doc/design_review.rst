@@ -9,8 +9,11 @@ settle. Cases I1 to I5 were found later in the implementation, by
 reading the scripts, the documents and the layout of run 3 against the
 specification. Cases G1 to G4 come from the review of the plan for the
 150 MHz speed grade. Cases E1 to E5 come from the review of the plan for
-Release 2.1, which stops tracking when ENABLE is cleared and is made as
-an ECO on the routed layout of Release 2.0. A serious case gives a wrong
+Release 2.1, which stops tracking when ENABLE is cleared and was made as
+an ECO on the routed layout of Release 2.0. Release 3.0 takes that change
+into ``rtl/`` and ``tb/`` and lays the block out again, so E4 and E5
+describe the ECO as it runs at commit 4d920a2, and the fault of E4 is now
+``tests/faults/enable_stop_missing.patch`` against ``rtl/``. A serious case gives a wrong
 result, a hang or a missed target in normal use, a moderate one departs
 from the specification's plan without a failure, and a minor one costs
 margin or needs an unusual input.

@@ -45,8 +45,10 @@ core height is
    W = r (H + 2 my) - 2 mx
 
 with ``H`` rounded to whole rows of 3.78 um and ``W`` to whole sites of
-0.48 um. The outline is fixed at RTL freeze from the figure measured then.
-The floorplan stage on the first synthesis of the complete RTL at
+0.48 um. The outline was fixed at RTL freeze from the figure measured then,
+and ``flow/settings.tcl`` now gives the core as ``core_width`` and
+``core_height``, so a later netlist keeps the die. The floorplan stage on
+the first synthesis of the complete RTL at
 PMF_COUNT 4 (37,829 cells, 31,478 of them logic cells other than buffers
 and ties) gave:
 
@@ -65,6 +67,13 @@ starting utilization                        52.9%
 The plan's estimate of about 3,170 x 790 um assumed 710,000 um2 of cells.
 Scan flip-flops and the tie cells of flip-flops without a reset account
 for most of the difference.
+
+Release 3.0's netlist (the two-stage magnitude, the per-bin step and the
+coherence test) has 41,448 cells of 855,212 um2 after scan replacement,
+which fill 54.3% of the same core. The floorplan check holds the die to
+the fixed outline and the starting utilization to at most 55%, since the
+tree, the repairs and the hold cells add about four points and Release
+2.0 routed clean at 57.4%.
 
 Macros
 ------
@@ -292,7 +301,7 @@ Checking the floorplan
 floorplan and placed databases and the settings. It prints one PASS or
 FAIL line per check and fails on any FAIL:
 
-- starting utilization within one point of 53%, and a 4:1 die
+- the die equal to the fixed outline, and a starting utilization of at most 55%
 - seven SRAMs, fixed, inside the core, overlapping nothing, in their rows,
   orientations and order, with both windows where this section puts them
 - no row and no cell within a halo of a macro, and a soft blockage in any

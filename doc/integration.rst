@@ -41,10 +41,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final database and GDS,
-``build/eco/final.odb`` and ``build/eco/final.gds`` (the ENABLE-stop ECO
-on Release 2.0's layout), into ``build/eco/views/``. ``make views
-FINAL=build ABSTRACT_ANTENNA=0`` writes Release 2.0's views from
-``build/final.odb`` into ``build/views/`` instead, as they were released.
+``build/final.odb`` and ``build/final.gds``, into ``build/views/``.
+``ABSTRACT_ANTENNA=0`` leaves the antenna figures out of the abstract.
 Plain ``make`` builds the views too, after the whole flow when the final
 database is missing. ``BUILD=FOLDER``
 moves the build, and ``FLOW_THREADS`` sets the threads of each session.

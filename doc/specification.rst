@@ -92,15 +92,13 @@ For a half-chip phase ``phi`` (0 to 2045) and a segment ``g`` (0 to 15):
    M_g(phi) = mag(I_g(phi), Q_g(phi))
    S(phi)   = sum over dwell blocks of sum over g of M_g(phi)
 
-   mag(x, y) = max(a, b, a - (a >> 3) + (b >> 1), b - (b >> 3) + (a >> 1))
-               with a = |x| and b = |y|
+   mag(x, y) = max(A, A - (A >> 3) + (B >> 1))
+               with A = max(|x|, |y|) and B = min(|x|, |y|)
 
 ``phi`` is therefore the sample index within the block at which chip 0
-of the code begins. ``mag`` is the approximation
-``max(A, A - A/8 + B/2)`` of the magnitude, with ``A`` the larger and
-``B`` the smaller component, written so that no compare comes before the
-adds. Without the rounding of the shifts it lies from 3.0% below to 0.8%
-above the true magnitude, whatever the residual carrier phase. A filter
+of the code begins. ``mag`` approximates the magnitude. Without the
+rounding of the shifts it lies from 3.0% below to 0.8% above the true
+magnitude, whatever the residual carrier phase. A filter
 output is at most 64 x 7 = 448 in magnitude, a segment's magnitude at
 most 448 - 56 + 224 = 616, one block adds at most 16 x 616 = 9,856 to a
 phase and a dwell of two at most 19,712, so the 16-bit sums never
@@ -1124,8 +1122,12 @@ The uplink carries no code Doppler, so every block starts at the same code
 phase and the block stamps (``acq_block``, ``live_block``) are not used.
 The code loop has no rate term and is not aided by the carrier frequency,
 since the ratio of the chip rate to the carrier is not known here. It
-follows a code drift of up to about one sample in two code periods, far
-more than a real uplink's code Doppler.
+follows a code drift of up to one sample in two code periods, which is far
+more than a real uplink's code Doppler. Following means that the replica
+stays within one sample of the uplink's code phase and both flags stay
+set, as the unit test showed for 72 hand-overs at amplitude 20 to 60 and a
+noise scale of at most 20 (``run_trk.py --corner 12 --noise 0 20 --drift
+0.5``, seeds 51 and 52).
 
 Carrier and replica
 ~~~~~~~~~~~~~~~~~~~
@@ -1274,6 +1276,9 @@ CARRIER_LOCK and CODE_LOCK both set                PULLIN_EPOCHS + 4 code
 loss of lock (``trk_lost``) after the uplink       LOSS_EPOCHS + 2 code periods
 stops (noise alone or zero samples)
 code phase equal to the uplink's                   before both flags are set
+CARRIER_FREQ[31:16] after both flags are set       within 16 units of 2^-16
+                                                   cycle per sample of the
+                                                   uplink's step
 =================================================  =============================
 
 The unit test (``tests/unit/trk/run_trk.py``) measured at most 3.6 code
@@ -1281,6 +1286,12 @@ periods from hand-over to lock with PULLIN_EPOCHS of 2, over eight fixed
 runs and 70 random ones, a code phase one sample off corrected within 0.6
 code periods, and a loss 4.2 to 4.9 code periods after the uplink stopped
 with LOSS_EPOCHS of 4.
+
+Once both flags were set, CARRIER_FREQ[31:16] stayed within 10.6 units of
+the uplink's step in every hand-over that locked in the unit test's corner
+runs at amplitude 20 (``run_trk.py --corner 35 --amplitude 20 20 --noise
+N N`` with N of 24, 20, 16 and 12, seeds 11 to 14, 21 to 23, 71 to 74 and
+91 to 94).
 
 Output unit
 -----------

@@ -507,7 +507,7 @@ while {$gap > 0.0} {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup cts $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_hold_at_endpoints cts $hold_margin $hold_setup_keep -placement
 set_case_analysis 0 [get_ports scan_en]

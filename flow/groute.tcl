@@ -28,7 +28,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+# Repair without buffering here: removing the rebuffer chains that the
+# repair strings through the nco_freq carry chain crashes OpenROAD once the
+# nets are globally routed
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 unset_case_analysis [get_ports scan_en]
 repair_hold_at_endpoints groute $hold_margin $hold_setup_keep -global_routing
 set_case_analysis 0 [get_ports scan_en]

@@ -82,3 +82,30 @@ proc repair_hold_at_endpoints {stage hold_margin setup_keep parasitics} {
         puts "hold $stage: $name left, $reason"
     }
 }
+
+# Setup repair, then the rebuffer chains that it can leave taken out.
+# repair_timing strung dozens of single-load rebuffer cells in series
+# through the carry chain of u_trk.nco_freq, which then missed by 0.74 ns
+# after hold repair and legalization. Every rebuffer cell that drives
+# another one alone, and the one it drives, is removed, and the repair
+# runs again without buffering.
+proc repair_setup {stage setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+    set series [dict create]
+    foreach instance [get_cells -quiet rebuffer*] {
+        set name [get_full_name $instance]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+        if {[llength $loads] == 1} {
+            set load [get_full_name [[lindex $loads 0] instance]]
+            if {[string match rebuffer* $load]} {
+                dict set series $name 1
+                dict set series $load 1
+            }
+        }
+    }
+    if {[dict size $series]} {
+        remove_buffers {*}[dict keys $series]
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering
+    }
+    puts [format "%s: %d rebuffer cells in chains removed, setup %.3f ns" $stage [dict size $series] [sta::worst_slack -max]]
+}

@@ -20,15 +20,15 @@ fails = "bench:run/test=stop"
 
 [[fault]]
 patch = "tests/faults/magnitude_sum_of_components.patch"
-fails = "bench:run/test=ownbin"
+fails = "bench:run/test=search"
 
 [[fault]]
 patch = "tests/faults/lock_without_coherence.patch"
-fails = "bench:run/test=falselock"
+fails = "bench:run/test=reacquire"
 
 [[fault]]
 patch = "tests/faults/bin_step_accumulated.patch"
-fails = "bench:run/test=midwrite"
+fails = "bench:run/test=search"
 
 # Hand-off views that are committed, against the ones that make views builds
 [[rebuilt]]
