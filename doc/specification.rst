@@ -1123,11 +1123,12 @@ phase and the block stamps (``acq_block``, ``live_block``) are not used.
 The code loop has no rate term and is not aided by the carrier frequency,
 since the ratio of the chip rate to the carrier is not known here. It
 follows a code drift of up to one sample in two code periods, which is far
-more than a real uplink's code Doppler. Following means that the replica
-stays within one sample of the uplink's code phase and both flags stay
-set, as the unit test showed for 72 hand-overs at amplitude 20 to 60 and a
-noise scale of at most 20 (``run_trk.py --corner 12 --noise 0 20 --drift
-0.5``, seeds 51 and 52).
+more than a real uplink's code Doppler, and keeps the replica within one
+sample of the uplink's code phase while in lock. The unit test showed this
+in 288 hand-overs at amplitude 20 to 60 and a noise scale of at most 20
+(``run_trk.py --corner 12 --drift 0.5``, seeds 51, 52, 54, 75, 76, 80, 95
+and 96, as listed under Bounds). At amplitude 20 a lock flag can clear for
+one code period under such a drift (seeds 54 and 75).
 
 Carrier and replica
 ~~~~~~~~~~~~~~~~~~~
@@ -1206,11 +1207,14 @@ The reset values of LOOP (FLL_SHIFT 2, PLL_P_SHIFT 2, PLL_I_SHIFT 6,
 DLL_SHIFT 4) pull a Doppler error of half a bin (64 units of 2^-16 cycle
 per sample) in within about ten segments. The frequency discriminator is
 unambiguous up to a quarter cycle per segment, that is 128 units, and a
-larger error is not pulled in. Folded, the discriminator repeats every
-256 units, so an error from 128 to 256 units drives the loop on to half
-a cycle per segment, where both folded discriminators read no error.
-The coherence test of the lock detector keeps CARRIER_LOCK clear there,
-so lock is lost after LOSS_EPOCHS periods and acquisition runs again.
+larger error is not reliably pulled in. Folded, the discriminator repeats
+every 256 units, so an error from 128 to 256 units mostly drives the loop
+on to half a cycle per segment, where both folded discriminators read no
+error. The coherence test of the lock detector keeps CARRIER_LOCK clear
+there, which keeps lock from being reported away from the uplink's step.
+Lock is then lost after LOSS_EPOCHS periods in track, and acquisition runs
+again. Now and then noise carries the loop back onto the uplink's own step
+instead, and it locks there (see Bounds).
 
 Lock detectors
 ~~~~~~~~~~~~~~
@@ -1265,33 +1269,98 @@ Bounds
 The bounds below hold at the reset values of LOOP and TRACK for an uplink
 of amplitude 20 to 60 with a noise scale of at most 24, a Doppler error of
 at most half a bin, a handed code phase within one sample and symbols of
-64 chips or more, with a sample every 8 cycles or more. Shorter symbols
-(16 to 63 chips) cut most segments, and need a stronger uplink.
+64 chips or more, with a sample every 8 cycles or more. The last row is
+for a hand-over with a Doppler error above 128 units instead. Shorter
+symbols (16 to 63 chips) cut most segments, and need a stronger uplink.
 
-=================================================  =============================
-Event                                              Bound
-=================================================  =============================
-CARRIER_LOCK and CODE_LOCK both set                PULLIN_EPOCHS + 4 code
-                                                   periods after the hand-over
-loss of lock (``trk_lost``) after the uplink       LOSS_EPOCHS + 2 code periods
-stops (noise alone or zero samples)
-code phase equal to the uplink's                   before both flags are set
-CARRIER_FREQ[31:16] after both flags are set       within 16 units of 2^-16
-                                                   cycle per sample of the
-                                                   uplink's step
-=================================================  =============================
+===================================  ==========================================
+Event                                Bound
+===================================  ==========================================
+both flags set after a hand-over     within PULLIN_EPOCHS + 4 code periods of
+                                     the hand-over, or else a loss of lock
+                                     (``trk_lost``) within PULLIN_EPOCHS +
+                                     LOSS_EPOCHS + 1 code periods of it, after
+                                     which acquisition runs again
+loss of lock after the uplink stops  LOSS_EPOCHS + 2 code periods after the
+                                     stop (noise alone or zero samples)
+code phase equal to the uplink's     before both flags are set
+CARRIER_FREQ[31:16] in lock          within 16 units of 2^-16 cycle per sample
+                                     of the uplink's step while both flags are
+                                     set
+hand-over more than 128 units off    both flags never set while
+                                     CARRIER_FREQ[31:16] is more than 16 units
+                                     from the uplink's step, and a loss of lock
+                                     within PULLIN_EPOCHS + LOSS_EPOCHS + 1
+                                     code periods of the hand-over unless the
+                                     error is pulled in
+===================================  ==========================================
 
-The unit test (``tests/unit/trk/run_trk.py``) measured at most 3.6 code
-periods from hand-over to lock with PULLIN_EPOCHS of 2, over eight fixed
-runs and 70 random ones, a code phase one sample off corrected within 0.6
-code periods, and a loss 4.2 to 4.9 code periods after the uplink stopped
-with LOSS_EPOCHS of 4.
+At the reset values of TRACK (PULLIN_EPOCHS 2, LOSS_EPOCHS 4) a hand-over
+thus gives both flags within 6 code periods or a loss within 7. The loss
+in place of the lock was seen only at amplitude 20 with the handed code
+phase one sample off, in 18 of 1,143 such hand-overs (12 of 272 at a noise
+scale of 24), 5.1 to 6.0 code periods after the hand-over. It was not seen
+in the 1,033 hand-overs at the exact phase, nor in the 1,071 at amplitude
+21 to 60. A hand-over more than 128 units off is now and then pulled in
+onto the uplink's own step and locks there, in the runs below up to 172
+units off.
 
-Once both flags were set, CARRIER_FREQ[31:16] stayed within 10.6 units of
-the uplink's step in every hand-over that locked in the unit test's corner
-runs at amplitude 20 (``run_trk.py --corner 35 --amplitude 20 20 --noise
-N N`` with N of 24, 20, 16 and 12, seeds 11 to 14, 21 to 23, 71 to 74 and
-91 to 94).
+The unit test (``tests/unit/trk/run_trk.py``) gave the figures below, with
+the options and seeds shown. Lock is the latest lock in code periods after
+a hand-over, loss the latest loss of lock after the uplink stopped, and
+step the largest distance of CARRIER_FREQ[31:16] from the uplink's step in
+lock, in units of 2^-16 cycle per sample. The 12 fixed scenarios, run
+without options, all pass.
+
+==================  ======================================  ==========  ======  ====  ====  ====
+Uplink              Options and seeds                       Hand-overs  Locked  Lock  Loss  Step
+==================  ======================================  ==========  ======  ====  ====  ====
+amplitude 20        ``--corner 35 --amplitude 20 20              1,575   1,559  5.26  4.97  10.6
+                    --noise N N``, seeds 11 to 14 (N 24),
+                    21 to 23 (20), 71 to 74 (16) and 91 to
+                    94 (12)
+amplitude 20 to 60  ``--corner 35 --noise 0 N``, seeds 31          630     630  3.74  4.98   7.7
+                    and 32 (N 20), 33 and 34 (24), 78 and
+                    79 (16)
+amplitude 40        ``--corner 35 --amplitude 40 40                210     210  3.91  4.98   7.7
+                    --noise 24 24``, seeds 97 and 98
+drift 0.5           ``--corner 12 --drift 0.5`` with               288     286  4.93  4.99   9.8
+                    ``--noise 0 N``, seeds 51 and 52
+                    (N 20) and 80 (16), or with
+                    ``--amplitude 20 20 --noise N N``,
+                    seeds 54 (20), 75 and 76 (16), 95 and
+                    96 (12)
+drift 0.75 or 1     ``--corner 12 --noise 0 N --drift D``,         144     144  3.12  4.97   7.6
+                    seeds 55 (N 20, D 0.75), 81 (16,
+                    0.75), 56 (20, 1.0) and 82 (16, 1.0)
+==================  ======================================  ==========  ======  ====  ====  ====
+
+In all 2,829 locks the replica was on the uplink's code phase, or within
+one sample of it under a drift, and the symbols kept one polarity through
+each lock. After
+the hand-overs more than 128 units off, no lock was reported away from the
+uplink's step.
+
+=====================  ===================================  ==========  ====  ===========  =========
+Doppler error (units)  Options and seeds                    Hand-overs  Lost  Latest loss  Pulled in
+=====================  ===================================  ==========  ====  ===========  =========
+140 to 250             ``--offbin 35``, seeds 61 and 62            210   207         6.13          3
+129 to 139             ``--offbin 20 --offset 129 139``,            60    43         6.10         17
+                       seed 63
+251 to 255             ``--offbin 20 --offset 251 255``,            60    60         6.11          0
+                       seed 64
+=====================  ===================================  ==========  ====  ===========  =========
+
+The latest loss is in code periods after the hand-over. The three pulled
+in from 140 to 250 units were 148, 152 and 172 units off.
+
+Two weaknesses are not bounded. At amplitude 20 and a noise scale of 16 to
+24, CARRIER_LOCK, sometimes with CODE_LOCK, cleared for one code period in
+mid-lock without a loss of lock, in 8 of the 2,829 locks (seeds 13, 14, 34
+and 72, and seeds 54 and 75 under a drift). Symbols from the ninth after
+the lock were in error in 10 locks, 25 errors in 69,853 symbols (seed 11,
+seeds 54 and 95 under a drift of 0.5 and seeds 56, 81 and 82 under a
+drift of 0.75 or 1).
 
 Output unit
 -----------
@@ -1341,9 +1410,11 @@ so the first mark carries 1. When a symbol ends on the sample that starts a
 code period, its beat comes before the mark. EPOCHS keeps its value after
 a loss of lock until the next track begins. From the eighth symbol after
 CARRIER_LOCK and CODE_LOCK are both set, within the bounds of the tracking
-section, the signs of the soft symbols equal the data, or its inverse
-throughout one lock. The unit test found no symbol in error from that
-point, over the runs above.
+section, the signs of the soft symbols follow the data, or its inverse
+throughout one lock. Over the unit-test runs listed under "Bounds", 25 of
+69,853 such symbols were in error, 17 of them under a code drift faster
+than one sample in two code periods. The rate of such errors is not
+bounded.
 
 Queue
 ~~~~~

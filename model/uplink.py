@@ -12,12 +12,13 @@ FIELDS = ("code", "phi0", "step", "phase0", "amplitude", "noise", "symbol_chips"
 
 class Scenario:
 
-    def __init__(self, name, values):
+    def __init__(self, name, values, drift=0):
         if len(values) != len(FIELDS):
             raise ValueError(f"scenario {name}: {len(values)} values, expected {len(FIELDS)}")
         self.name = name
         for field, value in zip(FIELDS, values):
             setattr(self, field, value)
+        self.drift = drift
         self.check()
 
     def check(self):
@@ -92,8 +93,23 @@ def carrier_table(amplitude):
     return np.array(cosine, dtype=np.int64), np.array(sine, dtype=np.int64)
 
 
+def code_slip(scenario, k):
+    """Samples by which the code phase has moved at sample k (drift in samples per code period)."""
+    k = np.asarray(k, dtype=np.int64)
+    if not scenario.drift:
+        return np.zeros_like(k)
+    return np.floor(k * float(scenario.drift) / BLOCK).astype(np.int64)
+
+
+def code_phase(scenario, k):
+    return (scenario.phi0 + code_slip(scenario, k)) % BLOCK
+
+
 def symbol_index(scenario, k):
-    return (np.asarray(k, dtype=np.int64) + BLOCK - scenario.phi0) // (2 * scenario.symbol_chips)
+    k = np.asarray(k, dtype=np.int64)
+    if scenario.drift:
+        k = k - code_slip(scenario, k)
+    return (k + BLOCK - scenario.phi0) // (2 * scenario.symbol_chips)
 
 
 def samples(scenario, chip_bits, count):
@@ -101,7 +117,7 @@ def samples(scenario, chip_bits, count):
     k = np.arange(count, dtype=np.int64)
 
     # code chip
-    t = (k - scenario.phi0) % BLOCK
+    t = (k - scenario.phi0 - code_slip(scenario, k)) % BLOCK
     chip = 1 - 2 * np.asarray(chip_bits, dtype=np.int64)[t >> 1]
 
     # data symbol

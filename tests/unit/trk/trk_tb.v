@@ -14,10 +14,10 @@ module trk_tb;
     reg  [1023:0] code_file;
     integer       sample_count;
     integer       period;
-    integer       acq_sample;
-    integer       acq_phase_value;
-    integer       acq_step_value;
-    integer       reacquire_sample;
+    integer       acq_sample [0:2];
+    integer       acq_phase_value [0:2];
+    integer       acq_step_value [0:2];
+    integer       handover;
     integer       stall_start;
     integer       stall_end;
     integer       clear_sample;
@@ -156,14 +156,26 @@ module trk_tb;
             sample_count = 0;
         if (!$value$plusargs("period=%d", period))
             period = 8;
-        if (!$value$plusargs("acq_sample=%d", acq_sample))
-            acq_sample = 4092;
-        if (!$value$plusargs("acq_phase=%d", acq_phase_value))
-            acq_phase_value = 0;
-        if (!$value$plusargs("acq_step=%d", acq_step_value))
-            acq_step_value = 0;
-        if (!$value$plusargs("reacquire=%d", reacquire_sample))
-            reacquire_sample = -1;
+        if (!$value$plusargs("acq_sample=%d", acq_sample[0]))
+            acq_sample[0] = 4092;
+        if (!$value$plusargs("acq_phase=%d", acq_phase_value[0]))
+            acq_phase_value[0] = 0;
+        if (!$value$plusargs("acq_step=%d", acq_step_value[0]))
+            acq_step_value[0] = 0;
+
+        // later hand-overs, each with its own phase and step
+        if (!$value$plusargs("acq_sample1=%d", acq_sample[1]))
+            acq_sample[1] = -1;
+        if (!$value$plusargs("acq_phase1=%d", acq_phase_value[1]))
+            acq_phase_value[1] = acq_phase_value[0];
+        if (!$value$plusargs("acq_step1=%d", acq_step_value[1]))
+            acq_step_value[1] = acq_step_value[0];
+        if (!$value$plusargs("acq_sample2=%d", acq_sample[2]))
+            acq_sample[2] = -1;
+        if (!$value$plusargs("acq_phase2=%d", acq_phase_value[2]))
+            acq_phase_value[2] = acq_phase_value[0];
+        if (!$value$plusargs("acq_step2=%d", acq_step_value[2]))
+            acq_step_value[2] = acq_step_value[0];
         if (!$value$plusargs("stall_start=%d", stall_start))
             stall_start = -1;
         if (!$value$plusargs("stall_end=%d", stall_end))
@@ -207,12 +219,14 @@ module trk_tb;
                 sym_ready = !(sample_number >= stall_start && sample_number < stall_end);
                 if (sample_number == clear_sample)
                     cmd_clear = 1'b1;
-                if (sample_number == acq_sample || sample_number == reacquire_sample) begin
-                    acq_active = 1'b0;
-                    acq_done = 1'b1;
-                    acq_phase = acq_phase_value[10:0];
-                    acq_step = acq_step_value[15:0];
-                    $display("ACQ %0d %0d %0d", sample_number, acq_phase_value, acq_step_value);
+                for (handover = 0; handover < 3; handover = handover + 1) begin
+                    if (sample_number == acq_sample[handover]) begin
+                        acq_active = 1'b0;
+                        acq_done = 1'b1;
+                        acq_phase = acq_phase_value[handover][10:0];
+                        acq_step = acq_step_value[handover][15:0];
+                        $display("ACQ %0d %0d %0d", sample_number, acq_phase_value[handover], acq_step_value[handover]);
+                    end
                 end
                 sample_number = sample_number + 1;
             end
@@ -257,6 +271,7 @@ module trk_tb;
     reg       last_code = 1'b0;
     reg       last_overflow = 1'b0;
     reg [10:0] last_code_phase = 11'd0;
+    reg [15:0] last_frequency = 16'd0;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -266,6 +281,8 @@ module trk_tb;
                 $display("CODE %0d %0d", sample_number, dut_trk.code_phase);
             if (overflow != last_overflow)
                 $display("OVERFLOW %0d %0d", sample_number, overflow);
+            if (carrier_freq[31:16] != last_frequency)
+                $display("FREQ %0d %0d", sample_number, $signed(carrier_freq[31:16]));
             if (sym_valid && sym_ready)
                 $display("BEAT %0d %0d %0d", sample_number, sym_mark, $signed(sym_data));
             if (dut_out.push)
@@ -277,6 +294,7 @@ module trk_tb;
             last_code <= code_lock;
             last_overflow <= overflow;
             last_code_phase <= dut_trk.code_phase;
+            last_frequency <= carrier_freq[31:16];
         end
     end
 
