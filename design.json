@@ -88,10 +88,11 @@
       "+test=registers",
       "+test=backpressure",
       "+test=reacquire",
-      "+test=corereset",
-      "+test=axireset",
+      "+test=resets",
       "+test=modeswitch",
-      "+test=state"
+      "+test=state",
+      "+test=stop",
+      "+test=search"
     ]
   },
   "spec": "doc/specification.rst",

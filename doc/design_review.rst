@@ -51,7 +51,7 @@ cover it.
        levels, either reset clears both ends, ``aresetn`` also holds the
        core in reset, and a core-bound access waiting at ``rst_n``
        completes with SLVERR.
-     - bench runs ``corereset`` and ``axireset``, each reset alone
+     - bench run ``resets``, whose two parts (``corereset`` and ``axireset``) assert each reset alone
        during tracking, a code store access and an AXI write, with an
        access in the first cycle after each reset
    * - R3
@@ -140,14 +140,14 @@ cover it.
      - The register file sends every configuration register again after
        ``rst_n`` is released, and the channel waits for
        STATUS.CONFIG_READY.
-     - bench runs ``corereset`` and ``axireset``
+     - bench run ``resets`` (both parts)
    * - C2
      - ``rst_n`` clears handshake flip-flops of the ``aclk`` domain
        asynchronously, in the middle of an AXI transfer.
      - serious
      - ``rst_n`` reaches the ``aclk`` domain only through a two-stage
        synchronizer and acts there as a synchronous abort.
-     - bench run ``corereset`` (``rst_n`` during an AXI write), crossing
+     - bench run ``resets``, part ``corereset`` (``rst_n`` during an AXI write), crossing
        check
    * - C3
      - Symbols are duplicated or lost at the south port during a mode
@@ -164,7 +164,7 @@ cover it.
      - The store's access logic is reset synchronously, so a started
        access finishes. The addressed word holds its old or its new
        value and the response is SLVERR.
-     - bench run ``corereset`` (``rst_n`` during a code store write)
+     - bench run ``resets``, part ``corereset`` (``rst_n`` during a code store write)
    * - C5
      - A clock that restarts while the clock-loss logic clears its enable
        cuts a ``clk_core`` pulse short.

@@ -47,8 +47,8 @@ Plain ``make`` builds the views too, after the whole flow when the final
 database is missing. ``BUILD=FOLDER``
 moves the build, and ``FLOW_THREADS`` sets the threads of each session.
 ``make views-commit`` builds the views and copies the ones that you read
-first into ``views/`` (``views/release-2.0/`` with ``FINAL=build``): the
-abstract, the nine timing models and the 18 hand-off constraint files. Each of these begins with a line that says that
+first into ``views/``: the abstract, the nine timing models and the 18
+hand-off constraint files. Each of these begins with a line that says that
 ``make views`` generated it, so the committed copy equals the built one.
 
 =============================  =====================================================
@@ -690,41 +690,38 @@ What was not checked on the block
 Status
 ------
 
-The views in ``views/`` are Release 2.1's. They come from the ECO
-database, which adds one OR gate and eight AND gates to Release 2.0's
-routed layout and moves no cell (runs/07_enable_eco.rst). The abstract
-keeps Release 2.0's outline, pins, layers and grid and gains the antenna
-figures above. The 18 hand-off constraint files equal Release 2.0's,
-since the ECO touches no clock net, and the nine timing models differ
-from Release 2.0's only in the cell area (2,646,089.0 against
-2,646,105.5 in the area line). The committed text views equal the ones
-that make views built from the ECO database at 8 flow threads, which the
-sign-off ``rebuilt`` check of each ECO configuration confirms (19 of 19
+The views in ``views/`` are Release 3.0's, from run 8's layout
+(runs/08_release_3_0.rst), which is a full build and not an ECO. The
+outline, the pins and the grid are Release 2.0's, so the abstract differs
+from Release 2.1's in its obstructions and antenna figures, and the
+timing models and hand-off constraint files are new. The committed text
+views equal the ones that make views built at 8 flow threads, which the
+sign-off ``rebuilt`` check of each configuration confirms (28 of 28
 items). The files that that build wrote, in bytes:
 
 ==================================  ===========  ==============================
 File                                Size         Committed
 ==================================  ===========  ==============================
-``tcr_top.gds``                     54,560,994   no (build only)
-``tcr_top.lef``                     48,422       yes
-``tcr_top.v``                       6,514,144    no
-``tcr_top.pg.v``                    7,937,499    no
-``tcr_top_CORNER.spef``             42,956,328   no, one per corner
-                                    to 331
-``tcr_top_MODE_CORNER.lib``         118,012 to   yes, nine
-                                    118,653
+``tcr_top.gds``                     56,472,852   no (build only)
+``tcr_top.lef``                     48,380       yes
+``tcr_top.v``                       6,778,616    no
+``tcr_top.pg.v``                    8,263,921    no
+``tcr_top_CORNER.spef``             44,901,615   no, one per corner
+                                    to 618
+``tcr_top_MODE_CORNER.lib``         118,011 to   yes, nine
+                                    118,649
 ``tcr_top_MODE_CORNER_G.sdc``       3,564 to     yes, eighteen
                                     4,077
 ``tcr_model_MODE.sdc``              663 to 725   no
 ==================================  ===========  ==============================
 
-Figures in this document that name run 6 are Release 2.0's. Release
-2.1's model arcs and hand-off constraint files equal them, as above.
+Figures in this document that name run 6 are Release 2.0's and were not
+measured again on Release 3.0's views. Each of the 18 hand-off constraint
+files passed its check on Release 3.0's netlist, and the nine models
+agree with flat timing of that netlist, in the ``make views`` of run 8.
 
 The netlists, the SPEF and the GDS are rebuilt from the committed files by
-``make views``. Release 2.0's views, from run 6, are in
-``views/release-2.0/``. Its abstract is Release 1.0's file, without
-antenna figures.
+``make views``. The views of Release 2.0 and 2.1 are at commit 4d920a2.
 
 Release 1.1's views came from run 5, which rebuilt Release 1.0's layout
 and made the STATE change on it as a functional ECO; its timing models

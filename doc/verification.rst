@@ -45,8 +45,8 @@ root, since it reads ``tb/vectors/``:
 
 ``+period_ns`` sets the ``clk_hr`` period, ``+seed`` the random seed
 (default 1) and ``+watchdog_ns`` the watchdog (default 6 ms of simulated
-time). A run prints a line for each step and ends with ``BENCH PASS``.
-The first mismatch prints ``BENCH FAIL`` with the reason, the time and
+time for each part of a run). A run prints a line for each step and ends
+with ``BENCH PASS``. The first mismatch prints ``BENCH FAIL`` with the reason, the time and
 the sample count, and stops the run.
 
 Clocks, resets and samples
@@ -78,7 +78,11 @@ model (``model/uplink.py``) in Python. For each scenario below, the first
 18,414 samples (nine blocks) that ``make_vectors.py --samples`` writes
 were compared with the testbench's generator and are equal. This
 comparison was not repeated for ``clean``, which was added later, but
-its first search in ``modeswitch`` gives the model's row exactly.
+each of its searches in ``modeswitch`` gives the model's row exactly. Nor was
+it repeated for the scenarios of ``ownbin``, ``falselock`` and
+``midwrite``, added later still. Each search of ``ownbin`` and
+``midwrite`` gives the model's row exactly, and each hand-over of
+``falselock`` the model's phase.
 
 A scenario gives the code ``c`` (0 to 3), the code phase ``phi0``
 (0 to 2,045), the carrier step (32 bits, signed, in units of 2^-32 cycle
@@ -141,7 +145,7 @@ edit ``tb/scenarios.txt``:
 
 .. code-block:: text
 
-   python3 model/make_vectors.py
+   python3 model/make_vectors.py --rows 48
 
 ``codes.hex`` holds the code store: 128 lines of one 32-bit word. Line
 ``2(16c + w)`` holds chips 0 to 31 of word ``w`` of code ``c`` (chip 0 in
@@ -157,12 +161,21 @@ dopp_step dwell level_manual level_shift``. The last six are the search
 settings: DOPPLER_BINS, DOPPLER_START and DOPPLER_STEP of the mode set,
 and DWELL2, LEVEL_MANUAL and LEVEL_SHIFT of CONTROL.
 
+``bin_steps.txt`` gives, for a scenario whose search has a DOPPLER_START
+or DOPPLER_STEP write in it, the 16-bit NCO step of each bin, as
+"Peak and detection" of the specification forms them: bin 0 from
+DOPPLER_START at the start of the search, each later bin from the
+registers three cycles before it starts. The rows of such a scenario use
+these steps, and ``NAME_steps.hex`` holds them, one word a bin.
+
 ``NAME.hex`` holds one scenario as 32-bit words. Words 0 to 14 are the 15
 values of its line (two's complement where signed) and word 15 is spare.
-From word 16 on come eight rows of three words (phase, bin, peak), one for
-each block number ``b`` of 0 to 7, computed as the specification defines
-with the level shift in force from the first sample after reset. For a
-dwell of two, row ``b`` is the search of blocks ``b`` and ``b + 1``.
+From word 16 on come 48 rows of three words (phase, bin, peak), one for
+each block number ``b`` of 0 to 47, computed as the specification
+defines with the level shift in force from the first sample after reset.
+For a dwell of two, row ``b`` is the search of blocks ``b`` and ``b + 1``.
+Without ``--rows 48`` the script writes eight rows, and the testbench
+then stops on the first scenario that it loads.
 
 ============  ====  =====  ======  ====  ====  ==========================  ===============
 Scenario      Code  Phase  A, N    L     Bins  Search                      Used by
@@ -173,17 +186,44 @@ track         0     100    50, 8   64    2     dwell 1, level 4 then auto  six r
 bankedge      3     1023   10, 1   128   3     dwell 2, level 5 then auto  ``bankedge``
 strong        0     512    120, 2  1023  2     dwell 2, level 4 fixed      ``strong``
 clean         2     400    60, 0   64    2     dwell 1, level 4 then auto  ``modeswitch``
+own0          2     926    40, 0   1023  3     dwell 1, level 4 then auto  ``search``
+own45         3     1039   40, 0   1023  3     dwell 1, level 4 then auto  ``search``
+own90         1     813    40, 0   256   3     dwell 1, level 4 then auto  ``search``
+own135        2     926    40, 0   256   3     dwell 1, level 4 then auto  ``search``
+own180        3     1039   40, 0   256   3     dwell 1, level 4 then auto  ``search``
+own270        1     813    40, 0   1023  3     dwell 1, level 4 then auto  ``search``
+own315        0     700    40, 0   256   3     dwell 1, level 4 then auto  ``search``
+ownrep        2     437    40, 0   1023  3     dwell 1, level 4 then auto  ``search``
+lockp171      1     1500   54, 0   137   1     dwell 1, level 4 then auto  ``reacquire``
+lockm140      2     600    54, 0   137   1     dwell 1, level 4 then auto  ``reacquire``
+lockp250      3     77     54, 0   137   1     dwell 1, level 4 then auto  ``reacquire``
+lockm250      0     1234   54, 0   137   1     dwell 1, level 4 then auto  ``reacquire``
+mwstart       0     1234   50, 10  256   3     dwell 1, level 4 then auto  ``search``
+mwstep        3     321    50, 10  256   3     dwell 1, level 4 then auto  ``search``
 ============  ====  =====  ======  ====  ====  ==========================  ===============
 
-Each uplink sits at the centre of one bin, so that the Doppler error
-handed to tracking is well under half a bin, and the tracking runs keep
-to the amplitude, noise and symbol length for which the specification
-gives its lock bounds. Every uplink but ``strong`` is found in bin 1 or
-2, so that a bin read as 0 cannot pass. The automatic level shift is 4
+Each uplink but those of ``falselock`` sits at the centre of one bin, so
+that the Doppler error handed to tracking is well under half a bin, and
+the tracking runs keep to the amplitude, noise and symbol length for which
+the specification gives its lock bounds. Every uplink but ``strong`` and
+those of ``falselock``, which have one bin, is found in bin 1 or 2, so
+that a bin read as 0 cannot pass. The automatic level shift is 4
 in ``workload`` and ``track`` and 1 in ``bankedge``, and ``track`` falls
 to 2 while its signal is removed, so both odd and even shifts are used.
 ``clean`` has no noise and no Doppler, so that its soft symbols can be
 predicted exactly.
+
+The ``own`` scenarios have no noise and no Doppler either, at carrier
+phases of 0, 45, 90, 135, 180, 270 and 315 degrees (``own`` and the
+angle) and 0 degrees in ``ownrep``, with bins at -128, 0 and 128 units
+(``ownrep`` at 0x044D, 0x04CD and 0x054D with the uplink at 0x04CD). A
+symbol length of 1,023 chips with data seed 2 keeps the data at +1 over
+all nine blocks, since the first ten states of the data register have
+bit 0 clear. The ``lock`` scenarios put the uplink 171 units above, 140
+below, 250 above and 250 below a single bin at -897 (``lockp171`` is at
+-726). ``mwstart`` and ``mwstep`` take their bin steps from
+``bin_steps.txt``: 0xFFAF, 0x00A6 and 0x04F3, and 0x00CA, 0x012E and
+0x0486, with the uplink at the step of bin 2.
 
 Checks in every run
 -------------------
@@ -221,17 +261,18 @@ clock that the testbench drives.
 Acquisition checks
 ~~~~~~~~~~~~~~~~~~
 
-THRESHOLD is set to half of the smallest peak in the scenario's eight
-rows. While the testbench waits for a hand-over, STATE must read 1. After
+THRESHOLD is set to half of the smallest peak in the scenario's first
+eight rows, except in ``ownbin``, ``falselock`` and ``midwrite``, which write
+0 so that every search hands over. While the testbench waits for a hand-over, STATE must read 1. After
 it, ACQ_RESULT, ACQ_PEAK and ACQ_BLOCK must equal the row of block
 ACQ_BLOCK exactly, and the first hand-over after a reset must come from
 block 0 after one search unless the run expects otherwise. No field may
 have bits set outside its width. SEARCH_CYCLES must equal ``B x D``
-sweeps of the schedule plus ``P + 16``, for a PMF_COUNT of 3, 4 or 5:
+sweeps of the schedule plus ``P + 17``, for a PMF_COUNT of 3, 4 or 5:
 
 .. code-block:: text
 
-   SEARCH_CYCLES = B D 14318 + 19,  B D 10228 + 20  or  B D 10228 + 21
+   SEARCH_CYCLES = B D 14318 + 20,  B D 10228 + 21  or  B D 10228 + 22
 
 Tracking checks
 ~~~~~~~~~~~~~~~
@@ -263,6 +304,15 @@ it:
 
 Runs
 ----
+
+Sign-off runs the twelve runs below. Three of them run parts in turn, and
+each part was a run of its own before and keeps its name in the log and
+in this document. ``reacquire`` ends with ``falselock``, ``resets`` runs
+``corereset`` and then ``axireset``, and ``search`` runs ``ownbin`` and
+then ``midwrite``. ``axireset`` starts from both resets, as at time 0.
+Every other part starts from ``rst_n`` alone and uses the code store that
+the part before it wrote. The watchdog starts again with each part, and
+the first ``BENCH FAIL`` ends the run.
 
 ============  =====  ==========  ==================================================
 Run           Mode   Scenario    What it does and checks beyond the above
@@ -319,11 +369,11 @@ backpressure  hr     track       Random ``sym_ready`` for two marks with nothing
                                  must continue the stream and the beats after them
                                  must not. OVERFLOW stays set until COMMAND.CLEAR,
                                  and stays clear after it.
-reacquire     hr     track       Removes the signal (amplitude 0, noise goes on) in
-                                 track. Lock must be lost within LOSS_EPOCHS + 2
-                                 code periods, with both flags clear and EPOCHS
-                                 kept, and two more searches must end without a
-                                 hand-over, while ACQ_RESULT, ACQ_PEAK and
+reacquire     hr     track,      Removes the signal (amplitude 0, noise goes on) in
+                     lockp171,   track. Lock must be lost within LOSS_EPOCHS + 2
+                     lockm140,   code periods, with both flags clear and EPOCHS
+                     lockp250,   kept, and two more searches must end without a
+                     lockm250    hand-over, while ACQ_RESULT, ACQ_PEAK and
                                  ACQ_BLOCK keep the values of the first one,
                                  read every 256 ``aclk`` cycles.
                                  CARRIER_FREQ must not move from the third to
@@ -332,8 +382,27 @@ reacquire     hr     track       Removes the signal (amplitude 0, noise goes on)
                                  With the signal back, the hand-over
                                  must give the uplink's phase (or the next
                                  sample) and bin, and a new track must follow.
-corereset     hr     track       ``rst_n`` alone three times. In track, during a
-                                 THRESHOLD write, which must still respond OKAY.
+                                 Then the ``falselock`` part: one bin at
+                                 DOPPLER_START 0xFC7F (-897) with a
+                                 noise-free uplink of amplitude 54 and symbols of
+                                 137 chips, 171 units above, 140 below, 250 above
+                                 and 250 below the bin, each after a core reset,
+                                 with THRESHOLD 0 and TRACK and LOOP at their reset
+                                 values. The hand-over must come from block 0 in
+                                 bin 0 at the model's phase with CARRIER_FREQ
+                                 0xFC7F0000. STATUS is then read every 32 ``aclk``
+                                 cycles. STATE must go from 2 to 3 and then to 1,
+                                 never to 0, and lock must be lost within
+                                 PULLIN_EPOCHS + LOSS_EPOCHS + 1 code periods of
+                                 the hand-over, with both lock flags clear in
+                                 acquisition. If both flags are ever read together,
+                                 the soft symbols from the ninth after that read
+                                 must follow the data, or its inverse. The marks of
+                                 the track must count by one and follow the
+                                 uplink's code epochs. The bound is derived below.
+resets        hr     track       Two parts. In ``corereset``, ``rst_n`` alone
+                                 three times. In track, during a THRESHOLD
+                                 write, which must still respond OKAY.
                                  In reset the register file answers, core-bound
                                  accesses fail with SLVERR, and CONTROL.ENABLE is
                                  cleared. On release the STATUS read in the first
@@ -344,8 +413,9 @@ corereset     hr     track       ``rst_n`` alone three times. In track, during a
                                  Then ``rst_n`` cuts a code store write and a code
                                  store read, each followed by an access in the
                                  first cycle, and the store is read back in full.
-axireset      hr     track       ``aresetn`` alone during random register and code
-                                 store traffic in track. A CONTROL read in the
+                                 Both resets then start ``axireset`` as at time
+                                 0. In it, ``aresetn`` alone during random
+                                 register and code store traffic in track. A CONTROL read in the
                                  first cycle after release must return the reset
                                  value, every register must read its reset value,
                                  STATUS must show the idle core, and a new
@@ -375,8 +445,11 @@ modeswitch    hr,lr  track,      In track, ``sym_ready`` low for six symbol time
                                  Each but the last is followed by an acquisition
                                  and a track with PULLIN_EPOCHS of 1, in the new
                                  mode or, from the third on, in hr after an
-                                 untimed switch back. Both checks are derived
-                                 under Mutants below.
+                                 untimed switch back. Blocks count on from the
+                                 reset, and each result must equal the model's
+                                 row of the block that ACQ_BLOCK names, in bin 0
+                                 or 1. Both checks are derived under Mutants
+                                 below.
 state         hr,lr  track       One bin at the uplink's step, so that a search
                                  takes one sweep. In each mode, one polled
                                  hand-over and then three more, each after
@@ -389,6 +462,45 @@ state         hr,lr  track       One bin at the uplink's step, so that a search
                                  timed. Between the modes, pull-in must end in
                                  track, RESTART in track must give STATE 1, and a
                                  switch to lr in acquisition must leave STATE at 1.
+stop          hr     track       ENABLE cleared in track with a beat held, around
+                                 a hand-over, in a search, at the end of pull-in
+                                 and around a symbol end and a code epoch, as
+                                 described under The ENABLE stop below.
+search        hr     own0,       Two parts. In ``ownbin``, three bins 128 units
+                     own45,      apart with a noise-free uplink of amplitude 40
+                     own90,      at the centre of bin 1, THRESHOLD 0, a dwell of
+                     own135,     one, the automatic level and TRACK and LOOP at
+                     own180,     their reset values. Eight searches of block 0,
+                     own270,     each after a core reset and on a new scenario:
+                     own315,     carrier phases of 0 to 315 degrees in steps of
+                     ownrep,     45 but for 225, on all four codes, four with
+                     mwstart,    symbols of 256 chips and four with the data at
+                     mwstep      +1 throughout. The last is a
+                                 reported case: code 2, code phase 437, bins from
+                                 0x044D by 0x0080 and the uplink at 0x04CD. Three
+                                 searches are followed by COMMAND.RESTART in
+                                 pull-in and a search of block 3. Every search must
+                                 give BIN 1, and ACQ_RESULT, ACQ_PEAK, ACQ_BLOCK
+                                 and CARRIER_FREQ, read within 256 samples of the
+                                 hand-over, must equal the model's row and the step
+                                 of bin 1. The run refuses a scenario whose first
+                                 eight rows are not all in bin 1. Then a core
+                                 reset starts ``midwrite``, with three bins at a
+                                 dwell of one and THRESHOLD 0. In
+                                 ``mwstart`` (code 0, bins from 0xFFAF by 0x00F7)
+                                 DOPPLER_START is written 0x0305, and in ``mwstep``
+                                 (code 3, from 0x00CA by 0x0064) DOPPLER_STEP is
+                                 written 0x01DE, each so that it reaches the core
+                                 in the middle of bin 1 of the search of block 0.
+                                 The uplink sits at the step that bin 2 takes from
+                                 the new values, 0x04F3 and 0x0486. ACQ_RESULT must
+                                 give bin 2, and its phase, ACQ_PEAK and ACQ_BLOCK
+                                 must equal the model's row with the bin steps of
+                                 ``bin_steps.txt``, and CARRIER_FREQ, read within
+                                 256 samples of the hand-over, the step of bin 2.
+                                 The write must lie more than 1,000 cycles inside
+                                 bin 1 by the sweep length that SEARCH_CYCLES
+                                 shows. How the write is timed is described below.
 ============  =====  ==========  ==================================================
 
 In every mode switch ``clk_sel`` moves first, and ``aclk`` and the
@@ -444,28 +556,108 @@ after the reset ends may respond either way, and its effect is checked
 against its response. A code store word whose write was cut must hold its
 old or its new value, and no other word may change.
 
+Search parts
+~~~~~~~~~~~~
+
+``ownbin``, ``falselock`` and ``midwrite`` compare a step in full before
+they fail. Every mismatch of the step prints a line that begins with
+``CHECK FAIL:``, and the run then stops with ``BENCH FAIL`` and the first
+of them. Each case but the first of ``ownbin`` starts from ``rst_n``
+alone, so that its scenario begins at sample 0 of block 0. The code store
+is written once in each run, by the first case of ``ownbin`` in
+``search`` and before the first acquisition of ``reacquire``.
+
+After a hand-over these parts read CARRIER_FREQ first, and fail unless the
+read has ended less than 256 samples after the last STATUS read that
+showed STATE 1. The correlators start at the beginning of the second code
+segment after the first sample in pull-in, and a loop moves the carrier
+NCO at the end of a segment at the earliest, so CARRIER_FREQ holds the
+step that the hand-over carried for at least 256 samples.
+
+``falselock`` derives its bound on the loss of lock from the tracking
+section of the specification, whose table of bounds has no row for a
+hand-over more than half a bin off. The correlators start at most 256
+samples after the hand-over, pull-in ends at the PULLIN_EPOCHS-th code
+period boundary after that, and after LOSS_EPOCHS whole periods in track
+without both flags tracking stops and acquisition starts. Both flags are
+updated early in the first segment after each period boundary, so the
+loss comes within 128 samples of the last of those boundaries, at most
+PULLIN_EPOCHS + LOSS_EPOCHS code periods and 384 samples after the
+hand-over. The run allows PULLIN_EPOCHS + LOSS_EPOCHS + 1 periods from
+the sample at which it read the hand-over. Since the flags change only
+once a period, a STATUS read every 32 ``aclk`` cycles sees the flags of
+every period. As in the tracking checks, the symbols of a lock are
+checked from the ninth after the read of both flags, while the
+specification gives the eighth after both are set.
+
+``midwrite`` times each write from the sample port and from SEARCH_CYCLES.
+The search of block 0 starts as the block is complete, so bin ``b``
+begins ``b`` sweeps after the edge that takes the block's last sample,
+give or take the few cycles of latency of "Sequencer". Before any search
+has shown its length, the bench cannot tell PMF_COUNT, so the first write
+is made 17,387 cycles after that edge, the middle of the cycles that lie
+in bin 1 at every PMF_COUNT (14,318 to 20,456), at least 3,069 cycles
+from either edge. The second write is made one and a half sweeps after
+the edge, with the sweep that the first search showed. A mode set write
+reaches the core in the background. The run notes the cycle in which it
+starts the write and the one in which the response comes, and after the
+hand-over it checks, with the sweep that SEARCH_CYCLES gives (14,318 if
+it is 3 x 14,318 + 20, otherwise 10,228), that the first lies more than
+1,000 cycles after bin 1 starts and the second, with 8 cycles for the
+crossing, more than 1,000 before it ends.
+
 Results
 -------
 
-The figures below are from ``signoff run signoff/tcr.toml -j 3 --only
-bench`` on the RTL, in which all ten runs passed. The processor time is
-Verilator's own report for each run, 24.1 s in all.
+The figures below are from ``signoff run signoff/tcr_enable_eco.toml
+--only design,bench -j 3`` and the same with
+``signoff/tcr150_enable_eco.toml``, on the RTL, in which all twelve runs
+passed at both grades. The processor time is Verilator's own report for
+each run, 37.0 s in all at 133 MHz and 35.3 s at 150 MHz. The simulated
+time is that of the run's last line.
 
-============  ========  ================================================
-Run           CPU (s)   Result
-============  ========  ================================================
-workload      2.8       pass, ``sweep_cycles`` 10,230, ``search_cycles``
-                        81,844
-lowrate       1.5       pass
-bankedge      1.3       pass
-strong        1.3       pass
-registers     0.3       pass
-backpressure  1.8       pass
-reacquire     3.9       pass
-corereset     3.2       pass
-axireset      1.7       pass
-modeswitch    6.4       pass, soft symbols and switch times under Mutants
-============  ========  ================================================
+============  =========  =========  =========  =========  ==========================================
+Run           CPU (s),   CPU (s),   Sim (ms),  Sim (ms),  Result
+              133 MHz    150 MHz    133 MHz    150 MHz
+============  =========  =========  =========  =========  ==========================================
+workload      2.1        2.0        1.92       1.70       pass, ``sweep_cycles`` 10,230,
+                                                          ``search_cycles`` 81,845
+lowrate       2.0        2.2        1.90       1.85       pass
+bankedge      1.3        1.3        1.23       1.09       pass
+strong        1.0        1.0        0.92       0.82       pass
+registers     0.3        0.2        0.11       0.10       pass
+backpressure  1.4        1.3        1.27       1.12       pass
+reacquire     7.4        6.7        6.41       5.68       pass
+resets        4.2        4.0        3.67       3.25       pass
+modeswitch    5.6        5.4        4.72       4.35       pass, the ``clean`` hand-overs after the
+                                                          switches from blocks 8, 12, 16 and 20
+                                                          (bin 1, 1, 1 and 0) equal the model's rows
+state         2.7        2.6        2.54       2.41       pass
+stop          3.8        3.6        3.48       3.08       pass
+search        5.2        4.9        4.71       4.17       pass
+============  =========  =========  =========  =========  ==========================================
+
+Before the rows of later blocks were compared, ``modeswitch`` failed at
+block 20 with ``BENCH FAIL: acquisition after the switch at phase 400
+bin 0, expected phase 400 bin 1``, because it expected every later
+search of ``clean`` in bin 1. With symbols of 64 chips the data
+transitions lie two samples further inside the segments with each block,
+and the model also puts the search of block 20 in bin 0.
+
+In a scratch copy, ``clean.hex`` with the peak of row 20 raised by one
+made ``modeswitch`` stop with ``BENCH FAIL: block 20: phase 400, bin 0,
+peak 4608, expected 400, 0, 4609``, and vectors written without ``--rows
+48`` made ``workload`` stop at once with ``BENCH FAIL: scenario workload
+has fewer than 48 rows``. With ``+watchdog_ns=3.0e6``, ``reacquire``
+stopped on the watchdog in its ``falselock`` part, and with ``4.0e6`` it
+passed, since neither part takes 4 ms.
+
+Each sign-off fault, applied by hand to a copy of the project, fails its
+run. ``magnitude_sum_of_components.patch`` and
+``bin_step_accumulated.patch`` fail ``search``, the second in its
+``midwrite`` part. ``lock_without_coherence.patch`` fails ``reacquire``
+in its ``falselock`` part, ``enable_stop_missing.patch`` fails ``stop``
+and ``state_idle_at_handover.patch`` fails ``state``.
 
 The ``state`` run came later. On the Release 1.0 RTL, which shows STATE
 0 in the hand-over cycle, it fails on its third read in hr:
@@ -488,8 +680,9 @@ configurations plant the Release 1.0 term again from
 ``tests/faults/state_idle_at_handover.patch`` in their ``faults`` check,
 and the bench must fail on it at each grade.
 
-``modeswitch`` is the longest run at about 4.7 ms of simulated time,
-which is why the watchdog's default is 6 ms. Every mark after a lock came
+``modeswitch`` is the longest run without parts at about 4.7 ms of
+simulated time, which is why the watchdog's default is 6 ms for each
+part. ``reacquire`` takes 6.4 ms in two parts. Every mark after a lock came
 10 cycles after the uplink's code epoch, in hr and in lr.
 
 The same build, run by hand with ``+seed`` of 2, 3 and 4, passed every
@@ -511,6 +704,51 @@ netlist of the new layout, all eleven runs passed on both netlists in
 each configuration (22 of 22 items), ``state`` among them. In run 5
 (Release 1.1), whose final netlist was that of the functional ECO on
 Release 1.0's layout, they passed as well.
+
+The search runs ``ownbin``, ``falselock`` and ``midwrite`` came later,
+with the filter magnitude of "Correlation and sums", the per-bin steps of
+"Peak and detection" and the coherence test of "Lock detectors". On the
+RTL of commit 5d4db80, ``signoff run signoff/tcr.toml --only design,bench
+-j 3`` passed all three, with 5.0, 4.6 and 0.9 s of Verilator's processor
+time for 4.0, 3.7 and 0.74 ms of simulated time. A hand build of the same
+RTL passed them with seeds 1 to 4, and at 150 MHz
+(``signoff/tcr150.toml``) they passed too. In that sign-off run at 133
+MHz, ``falselock`` lost lock 5.4 to 6.1 code periods after each hand-over,
+against its bound of 7, with CARRIER_FREQ 254 or 255 units from the
+uplink's step, and never read both lock flags together. Each write of
+``midwrite`` reached the core in bin 1 (cycles 17,388 to 17,398 and 15,342
+to 15,352 of a search whose bin 1 is cycles 10,228 to 20,456).
+
+On Release 2.1's RTL (commit 4d920a2 with ``eco/rtl.patch``) the three
+runs fail. ``ownbin`` stops on its first search with ``BENCH FAIL:
+CARRIER_FREQ 0xff800000 after the hand-over, expected the step 0x0000 of
+bin 1, and 2 more above``, the other two being BIN 0 and ACQ_PEAK 6177
+against the model's 5115. ``midwrite`` stops on its first search with
+``BENCH FAIL: CARRIER_FREQ 0x03050000 after the hand-over, expected the
+step 0x04f3 of bin 2, and 3 more above`` (BIN 0, phase 190 and peak 1398
+against the model's bin 2, 1235 and 5378). ``falselock`` stops at its
+first hand-over with ``BENCH FAIL: SEARCH_CYCLES 10248 does not fit 1
+sweeps of the schedule``, because that RTL's SEARCH_CYCLES is P + 16. In a
+scratch copy of the bench that accepts P + 16, ``falselock`` read both
+lock flags 6,378 samples after the hand-over and stopped with ``BENCH
+FAIL: lock not lost within 7 code periods of the hand-over (PULLIN_EPOCHS 2
++ LOSS_EPOCHS 4 + 1), STATUS 0x0000012f, and 1 more above``, the other
+being a soft symbol of 0 in the lock. On the RTL of commit 5d4db80,
+``tests/faults/lock_without_coherence.patch`` made ``falselock`` fail in
+the same way and ``tests/faults/bin_step_accumulated.patch`` made
+``midwrite`` fail on its first search. ``tests/faults/magnitude_sum_of_components.patch``
+does not apply to that RTL, whose magnitude commit 06952df split over two
+registers. On commit 7dd0fde's RTL it made ``ownbin`` fail on its first
+search, in the P + 16 copy of the bench.
+
+The checks that Release 2.1 does not reach were each seen to fail on a
+bad input in a scratch copy: a ``lockp171`` row with phase 1,499 gave
+``BENCH FAIL: ACQ_RESULT bin 0 phase 1500, expected bin 0 at the model's
+phase 1499``; the DOPPLER_START write of ``midwrite`` made 5,000 cycles
+after the block gave ``BENCH FAIL: the write came in cycles 5000 to 5010
+of the search, bin 1 is cycles 10228 to 20456``, its search result being
+unchanged; and ``ownbin`` expecting one block too late after RESTART
+printed ``CHECK FAIL: ACQ_BLOCK 3, expected 4``.
 
 Mutants
 ~~~~~~~
@@ -690,22 +928,23 @@ What is not covered
   drain after the held beat are not checked, only their marks and count.
 - The ``state`` run has been run at gate level without delays only, as
   every run is. No read is landed with the final netlist's delays.
+- ``ownbin`` is noise-free at one amplitude, 40, and at phases that are
+  multiples of 45 degrees, and skips 225. Its bins are 128 units apart,
+  where the magnitude's ripple (0.970 to 1.008) is below the neighbour's
+  roll-off; no other DOPPLER_STEP is tried for this.
+- ``midwrite`` writes only well inside bin 1 of three bins. A write in the
+  three cycles before a bin starts, or in the last bin, is not tried, and
+  neither is a write of DOPPLER_BINS during a search.
+- ``falselock`` is noise-free with symbols of 137 chips, and checks the
+  bound on a loss of lock only for a lock that is never held. A hand-over
+  from 128 to 140 units off is not tried.
 
 The ENABLE stop
 ---------------
 
-Release 2.1 is an ECO on Release 2.0's routed layout, and ``rtl/`` and
-``tb/`` stay Release 2.0's. ``eco/rtl.patch`` and ``eco/tb.patch`` hold
-the change, and ``make eco-copy`` applies them to copies in
-``build/eco/rtl`` and ``build/eco/tb``. The ECO configurations
-(``signoff/tcr_enable_eco.toml`` and ``signoff/tcr150_enable_eco.toml``)
-read the copies through ``designs/tcr_enable_eco.json`` and
-``designs/tcr150_enable_eco.json``, which ``scripts/eco_designs.py``
-writes from ``design.json`` and ``designs/tcr150.json``
-(``make eco-designs`` checks them).
-
-The patch adds the twelfth run, ``stop``. It uses the ``track`` scenario
-with one bin at the uplink's step and PULLIN_EPOCHS of 1, and lands the
+The ``stop`` run checks that clearing CONTROL.ENABLE stops tracking. It
+uses the ``track`` scenario with one bin at the uplink's step and
+PULLIN_EPOCHS of 1, and lands the
 clear of ENABLE with ``control_in_cycle``, which times a CONTROL write so
 that its configuration reaches the core in a chosen cycle. It lands the
 clear, in order:
@@ -732,30 +971,11 @@ clear, in order:
 In the track cases the symbol monitor checks every cycle that nothing is
 offered when no beat is expected and that a held beat never changes.
 
-On the patched copy, ``signoff run signoff/tcr_enable_eco.toml --only
-design,bench,coverage,mutants -j 4`` passed every check: bench 18 of 18
-items, 98.77% of lines (1,449 of 1,467) and 97.14% of branches (714 of
-735), 26 of 30 mutants and 20 of 20 in control logic. The draw put no
-mutant in the patch's lines, and the four survivors are the ones listed
-above for Release 2.0. At 150 MHz (``signoff/tcr150_enable_eco.toml
---only design,bench``) the bench passed 18 of 18 items. On a loaded
-machine (load average 14 to 18 on 15 cores) the 12 runs took 65 to 67 s
-together, over the 40 s that the runs are meant to stay under, with
-``stop`` at 8.0 to 8.8 s against 5.9 to 6.2 s for ``state``. The 11 runs
-of Release 2.0 took 28.6 s on a quieter machine, which puts the 12 at
-about 33 s there. That figure is an estimate, not a measurement.
-
-Both faults of the ECO configurations rebuild the copy with ``make
-eco-copy`` after the patch is applied. ``tests/faults/enable_eco_release_2_0.patch``
-takes the trk.v hunks out of ``eco/rtl.patch``, which gives Release 2.0's
-behaviour. In a scratch copy the ``stop`` run failed on it, alone of the
-12 runs, with ``BENCH FAIL: STATUS 0x0000016f after ENABLE was cleared,
-expected idle with both lock flags clear``. With the ECO applied, the
-``state`` run still fails on Release 1.0's STATE term
-(``tests/faults/state_idle_at_handover.patch``) with ``BENCH FAIL: STATE
-0 read in cycle 0 of the hand-over of block 6, between acquisition and
-pull-in``. A patch without the prompt strobe's term alone (E1) was also
-caught, by the landing at offset 5.
+``tests/faults/enable_stop_missing.patch`` takes the ENABLE term off
+tracking's control registers and the prompt strobe, which gives Release
+2.0's behaviour, and the ``stop`` run must fail on it. A patch without the
+prompt strobe's term alone (E1) was caught by the landing at offset 5 when
+the run was written.
 
 Project checks
 --------------

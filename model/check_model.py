@@ -98,6 +98,11 @@ def main():
     check("mixer table at 45 degrees", tcr_model.MIX_COS[4] == 11 and tcr_model.MIX_SIN[4] == 11
           and mixed_i[0, 1] == 7 and mixed_q[0, 1] == 0)
 
+    # Check the filter magnitude against values worked by hand from max(A, A - (A >> 3) + (B >> 1))
+    pairs = np.array([(0, 0), (100, 0), (0, -100), (100, 100), (-37, 20), (9, 9), (7, -448), (448, 448)])
+    values = tcr_model.magnitude(pairs[:, 0], pairs[:, 1])
+    check("filter magnitude", list(values) == [0, 100, 100, 138, 43, 12, 448, 616])
+
     # Compare the FFT correlation with term-by-term sums
     mixed_i = rng.integers(-7, 8, (2, uplink.BLOCK))
     mixed_q = rng.integers(-7, 8, (2, uplink.BLOCK))
@@ -112,8 +117,24 @@ def main():
           [tcr_model.sweep_cycles(p) for p in (3, 4, 5)] == [14318, 10228, 10228])
 
     # Check SEARCH_CYCLES against the unit test's three bins at a dwell of one
-    check("SEARCH_CYCLES 42973, 30704, 30705",
-          [tcr_model.search_cycles_register(p, 3, 1) for p in (3, 4, 5)] == [42973, 30704, 30705])
+    check("SEARCH_CYCLES 42974, 30705, 30706",
+          [tcr_model.search_cycles_register(p, 3, 1) for p in (3, 4, 5)] == [42974, 30705, 30706])
+
+    # Explicit bin steps equal to DOPPLER_START + b * DOPPLER_STEP give the same search, other steps
+    # move the sums, and a list of the wrong length is refused
+    scenario = uplink.Scenario("steps", [3, 1000, 0x0100 << 16, 0, 40, 4, 64, 0xACE1, 7, 3, -256, 256, 1, 0, 4])
+    i, q = uplink.samples(scenario, codes[3], uplink.BLOCK)
+    plain = tcr_model.Acquisition(scenario, codes, i, q, 1)
+    same = tcr_model.Acquisition(scenario, codes, i, q, 1, [-256, 0, 256])
+    moved = tcr_model.Acquisition(scenario, codes, i, q, 1, [-256, 0, 512])
+    try:
+        tcr_model.bin_steps(scenario, [0, 0])
+        refused = False
+    except ValueError:
+        refused = True
+    check("explicit bin steps", plain.steps == [0xFF00, 0, 0x0100] and np.array_equal(plain.sums(0), same.sums(0))
+          and np.array_equal(plain.sums(0)[:2], moved.sums(0)[:2]) and plain.row(0)[1] == 2
+          and moved.sums(0)[2].max() < plain.sums(0)[2].max() and refused)
 
     print(f"check_model: {'PASS' if failures == 0 else f'FAIL ({failures})'}")
     return 1 if failures else 0

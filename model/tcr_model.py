@@ -94,9 +94,15 @@ MIX_COS = np.array([round_away(16 * np.cos(2 * np.pi * k / 32)) for k in range(3
 MIX_SIN = np.array([round_away(16 * np.sin(2 * np.pi * k / 32)) for k in range(32)], dtype=np.int64)
 
 
-def bin_steps(scenario):
+def bin_steps(scenario, steps=None):
+    """16-bit NCO step of each bin: DOPPLER_START + b * DOPPLER_STEP, or the given steps, one for
+    each bin, for a search in which DOPPLER_START or DOPPLER_STEP is written while it runs."""
     bins = scenario.bins & 0x3F
     bins = min(max(bins, 1), 32)
+    if steps is not None:
+        if len(steps) != bins:
+            raise ValueError(f"scenario {scenario.name}: {len(steps)} bin steps for {bins} bins")
+        return [step & 0xFFFF for step in steps]
     return [(scenario.dopp_start + b * scenario.dopp_step) & 0xFFFF for b in range(bins)]
 
 
@@ -187,9 +193,9 @@ def detected(peak_sum, threshold):
 
 class Acquisition:
 
-    def __init__(self, scenario, codes, i, q, blocks):
+    def __init__(self, scenario, codes, i, q, blocks, steps=None):
         self.scenario = scenario
-        self.steps = bin_steps(scenario)
+        self.steps = bin_steps(scenario, steps)
         self.shifts = level_shifts(i, q, blocks, scenario.level_manual, scenario.level_shift)
         self.mixed = []
         for block in range(blocks):

@@ -658,6 +658,17 @@ task automatic run_core_reset();
     check_codes(0, 128);
 endtask
 
+// Both resets, as from time 0, so that the next part of a run starts as a run does
+task automatic reset_all();
+    @(negedge aclk);
+    assert_reset(1);
+    aresetn = 0;
+    beats_allowed = 0;
+    ready_mode = 0;
+    axi_random_ready = 0;
+    wait_aclk(4);
+endtask
+
 // aresetn alone during traffic
 task automatic run_axi_reset();
     logic [31:0] value;
@@ -828,13 +839,12 @@ task automatic run_clean_switches();
         if (n >= 2)
             switch_mode(0, 0, 0);
 
-        // acquire in the new mode and wait for the first beat of the track
+        // Acquire in the new mode and wait for the first beat of the track. Blocks count on from the
+        // core reset, and with symbols of 64 chips some later blocks peak in bin 0, so the result
+        // is compared with the row of the block that it names.
         @(negedge bench_clk);
         smp_on = 1;
-        wait_handover(8 * BLOCK * 4, 0);
-        if ((hand_phase != up_phi0 && hand_phase != (up_phi0 + 1) % BLOCK) || hand_bin != row_bin(0))
-            bench_fail($sformatf("acquisition after the switch at phase %0d bin %0d, expected phase %0d bin %0d",
-                                 hand_phase, hand_bin, up_phi0, row_bin(0)));
+        wait_handover(8 * BLOCK * 4, 1);
         ready_mode = 2;
         wait_track();
     end
@@ -1265,4 +1275,357 @@ task automatic run_stop();
     $display("[%0t] stop: ENABLE cleared around a code epoch", $time);
     clear_in_track(1, BEAT_CYCLES - 1);
     clear_in_track(1, BEAT_CYCLES);
+endtask
+
+// Search parts: ownbin and midwrite in search, falselock in reacquire. Each compares a step's
+// results in full, prints every mismatch as a CHECK FAIL line, and then fails with the first of them.
+int    step_problems;
+string first_problem;
+
+function automatic void problem(input string message);
+    $display("[%0t] CHECK FAIL: %s", $time, message);
+    if (step_problems == 0)
+        first_problem = message;
+    step_problems++;
+endfunction
+
+task automatic problems_end();
+    if (step_problems > 1)
+        bench_fail($sformatf("%s, and %0d more above", first_problem, step_problems - 1));
+    else if (step_problems == 1)
+        bench_fail(first_problem);
+endtask
+
+// A hand-over read by polling, with the sample count at the last read of STATE 1 before it
+int unsigned acq_seen_sample;
+
+task automatic poll_handover(input int max_cycles);
+    int waited;
+    waited = 0;
+    acq_seen_sample = up_k;
+    forever begin
+        wait_aclk(64);
+        waited += 64;
+        read_status();
+        if (status_state(status) >= STATE_PULLIN)
+            break;
+        if (status_state(status) != STATE_ACQUIRE)
+            bench_fail($sformatf("STATUS 0x%08x during acquisition, expected STATE 1", status));
+        acq_seen_sample = up_k;
+        if (waited > max_cycles)
+            bench_fail($sformatf("no hand-over within %0d aclk cycles (SEARCHES %0d)", max_cycles,
+                                 status_searches(status)));
+    end
+    hand_searches = status_searches(status);
+    hand_sample = up_k;
+endtask
+
+// Tracking moves the carrier NCO first at the end of the second segment after the correlators start,
+// which is at least 256 samples after the hand-over, so CARRIER_FREQ read before then holds the
+// step that the hand-over carried
+task automatic read_handed_step(output logic [31:0] value);
+    reg_read(CARRIER_FREQ, value);
+    if (up_k - acq_seen_sample >= 256)
+        bench_fail($sformatf("CARRIER_FREQ read %0d samples after STATE last read 1, too late for the handed step",
+                             up_k - acq_seen_sample));
+endtask
+
+// Compare a hand-over with the model's row of its block, a bin and the step of that bin, then make
+// the common acquisition checks
+task automatic check_search(input int block, input int bin, input int bin_step);
+    logic [31:0] value;
+    step_problems = 0;
+    read_handed_step(value);
+    if (value !== (32'(bin_step) << 16))
+        problem($sformatf("CARRIER_FREQ 0x%08x after the hand-over, expected the step 0x%04x of bin %0d",
+                          value, bin_step & 16'hffff, bin));
+    reg_read(ACQ_RESULT, value);
+    if (int'(value[21:16]) != bin)
+        problem($sformatf("ACQ_RESULT.BIN %0d, expected %0d", value[21:16], bin));
+    if (int'(value[10:0]) != row_phase(block))
+        problem($sformatf("ACQ_RESULT.PHASE %0d, the model gives %0d for block %0d", value[10:0],
+                          row_phase(block), block));
+    reg_read(ACQ_PEAK, value);
+    if (int'(value) != row_peak(block))
+        problem($sformatf("ACQ_PEAK %0d, the model gives %0d for block %0d", value, row_peak(block), block));
+    reg_read(ACQ_BLOCK, value);
+    if (int'(value) != block)
+        problem($sformatf("ACQ_BLOCK %0d, expected %0d", value, block));
+    problems_end();
+    read_results(1);
+    $display("[%0t] block %0d: bin %0d, phase %0d, peak %0d and CARRIER_FREQ 0x%04x_0000 as the model gives",
+             $time, block, bin, hand_phase, hand_peak, bin_step & 16'hffff);
+endtask
+
+// Load a scenario for one search after a core reset, or after the first reset, with THRESHOLD 0, the
+// scenario's code, dwell and level in CONTROL, and TRACK and LOOP at their reset values
+task automatic start_case(input string name, input bit first);
+    load_scenario(name);
+    if (first) begin
+        release_resets();
+        wait_config_ready();
+        load_codes();
+        check_codes(32 * up_code, 32);
+    end else begin
+        assert_reset(1);
+        beats_allowed = 0;
+        release_core_reset();
+        wait_config_ready();
+    end
+    configure(0, TRACK_SETTING, 0);
+    reg_write(THRESHOLD, 32'd0);
+    threshold = 0;
+    reg_write(CONTROL, control_value(1));
+    read_status();
+    if (status !== (32'h20 | STATE_ACQUIRE))
+        bench_fail($sformatf("STATUS 0x%08x after ENABLE, expected acquisition and SEARCHES 0", status));
+endtask
+
+// The uplink's step in units of 2^-32 cycle per sample, from a 16-bit step
+function automatic int step_of(input int bin_step);
+    return int'({16'(bin_step), 16'd0});
+endfunction
+
+// Own bin: a noise-free uplink at the centre of bin 1 of three bins 128 units apart. Every search must
+// give bin 1, whatever the carrier phase, and equal the model.
+task automatic ownbin_case(input string name, input bit first, input bit second_search);
+    int bin_step;
+    int block;
+    string data;
+    start_case(name, first);
+    bin_step = (sc_dopp_start + sc_dopp_step) & 16'hffff;
+    if (sc_bins != 3 || up_step != step_of(bin_step) || up_noise != 0 || sc_dwell != 1)
+        bench_fail($sformatf("scenario %s is not a noise-free uplink at the centre of bin 1 of 3", name));
+    for (int b = 0; b < 8; b++)
+        if (row_bin(b) != 1)
+            bench_fail($sformatf("scenario %s: the model puts block %0d in bin %0d", name, b, row_bin(b)));
+    if (up_symbol_chips == 1023)
+        data = "data +1 throughout";
+    else
+        data = $sformatf("symbols of %0d chips", up_symbol_chips);
+    $display("[%0t] ownbin: %s, code %0d, carrier phase %0d degrees, %s, bin 1 at 0x%04x", $time, name, up_code,
+             int'(up_phase0 >> 22) * 360 / 1024, data, bin_step);
+    start_samples();
+    poll_handover(handover_limit());
+    check_search(0, 1, bin_step);
+    if (hand_searches != 1)
+        bench_fail($sformatf("first hand-over after %0d searches", hand_searches));
+    if (!second_search)
+        return;
+
+    // RESTART in pull-in, inside a block, and the block after it is searched
+    while (up_k % BLOCK < 16 || up_k % BLOCK > BLOCK - 16)
+        @(negedge aclk);
+    block = (up_k + BLOCK - 1) / BLOCK;
+    reg_write(COMMAND, 32'h1);
+    read_status();
+    if (status_state(status) != STATE_ACQUIRE)
+        bench_fail($sformatf("STATUS 0x%08x after RESTART in pull-in", status));
+    poll_handover(handover_limit() + 2 * BLOCK * 4);
+    check_search(block, 1, bin_step);
+endtask
+
+task automatic run_ownbin();
+    ownbin_case("own0", 1, 0);
+    ownbin_case("own45", 0, 0);
+    ownbin_case("own90", 0, 1);
+    ownbin_case("own135", 0, 0);
+    ownbin_case("own180", 0, 1);
+    ownbin_case("own270", 0, 0);
+    ownbin_case("own315", 0, 1);
+    ownbin_case("ownrep", 0, 0);
+endtask
+
+// False lock: one bin more than 128 units from the uplink. The frequency discriminator is unambiguous
+// up to 128 units, so the loops settle half a cycle a segment off and the coherence test must keep
+// CARRIER_LOCK clear. Either both lock flags are never read together, or the symbols from the ninth
+// after the read follow the data. Lock must be lost within the bound of a lock that is not held: the
+// correlators start at most 256 samples after the hand-over, pull-in ends PULLIN_EPOCHS code periods
+// after that, and LOSS_EPOCHS whole periods in track without both flags end in a loss that is decided
+// early in the next segment, at most 128 samples on. The bench allows PULLIN_EPOCHS + LOSS_EPOCHS + 1
+// code periods from the hand-over.
+task automatic falselock_case(input string name);
+    logic [31:0] value;
+    int unsigned deadline;
+    int unsigned lock_sample;
+    int state;
+    bit tracked;
+    bit locked;
+    bit lost;
+    int symbols;
+    int marks;
+    string message;
+    start_case(name, 0);
+    if (sc_bins != 1 || up_noise != 0)
+        bench_fail($sformatf("scenario %s is not a noise-free uplink with one bin", name));
+    $display("[%0t] falselock: %s, the uplink %0d units from the only bin, symbols of %0d chips", $time, name,
+             (up_step >>> 16) - sc_dopp_start, up_symbol_chips);
+    if ((up_step >>> 16) - sc_dopp_start <= 128 && (up_step >>> 16) - sc_dopp_start >= -128)
+        bench_fail($sformatf("scenario %s: the uplink is within 128 units of the bin", name));
+    start_samples();
+    poll_handover(handover_limit());
+
+    // the hand-over of block 0 in bin 0 at the model's phase, with the bin's step
+    step_problems = 0;
+    read_handed_step(value);
+    if (value !== (32'(sc_dopp_start & 16'hffff) << 16))
+        problem($sformatf("CARRIER_FREQ 0x%08x after the hand-over, expected 0x%04x_0000", value,
+                          sc_dopp_start & 16'hffff));
+    reg_read(ACQ_RESULT, value);
+    if (value[21:16] != 0 || int'(value[10:0]) != row_phase(0))
+        problem($sformatf("ACQ_RESULT bin %0d phase %0d, expected bin 0 at the model's phase %0d",
+                          value[21:16], value[10:0], row_phase(0)));
+    problems_end();
+    read_results(0);
+    if (hand_block != 0 || hand_searches != 1)
+        bench_fail($sformatf("first hand-over from block %0d after %0d searches", hand_block, hand_searches));
+
+    // follow pull-in and track until the loss of lock
+    deadline = hand_sample + (pullin_epochs + loss_epochs + 1) * BLOCK;
+    tracked = 0;
+    locked = 0;
+    lost = 0;
+    forever begin
+        wait_aclk(32);
+        read_status();
+        state = status_state(status);
+        if (state == STATE_ACQUIRE) begin
+            if (!tracked)
+                bench_fail($sformatf("STATUS 0x%08x in pull-in, before track", status));
+            lost = 1;
+            break;
+        end
+        if (state == STATE_IDLE || (state == STATE_PULLIN && tracked))
+            bench_fail($sformatf("STATUS 0x%08x after the hand-over, expected pull-in, track or acquisition", status));
+        if (state == STATE_TRACK && !tracked) begin
+            tracked = 1;
+            beats_allowed = 1;
+            track_beat = beats.size();
+            $display("[%0t] track %0d samples after the hand-over", $time, up_k - hand_sample);
+        end
+        if (status[2] && status[3] && !locked) begin
+            locked = 1;
+            lock_beat = beats.size();
+            lock_sample = up_k;
+            $display("[%0t] both lock flags read %0d samples after the hand-over, STATUS 0x%08x", $time,
+                     up_k - hand_sample, status);
+        end
+        if (up_k > deadline)
+            break;
+    end
+    reg_read(CARRIER_FREQ, value);
+    $display("[%0t] CARRIER_FREQ 0x%08x, %0d units from the uplink's step", $time, value,
+             (int'(value) - up_step) >>> 16);
+    if (tracked && lost)
+        drain_beats();
+
+    step_problems = 0;
+    if (!lost)
+        problem($sformatf("lock not lost within %0d code periods of the hand-over (PULLIN_EPOCHS %0d + LOSS_EPOCHS %0d + 1), STATUS 0x%08x",
+                          pullin_epochs + loss_epochs + 1, pullin_epochs, loss_epochs, status));
+    else if (status[2] || status[3])
+        problem($sformatf("STATUS 0x%08x: lock flags set in acquisition after the loss", status));
+    else
+        $display("[%0t] lock lost %0d samples (%0d.%02d code periods) after the hand-over", $time,
+                 up_k - hand_sample, (up_k - hand_sample) / BLOCK, (up_k - hand_sample) % BLOCK * 100 / BLOCK);
+
+    // marks over the track, and the symbols of a lock
+    if (tracked) begin
+        message = beats_problem(track_beat, beats.size(), locked ? lock_beat : beats.size(), LOCK_SYMBOLS, 1, 1,
+                                symbols, marks);
+        if (message != "" && locked)
+            problem($sformatf("both lock flags set at sample %0d, and then %s", lock_sample, message));
+        else if (message != "")
+            problem(message);
+        else if (locked)
+            $display("[%0t] %0d marks, and %0d symbols from the ninth after the lock follow the data", $time, marks,
+                     symbols);
+        else
+            $display("[%0t] %0d marks count by one, and both lock flags were never read together", $time, marks);
+    end
+    problems_end();
+endtask
+
+// The last part of reacquire, after a core reset
+task automatic run_falselock();
+    falselock_case("lockp171");
+    falselock_case("lockm140");
+    falselock_case("lockp250");
+    falselock_case("lockm250");
+endtask
+
+// Mid-search writes: DOPPLER_START, then DOPPLER_STEP, written so that each reaches the core in bin 1
+// of three. Bins 0 and 1 keep the old values and bin 2 takes the new, so the uplink at bin 2's new
+// step is handed over from bin 2 with that step. The model's rows use the same bin steps.
+logic [31:0] bin_step_words [0:31];
+int          sweep_length;
+
+// Cycles from the edge that takes a block's last sample to the middle of bin 1 of its search. Before
+// a search has shown its length, the middle of the cycles that lie in bin 1 for every PMF_COUNT,
+// 14,318 to 20,456, which is at least 3,000 cycles from each edge.
+function automatic int bin1_middle();
+    if (sweep_length > 0)
+        return sweep_length + sweep_length / 2;
+    return (14318 + 2 * 10228) / 2;
+endfunction
+
+task automatic midwrite_case(input string name, input logic [11:0] register, input int written);
+    int new_start;
+    int new_step;
+    int steps [0:2];
+    int unsigned origin;
+    int unsigned sent;
+    int unsigned landed;
+    string what;
+    what = register == DOPPLER_START ? "DOPPLER_START" : "DOPPLER_STEP";
+    start_case(name, 0);
+    $readmemh({"tb/vectors/", name, "_steps.hex"}, bin_step_words);
+
+    // bins 0 and 1 with the old values, bin 2 with the new
+    new_start = register == DOPPLER_START ? written : sc_dopp_start;
+    new_step = register == DOPPLER_STEP ? written : sc_dopp_step;
+    steps[0] = sc_dopp_start & 16'hffff;
+    steps[1] = (sc_dopp_start + sc_dopp_step) & 16'hffff;
+    steps[2] = (new_start + 2 * new_step) & 16'hffff;
+    for (int b = 0; b < 3; b++)
+        if (bin_step_words[b] !== 32'(steps[b]))
+            bench_fail($sformatf("scenario %s: the model's bin %0d is at 0x%04x, the run makes it 0x%04x", name, b,
+                                 bin_step_words[b], steps[b]));
+    if (sc_bins != 3 || sc_dwell != 1 || up_step != step_of(steps[2]) || row_bin(0) != 2)
+        bench_fail($sformatf("scenario %s needs three bins, a dwell of one and the uplink in bin 2", name));
+    $display("[%0t] midwrite: %s, %s written 0x%04x in bin 1, bins at 0x%04x, 0x%04x and 0x%04x", $time, name,
+             what, written & 16'hffff, steps[0], steps[1], steps[2]);
+
+    // the search of block 0 starts on the edge that takes its last sample
+    start_samples();
+    while (up_k < BLOCK)
+        @(negedge aclk);
+    origin = block_end_cycle[0] + 1;
+    read_status();
+    if (status_state(status) != STATE_ACQUIRE)
+        bench_fail($sformatf("STATUS 0x%08x in the search", status));
+    while (bench_cycle < origin + bin1_middle())
+        @(negedge aclk);
+    sent = bench_cycle;
+    reg_write(SET_HR + register, 32'(written & 16'hffff));
+    landed = bench_cycle;
+    $display("[%0t] %s written in cycles %0d to %0d of the search", $time, what, sent - origin, landed - origin);
+    poll_handover(handover_limit());
+    check_search(0, 2, steps[2]);
+    if (hand_searches != 1)
+        bench_fail($sformatf("first hand-over after %0d searches", hand_searches));
+
+    // the write reached the core well inside bin 1, by the sweep length that SEARCH_CYCLES shows
+    sweep_length = search_cycles == 3 * 14318 + 20 ? 14318 : 10228;
+    if (sent - origin < sweep_length + 1000 || landed - origin + 8 > 2 * sweep_length - 1000)
+        bench_fail($sformatf("the write came in cycles %0d to %0d of the search, bin 1 is cycles %0d to %0d",
+                             sent - origin, landed - origin, sweep_length, 2 * sweep_length));
+    $display("[%0t] the write reached the core in bin 1 (cycles %0d to %0d)", $time, sweep_length, 2 * sweep_length);
+endtask
+
+// The second part of search, after ownbin and a core reset
+task automatic run_midwrite();
+    sweep_length = 0;
+    midwrite_case("mwstart", DOPPLER_START, 16'h0305);
+    midwrite_case("mwstep", DOPPLER_STEP, 16'h01DE);
 endtask

@@ -122,6 +122,8 @@ module tcr_tb;
     bit    lr_stopped = 0;
     bit    bench_failed = 0;
     bit    run_go = 0;
+    real   watchdog_ns;
+    real   watchdog_end;
 
     task automatic bench_fail(input string message);
         $display("BENCH FAIL: %s (at %0t ps, sample %0d)", message, $time, up_k);
@@ -175,7 +177,7 @@ module tcr_tb;
     // scan_clk runs in the register, reset and mode runs, and scan_mode keeps it off both trees
     initial begin
         wait (run_go);
-        if (test == "registers" || test == "corereset" || test == "axireset" || test == "modeswitch") begin
+        if (test == "registers" || test == "resets" || test == "modeswitch") begin
             forever begin
                 #20.0;
                 scan_clk = ~scan_clk;
@@ -489,15 +491,15 @@ module tcr_tb;
         $display("[%0t] hand-over after %0d searches: block %0d, phase %0d, bin %0d, peak %0d, %0d search cycles",
                  $time, hand_searches, hand_block, hand_phase, hand_bin, hand_peak, search_cycles);
 
-        // B x D sweeps of the schedule plus P + 16 cycles, for a PMF_COUNT of 3, 4 or 5
+        // B x D sweeps of the schedule plus P + 17 cycles, for a PMF_COUNT of 3, 4 or 5
         sweeps = search_bins * sc_dwell;
-        if (search_cycles != sweeps * 14318 + 19 && search_cycles != sweeps * 10228 + 20 &&
-            search_cycles != sweeps * 10228 + 21)
+        if (search_cycles != sweeps * 14318 + 20 && search_cycles != sweeps * 10228 + 21 &&
+            search_cycles != sweeps * 10228 + 22)
             bench_fail($sformatf("SEARCH_CYCLES %0d does not fit %0d sweeps of the schedule", search_cycles, sweeps));
         if (hand_peak < threshold)
             bench_fail($sformatf("hand-over with peak %0d below THRESHOLD %0d", hand_peak, threshold));
         if (exact) begin
-            if (hand_block > 7)
+            if (hand_block >= SCENARIO_ROWS)
                 bench_fail($sformatf("ACQ_BLOCK %0d has no expected row", hand_block));
             if (hand_phase != row_phase(hand_block) || hand_bin != row_bin(hand_block) ||
                 hand_peak != row_peak(hand_block))
@@ -508,10 +510,14 @@ module tcr_tb;
         end
     endtask
 
+    // Each part of a run has watchdog_ns of simulated time
+    task automatic watchdog_arm();
+        watchdog_end = $realtime + watchdog_ns;
+    endtask
+
     // Main sequence
     initial begin
         int seed;
-        real watchdog_ns;
         clk_sel = 0;
         rst_n = 0;
         aresetn = 0;
@@ -571,10 +577,14 @@ module tcr_tb;
         watchdog_ns = 6.0e6;
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
         $display("[%0t] test %s, seed %0d", $time, test, seed);
+        watchdog_arm();
         fork
-            begin
-                #(watchdog_ns);
-                bench_fail("watchdog: the run did not finish");
+            forever begin
+                #(watchdog_end - $realtime + 1.0);
+                if ($realtime > watchdog_end) begin
+                    bench_fail("watchdog: the run did not finish");
+                    break;
+                end
             end
         join_none
 
@@ -584,7 +594,7 @@ module tcr_tb;
 
         case (test)
             "registers", "workload", "lowrate", "bankedge", "strong", "backpressure", "reacquire",
-            "corereset", "axireset", "modeswitch", "state", "stop": run_go = 1;
+            "resets", "modeswitch", "state", "stop", "search": run_go = 1;
             default: bench_fail({"unknown test ", test});
         endcase
     end
@@ -649,21 +659,18 @@ module tcr_tb;
         wait (run_go);
         if (test == "reacquire") begin
             run_reacquire();
+            watchdog_arm();
+            run_falselock();
             bench_pass();
         end
     end
 
     initial begin
         wait (run_go);
-        if (test == "corereset") begin
+        if (test == "resets") begin
             run_core_reset();
-            bench_pass();
-        end
-    end
-
-    initial begin
-        wait (run_go);
-        if (test == "axireset") begin
+            reset_all();
+            watchdog_arm();
             run_axi_reset();
             bench_pass();
         end
@@ -689,6 +696,16 @@ module tcr_tb;
         wait (run_go);
         if (test == "stop") begin
             run_stop();
+            bench_pass();
+        end
+    end
+
+    initial begin
+        wait (run_go);
+        if (test == "search") begin
+            run_ownbin();
+            watchdog_arm();
+            run_midwrite();
             bench_pass();
         end
     end

@@ -2,8 +2,10 @@
 
 localparam int BLOCK = 2046;
 
-// scenario words, with 15 parameters, a spare word and eight rows of phase, bin and peak
-logic [31:0] scenario_words [0:39];
+// scenario words, with 15 parameters, a spare word and a row of phase, bin and peak for each block
+localparam int SCENARIO_ROWS = 48;
+
+logic [31:0] scenario_words [0:16 + 3 * SCENARIO_ROWS - 1];
 logic [31:0] code_words [0:127];
 
 int          up_code;
@@ -81,7 +83,14 @@ endfunction
 task automatic load_scenario(input string name);
     real angle;
     logic [15:0] data_state;
+
+    // A short file would leave rows of the scenario before. No row word can be all ones.
+    foreach (scenario_words[n])
+        scenario_words[n] = 32'hffff_ffff;
     $readmemh({"tb/vectors/", name, ".hex"}, scenario_words);
+    if (scenario_words[16 + 3 * SCENARIO_ROWS - 1] == 32'hffff_ffff)
+        bench_fail($sformatf("scenario %s has fewer than %0d rows (make_vectors.py --rows %0d)", name,
+                             SCENARIO_ROWS, SCENARIO_ROWS));
     $readmemh("tb/vectors/codes.hex", code_words);
     up_code         = int'(scenario_words[0]);
     up_phi0         = int'(scenario_words[1]);
