@@ -689,6 +689,11 @@ The same build, run by hand with ``+seed`` of 2, 3 and 4, passed every
 run, and ``modeswitch`` also passed with seeds 5 and 6, each time with
 24 soft symbols of exactly 58.
 
+On Release 3.0's RTL and bench, the coverage check of CI (``--only
+lock,design,bench,coverage,mutants`` of both release configurations)
+reached 98.77% of the lines (1,525 of 1,544) and 97.14% of the branches
+(746 of 768), and the release runs passed ``gatesim`` (24 of 24 items)
+and ``faults`` (5 of 5) at both grades. On Release 2.0's RTL,
 ``signoff run signoff/tcr.toml -j 3 --only coverage`` reached 98.3% of
 the lines (1,434 of 1,459) and 96.4% of the branches (705 of 731), with
 no exclusion. ``coverage/uncovered.txt`` in the run's folder lists the

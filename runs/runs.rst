@@ -24,6 +24,7 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
                                                                                 not run
 6    51e75f5  GDS        +0.203 *     0.000 *      +0.021 fast        0         0 router, 0 deck    937,270          06_grade_150.rst
 7    ef223d0  ECO, GDS   +0.203 *     0.000 *      +0.021 fast        0         0 router, 0 deck    937,354          07_enable_eco.rst
+8    2b1e1ef  GDS        +0.056 *     0.000 *      +0.045 fast        0         0 router, 0 deck    972,134          08_release_3_0.rst
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================
 
 Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
@@ -42,3 +43,7 @@ global route and overflow are run 6's. At 133 MHz it had +1.029 ns. Both
 ECO configurations ended in SIGNOFF PASS (32 passed each), and their
 ``--release`` runs on run 7's build in SIGNOFF PASS (33 passed each).
 Run 7 is the release run of Release 2.1.
+Run 8 is a full build of Release 3.0 at the fixed outline, after three
+development builds that the record describes. At 133 MHz it had
++0.882 ns. Its ``--release`` runs of both configurations ended in
+SIGNOFF PASS (32 passed each). Run 8 is the release run of Release 3.0.
