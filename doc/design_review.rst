@@ -118,7 +118,7 @@ cover it.
        both half-chip neighbours at 65,535, and the first of the tied
        phases is handed over half a chip early.
      - minor
-     - The dwell is one or two blocks, so a sum reaches at most 28,672.
+     - The dwell is one or two blocks, so a sum reaches at most 19,712.
      - bench run ``strong``
    * - R10
      - The two sample buffers span 1,569 um of the 3,170 um core, so a

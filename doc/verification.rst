@@ -347,7 +347,7 @@ bankedge      hr     bankedge    True peak at phase 1,023, the last of bank 1,
                                  come from a later pair of blocks with SEARCHES
                                  at 1, since a search given up is not counted.
 strong        hr     strong      Amplitude 120 and noise scale 2 at a dwell of two,
-                                 near the largest sum of 28,672. DOPPLER_BINS is
+                                 near the largest sum of 19,712. DOPPLER_BINS is
                                  written 0, which acts as 1, and the scenario has
                                  every peak in bin 0, so the rows still hold. The
                                  phase must be the uplink's code phase and the
