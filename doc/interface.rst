@@ -261,12 +261,16 @@ STATE: 0 idle, 1 acquisition, 2 pull-in, 3 track. MODE_LR is 1 while
 by cycle.
 
 SEARCHES counts searches modulo 256, whether or not their peak reaches
-THRESHOLD. A search is counted once its result is ready, in the cycle
-that begins SEARCH_CYCLES cycles after the first cycle of its first
-sweep, and SEARCHES shows the new count from the next cycle. A RESTART,
-an ENABLE clear or a mode change whose cycle n ("Channel state") is that
-cycle or an earlier one gives the search up uncounted. A search given up
-later, during the selection of the best bin, has already been counted.
+THRESHOLD. A search is counted once its result is ready. When the search
+starts as soon as its block is complete, that is the ``clk_core`` cycle
+that begins ``3 + SEARCH_CYCLES`` cycles after the rising edge that takes
+the last sample of the searched block (of the later block at a dwell of
+two), ``BIN + 2`` cycles before the hand-over cycle of "Channel state"
+when the peak reaches THRESHOLD. SEARCHES shows the new count from the
+next cycle. A RESTART, an ENABLE clear or a mode change whose cycle n
+("Channel state") is that cycle or an earlier one gives the search up
+uncounted. A search given up later, during the selection of the best bin,
+has already been counted.
 
 Channel state
 ~~~~~~~~~~~~~

@@ -304,9 +304,66 @@ each segment's correlation. In the uplink's own bin that phase is the
 same in every segment, since the mixer restarts at ``n = 0``, so the whole
 peak takes one factor, from 0.970 to 1.008 of the true magnitude. A bin
 128 units away keeps 0.900 of the amplitude (``x`` of 1/4 above) and
-takes at most 1.008, 0.907 in all. At the reset DOPPLER_STEP the segment
+takes at most 1.008, 0.907 in all. Before quantization, the segment
 magnitudes of the uplink's own bin are therefore at least 0.58 dB above
-those of its neighbours without noise, whatever the carrier phase.
+those of its neighbours at the reset DOPPLER_STEP, without noise or data,
+whatever the carrier phase.
+
+The 3-bit samples and the mixer, which rounds its products and limits
+them to 7 in magnitude, move a bin's sums by several percent with the
+carrier phase. The own bin keeps one phase, while a neighbour's residual
+turns through all of them, so at some carrier phases the own bin's lead
+shrinks to about 0 dB. A bin whose step lies within 4 units of 0 or of a
+multiple of 16,384 stays on the mixer's exact angles (multiples of a
+quarter cycle) for much of the block, so its mixer rounds almost nothing,
+and next to such a bin the own bin loses more often. The reference model
+gave the figures below for an uplink of amplitude 40 without noise or
+data on the centre of bin 1 of three bins at the reset step
+(``model/bin_choice.py --chips 0`` with the options shown).
+DOPPLER_START is drawn from the range given, and the lead is that of the
+own bin's largest sum over the largest sum of the other bins.
+
+======================  ========================  ========  =========  =========  =========
+DOPPLER_START           Options                   Searches  Neighbour  Least      Median
+                                                            chosen     lead (dB)  lead (dB)
+======================  ========================  ========  =========  =========  =========
+-3,000 to 3,000         ``--uplinks 2000             2,000          2      -0.24      +0.91
+                        --seed 2``
+1,000 to 1,008          ``--start 1000 1008``          400          2      -0.02      +0.89
+-4 to 4                 ``--start -4 4``               400         71      -0.69      +0.53
+======================  ========================  ========  =========  =========  =========
+
+In the last row bin 0 lies within 4 units of step 0. Both searches of the
+first row that chose a neighbour had one of their bins within 5 units of
+step 0. The phase was within one sample of the uplink's in every search.
+
+A data transition inside a segment costs the own bin that segment, all
+of it at the segment's centre, but a neighbouring bin, which turns a
+quarter cycle over the segment, only part of it. With data the search
+can therefore hand over a neighbouring bin, the more often the shorter
+the symbols, while the phase stays within a sample of the uplink's.
+Tracking then pulls the error in, or loses lock so that the search runs
+again, and in rare cases reports lock away from the uplink's step
+("Bounds"). The table
+gives the share for the uplink above, with data, at each symbol length.
+The uplink generator of the verification document starts its symbols at
+a code period, so that 1,023-chip symbols change only there and cut no
+segment but the one at the block wrap. The last column moves the symbol
+edges by a random number of chips. Each searched block was drawn so that
+every placement of the edges against the code occurs.
+
+=============  ====================================  ====================================
+Symbols        Neighbour chosen, generator's edges   Neighbour chosen, edges moved
+               (``model/bin_choice.py``)             (``--edges random``)
+=============  ====================================  ====================================
+64 chips       182 of 400 (46%)                      196 of 400 (49%)
+128 chips      99 of 400 (25%)                       84 of 400 (21%)
+256 chips      43 of 400 (11%)                       35 of 400 (9%)
+1,023 chips    0 of 400                              13 of 400 (3%)
+=============  ====================================  ====================================
+
+Both runs used seed 1, 400 uplinks a length and the reset step, with
+DOPPLER_START from -3,000 to 3,000.
 
 Matched filter structure
 ------------------------
@@ -1211,10 +1268,11 @@ larger error is not reliably pulled in. Folded, the discriminator repeats
 every 256 units, so an error from 128 to 256 units mostly drives the loop
 on to half a cycle per segment, where both folded discriminators read no
 error. The coherence test of the lock detector keeps CARRIER_LOCK clear
-there, which keeps lock from being reported away from the uplink's step.
-Lock is then lost after LOSS_EPOCHS periods in track, and acquisition runs
-again. Now and then noise carries the loop back onto the uplink's own step
-instead, and it locks there (see Bounds).
+there in nearly every case, so lock is lost after LOSS_EPOCHS periods in
+track and acquisition runs again. Noise can carry the loop back onto the
+uplink's own step instead, and it locks there. Rarely, and mostly with
+symbols shorter than two segments, lock is reported away from the
+uplink's step ("Bounds").
 
 Lock detectors
 ~~~~~~~~~~~~~~
@@ -1270,8 +1328,10 @@ The bounds below hold at the reset values of LOOP and TRACK for an uplink
 of amplitude 20 to 60 with a noise scale of at most 24, a Doppler error of
 at most half a bin, a handed code phase within one sample and symbols of
 64 chips or more, with a sample every 8 cycles or more. The last row is
-for a hand-over with a Doppler error above 128 units instead. Shorter
-symbols (16 to 63 chips) cut most segments, and need a stronger uplink.
+for a hand-over more than half a bin off instead (more than 64 units at
+the reset DOPPLER_STEP), which a search can make when data transitions cut
+segments ("Known losses"). Shorter symbols (16 to 63 chips) cut most
+segments, and need a stronger uplink.
 
 ===================================  ==========================================
 Event                                Bound
@@ -1287,12 +1347,13 @@ code phase equal to the uplink's     before both flags are set
 CARRIER_FREQ[31:16] in lock          within 16 units of 2^-16 cycle per sample
                                      of the uplink's step while both flags are
                                      set
-hand-over more than 128 units off    both flags never set while
-                                     CARRIER_FREQ[31:16] is more than 16 units
-                                     from the uplink's step, and a loss of lock
-                                     within PULLIN_EPOCHS + LOSS_EPOCHS + 1
-                                     code periods of the hand-over unless the
-                                     error is pulled in
+hand-over more than 64 units off     both flags set only with
+                                     CARRIER_FREQ[31:16] within 16 units of
+                                     the uplink's step (the error pulled in),
+                                     and otherwise a loss of lock within
+                                     PULLIN_EPOCHS + LOSS_EPOCHS + 1 code
+                                     periods of the hand-over, except in 10 of
+                                     5,430 hand-overs of the runs below
 ===================================  ==========================================
 
 At the reset values of TRACK (PULLIN_EPOCHS 2, LOSS_EPOCHS 4) a hand-over
@@ -1301,9 +1362,10 @@ in place of the lock was seen only at amplitude 20 with the handed code
 phase one sample off, in 18 of 1,143 such hand-overs (12 of 272 at a noise
 scale of 24), 5.1 to 6.0 code periods after the hand-over. It was not seen
 in the 1,033 hand-overs at the exact phase, nor in the 1,071 at amplitude
-21 to 60. A hand-over more than 128 units off is now and then pulled in
-onto the uplink's own step and locks there, in the runs below up to 172
-units off.
+21 to 60. A hand-over more than 64 units off is mostly pulled in onto the
+uplink's own step and locks there up to 128 units off, in about half of
+the runs at 128 units and now and then further out, in the runs below up
+to 207 units off.
 
 The unit test (``tests/unit/trk/run_trk.py``) gave the figures below, with
 the options and seeds shown. Lock is the latest lock in code periods after
@@ -1337,30 +1399,54 @@ drift 0.75 or 1     ``--corner 12 --noise 0 N --drift D``,         144     144  
 
 In all 2,829 locks the replica was on the uplink's code phase, or within
 one sample of it under a drift, and the symbols kept one polarity through
-each lock. After
-the hand-overs more than 128 units off, no lock was reported away from the
-uplink's step.
+each lock.
 
-=====================  ===================================  ==========  ====  ===========  =========
-Doppler error (units)  Options and seeds                    Hand-overs  Lost  Latest loss  Pulled in
-=====================  ===================================  ==========  ====  ===========  =========
-140 to 250             ``--offbin 35``, seeds 61 and 62            210   207         6.13          3
-129 to 139             ``--offbin 20 --offset 129 139``,            60    43         6.10         17
-                       seed 63
-251 to 255             ``--offbin 20 --offset 251 255``,            60    60         6.11          0
+=====================  =======================================  ==========  =====  ===========  =========  ===
+Doppler error (units)  Options and seeds                        Hand-overs  Lost   Latest loss  Pulled in  Off
+=====================  =======================================  ==========  =====  ===========  =========  ===
+64 to 128              ``--offbin 100 --offset 64 128``,             1,200    105         6.11      1,094    1
+                       seeds 113, 114, 126 and 127
+128                    ``--offbin 100 --offset 128 128``,            1,800    854         6.13        943    3
+                       seeds 111, 112 and 116 to 119
+128, no noise          ``--offbin 100 --offset 128 128                 300    128         6.13        171    1
+                       --amplitude 40 40 --noise 0 0``,
+                       seed 115
+129 to 139             ``--offbin 20 --offset 129 139``,               660    465         6.13        194    1
+                       seed 63, and ``--offbin 100 --offset
+                       129 139``, seeds 124 and 125
+140 to 250             ``--offbin 35``, seeds 61 and 62, and         1,410  1,389         6.13         17    4
+                       ``--offbin 100``, seeds 120 to 123
+251 to 255             ``--offbin 20 --offset 251 255``,                60     60         6.11          0    0
                        seed 64
-=====================  ===================================  ==========  ====  ===========  =========
+=====================  =======================================  ==========  =====  ===========  =========  ===
 
-The latest loss is in code periods after the hand-over. The three pulled
-in from 140 to 250 units were 148, 152 and 172 units off.
+Lost counts the hand-overs that ended in a loss of lock without both
+flags, and the latest loss is in code periods after the hand-over. Pulled
+in counts the locks with CARRIER_FREQ[31:16] within 16 units of the
+uplink's step, and Off those further from it. A hand-over 128 units off is
+what a search makes when it chooses a neighbour of an uplink on a bin
+centre at the reset step. It ended in a loss of lock in 47% of the runs
+and was pulled in and locked in 52% (43% and 57% at amplitude 40 without
+noise). The pulled-in hand-overs from 129 to 250 units were at most 207
+units off.
 
-Two weaknesses are not bounded. At amplitude 20 and a noise scale of 16 to
+Three weaknesses are not bounded. At amplitude 20 and a noise scale of 16 to
 24, CARRIER_LOCK, sometimes with CODE_LOCK, cleared for one code period in
 mid-lock without a loss of lock, in 8 of the 2,829 locks (seeds 13, 14, 34
 and 72, and seeds 54 and 75 under a drift). Symbols from the ninth after
 the lock were in error in 10 locks, 25 errors in 69,853 symbols (seed 11,
 seeds 54 and 95 under a drift of 0.5 and seeds 56, 81 and 82 under a
 drift of 0.75 or 1).
+
+After a hand-over more than 64 units off, lock was reported away from the
+uplink's step in 10 of the 5,430 hand-overs of the off-range runs (seeds
+112, 113, 115, 117, 119, 120, 122, 123 twice and 125), with CARRIER_FREQ
+164 to 257 units from the uplink's step, six of them within 5 units of
+256 (half a cycle a segment). Both flags stayed set for 1 to 6.7 code
+periods, and in nine of the locks about half of the symbols were in
+error. Lock was lost 7.4 to 9.2 code periods after the hand-over in five,
+and in the other five not before the next hand-over, 8.6 to 9.8 periods
+after it. Nine of the ten uplinks had symbols of 127 chips or fewer.
 
 Output unit
 -----------

@@ -8,7 +8,10 @@ again from the RTL. ``rtl/`` and ``tb/`` take Release 2.1's ENABLE stop
 - ``pmf``: the filter magnitude is ``max(A, A - A/8 + B/2)`` of the larger
   and smaller components in place of ``|I| + |Q|``. Its ripple over the
   carrier phase (0.970 to 1.008) is below the roll-off to the next bin at
-  the reset step (0.900), so a clean uplink is handed over in its own bin.
+  the reset step (0.900), so an uplink without data is handed over in its
+  own bin at nearly every carrier phase (the specification's "Known
+  losses" gives the exceptions, and the neighbouring bins that data can
+  make the search choose).
   ``|I| + |Q|`` ripples by 3 dB, and over 64 searches of an uplink on the
   centre of bin 1 it chose bin 1 in only 12.
 - ``acq_ctrl``: each bin's step is ``DOPPLER_START + b * DOPPLER_STEP``

@@ -13,10 +13,11 @@ on one layout.
 
 ![Layout of Release 3.0 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
 
-**Status: Release 3.0, commit 2b1e1ef (run 8).** The search hands a
-clean uplink over in its own bin, tracking no longer locks half a cycle a
-segment off, and Doppler registers written during a search apply to the
-bins that follow, with CARRIER_FREQ at the step of the best bin. The block
+**Status: Release 3.0, commit 2b1e1ef (run 8).** The search hands an
+uplink without data over in its own bin at nearly every carrier phase,
+tracking reports lock away from the uplink's step only rarely, and Doppler
+registers written during a search apply to the bins that follow, with
+CARRIER_FREQ at the step of the best bin. The block
 is laid out again from `rtl/`, which now holds Release 2.1's ENABLE stop.
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` on run 8's build at
 that commit ended in `SIGNOFF PASS tcr_enable_eco: 32 passed; not
@@ -59,18 +60,26 @@ one grade hold at both.
 
 ## What changed since Release 2.1
 
-- A clean uplink is handed over in its own Doppler bin whatever its
-  carrier phase. Each filter's magnitude is `max(A, A - A/8 + B/2)` of the
-  larger and smaller of `|I|` and `|Q|` in place of `|I| + |Q|`, whose
-  3 dB ripple over the carrier phase exceeded the 0.9 dB roll-off between
-  neighbouring bins at the reset step
-  ([doc/specification.rst](doc/specification.rst), "Correlation and sums",
-  "Known losses"). The magnitude takes two registers, so SEARCH_CYCLES is
-  P + 17 cycles longer than the sweeps.
-- A hand-over more than 128 units off no longer locks half a cycle a
+- Each filter's magnitude is `max(A, A - A/8 + B/2)` of the larger and
+  smaller of `|I|` and `|Q|` in place of `|I| + |Q|`, whose 3 dB ripple
+  over the carrier phase exceeded the 0.9 dB roll-off between neighbouring
+  bins at the reset step ([doc/specification.rst](doc/specification.rst),
+  "Correlation and sums", "Known losses"). The magnitude takes two
+  registers, so SEARCH_CYCLES is P + 17 cycles longer than the sweeps. An
+  uplink without data is now handed over in its own Doppler bin at nearly
+  every carrier phase (1,998 of 2,000 in the reference model, the other
+  two with a bin within 5 units of step 0). With data, a transition costs
+  the own bin a whole segment but a neighbour only part of it, so the
+  search can still choose a neighbouring bin, in about half of the
+  searches with 64-chip symbols, a tenth at 256 chips and up to 3% at
+  1,023.
+- A hand-over more than half a bin off seldom locks half a cycle a
   segment away with both flags set. CARRIER_LOCK needs at least half of
-  the strong segments coherent, so such a loop loses lock and the search
-  runs again ("Loops", "Lock detectors").
+  the strong segments coherent, so such a loop nearly always loses lock
+  and the search runs again, unless it is pulled in onto the uplink's
+  step ("Loops", "Lock detectors", "Bounds"). A hand-over one bin off at
+  the reset step ended in a loss in 47% of the unit test's runs and was
+  pulled in and locked in 52%.
 - Each bin's step is `DOPPLER_START + b * DOPPLER_STEP` from the registers
   as the bin starts, and the hand-over carries the step with which the best
   bin was swept, also after a write during the search ("Peak and
@@ -78,8 +87,8 @@ one grade hold at both.
 - The tracking bounds are restated from the unit test's corner runs: both
   flags within PULLIN_EPOCHS + 4 periods of a hand-over or else a loss of
   lock within PULLIN_EPOCHS + LOSS_EPOCHS + 1, CARRIER_FREQ within 16 units
-  of the uplink's step in lock, and a row for hand-overs more than 128
-  units off ("Bounds").
+  of the uplink's step in lock, and a row for hand-overs more than half a
+  bin off ("Bounds").
 - The interface document gives the WSTRB-0 responses, what the register
   latency counts, the edge that orders a read and a write, when SEARCHES
   counts, which samples still make beats after an ENABLE clear, the cycle
@@ -104,8 +113,11 @@ one grade hold at both.
 
 Closed since Release 2.1:
 
-- The search hands a clean uplink over in a neighbouring bin.
-- Tracking locks falsely half a cycle a segment off with both flags set.
+- The search's magnitude favours a neighbouring bin at some carrier
+  phases of an uplink without data.
+- Tracking locks falsely half a cycle a segment off with both flags set
+  after nearly every hand-over more than 128 units off (now rare, see
+  Open).
 - DOPPLER_START and DOPPLER_STEP written during a search are not used as
   specified, and CARRIER_FREQ names a step that no bin swept.
 - The gaps in the interface document and the tracking bounds that did not
@@ -127,7 +139,16 @@ Open:
   bounds), two of 200 random uplinks dropped a lock flag where Release
   2.1's tracking held it, since two transitions in a segment can make it
   incoherent.
-- A few hand-overs between 128 and about 175 units off are pulled in onto
+- After 10 of 5,430 hand-overs more than half a bin off in the tracking
+  unit test, lock was reported 164 to 257 units from the uplink's step,
+  for 1 to 6.7 code periods, and lock was lost only 7.4 to 9.2 periods
+  after the hand-over or not before the next one. Nine of the ten had
+  symbols of 127 chips or fewer. Not bounded ("Bounds").
+- Without data, the own bin's lead over a neighbour falls to about 0 dB
+  at some carrier phases through the 3-bit samples and the mixer's
+  rounding, and a neighbour within 4 units of step 0 took 71 of 400
+  searches in the model ("Known losses").
+- Some hand-overs between 128 and 207 units off are pulled in onto
   the uplink's own step. That is harmless, but the tracking unit test's
   check that no lock is reported fails on them and stays in.
 - Setup slack at 150 MHz is +0.056 ns (Release 2.1: +0.203 ns) on the
