@@ -62,11 +62,12 @@ module trk (
     localparam TASK_CODE_STEP    = 4'd7;
     localparam TASK_LOCK_START   = 4'd8;
     localparam TASK_LOCK_WAIT    = 4'd9;
-    localparam TASK_HALF_START   = 4'd10;
-    localparam TASK_HALF_WAIT    = 4'd11;
-    localparam TASK_FIRST_WAIT   = 4'd12;
-    localparam TASK_HALF_SCALE   = 4'd13;
-    localparam TASK_HALF_COUNT   = 4'd14;
+    localparam TASK_LAST_START   = 4'd10;
+    localparam TASK_LAST_WAIT    = 4'd11;
+    localparam TASK_QUARTER_WAIT = 4'd12;
+    localparam TASK_DOUBLE_START = 4'd13;
+    localparam TASK_COHERENT     = 4'd14;
+    localparam TASK_DOUBLE_WAIT  = 4'd15;
 
     // control state
     reg        running;
@@ -87,7 +88,7 @@ module trk (
     reg  [10:0]        position;
     reg  [10:0]        position_last;
     reg                segment_end;
-    reg                half_end;
+    reg                quarter_end;
     reg                epoch_end;
     reg                chip_edge;
     reg                start_now;
@@ -106,12 +107,29 @@ module trk (
     reg  signed [15:0] split_sum_i;
     reg  signed [15:0] split_sum_q;
 
-    // prompt sum over the first half of the segment, then over the second
-    reg  signed [15:0] half_sum_i;
-    reg  signed [15:0] half_sum_q;
-    reg                half_request;
-    reg                first_valid;
-    reg  [19:0]        half_magnitude;
+    // prompt sum over each quarter of the segment, the prompt sum at the
+    // last quarter boundary, and the quarters' magnitudes and doubled angles
+    reg  signed [15:0] quarter_sum_i;
+    reg  signed [15:0] quarter_sum_q;
+    reg  signed [15:0] quarter_base_i;
+    reg  signed [15:0] quarter_base_q;
+    reg                quarter_request;
+    reg                quarter_first;
+    reg  [1:0]         quarter_count;
+    reg                quarters_valid;
+    reg  [15:0]        quarter_magnitude_sum;
+    reg  [19:0]        double_multiplicand;
+    reg  [4:0]         double_cosine_bits;
+    reg  [4:0]         double_sine_bits;
+    reg                double_cosine_negative;
+    reg                double_sine_negative;
+    reg  [5:0]         double_bit;
+    reg  [10:0]        double_low_i;
+    reg  [10:0]        double_low_q;
+    reg  [10:0]        double_high_i;
+    reg  [10:0]        double_high_q;
+    reg                double_carry_i;
+    reg                double_carry_q;
     reg  [15:0]        whole_magnitude;
     reg                segment_strong;
 
@@ -123,6 +141,7 @@ module trk (
     reg  [4:0]         strong_count;
     reg  [4:0]         good_count;
     reg  [4:0]         coherent_count;
+    reg  [4:0]         clean_count;
     reg                sums_restart;
     reg                segment_first;
     reg  signed [15:0] code_discriminator;
@@ -141,6 +160,7 @@ module trk (
     reg                phase_carry;
     reg  [15:0]        phase_high_step;
     reg  [31:0]        nco_freq;
+    reg  [16:0]        freq_low_sum;
     reg  [10:0]        code_phase;
     reg  signed [15:0] code_error;
     reg  signed [31:0] gain_value;
@@ -213,13 +233,25 @@ module trk (
     wire               ratio_ok;
     wire               carrier_ok;
     wire               loss_reached;
-    wire [19:0]        whole_scaled;
     wire               coherent;
+    wire               clean;
+    wire               ratio_high;
+    wire               double_load;
+    wire               double_busy;
+    wire [5:0]         double_angle;
+    wire signed [5:0]  double_cosine;
+    wire signed [5:0]  double_sine;
+    wire [21:0]        double_addend_i;
+    wire [21:0]        double_addend_q;
+    wire [11:0]        double_low_sum_i;
+    wire [11:0]        double_low_sum_q;
     // The low bits of these values are dropped on purpose.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [13:0] rotation_rounded;
     wire signed [12:0] average_difference;
     wire [16:0]        phase_high_sum;
+    wire signed [21:0] double_sum_i;
+    wire signed [21:0] double_sum_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign fll_shift              = cfg_loop[3:0];
@@ -301,14 +333,14 @@ module trk (
         if (!rst_n) begin
             position_last <= 11'd0;
             segment_end   <= 1'b0;
-            half_end      <= 1'b0;
+            quarter_end   <= 1'b0;
             epoch_end     <= 1'b0;
             chip_edge     <= 1'b0;
             start_now     <= 1'b0;
         end else if (stage[0]) begin
             position_last <= position;
             segment_end   <= running & (position[10:7] != position_last[10:7]);
-            half_end      <= running & (position[10:7] == position_last[10:7]) & position[6] & ~position_last[6];
+            quarter_end   <= running & (position[10:7] == position_last[10:7]) & (position[6:5] != position_last[6:5]);
             epoch_end     <= epoch_end_now;
             chip_edge     <= (position[10:1] != position_last[10:1]);
             start_now     <= start_known & ~running & (position == {start_segment, 7'd0});
@@ -407,20 +439,24 @@ module trk (
         end
     end
 
-    // Keep the prompt sum of the segment's first half (samples with t mod 128
-    // below 64), taken as the first sample of the second half comes, and at
-    // the dump replace it by the sum of the second half. Samples come at
-    // least 8 cycles apart, so the sums hold every earlier sample by then.
+    // Take the prompt sum of each quarter of the segment (t mod 128 from 0,
+    // 32, 64 and 96 on) as the first sample of the next quarter comes, or at
+    // the dump for the last quarter. Samples come at least 8 cycles apart,
+    // so the sums hold every earlier sample by then.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            half_sum_i <= 16'sd0;
-            half_sum_q <= 16'sd0;
-        end else if (stage[1] & half_end) begin
-            half_sum_i <= prompt_sum_i;
-            half_sum_q <= prompt_sum_q;
-        end else if (dump) begin
-            half_sum_i <= prompt_sum_i - half_sum_i;
-            half_sum_q <= prompt_sum_q - half_sum_q;
+            quarter_sum_i  <= 16'sd0;
+            quarter_sum_q  <= 16'sd0;
+            quarter_base_i <= 16'sd0;
+            quarter_base_q <= 16'sd0;
+        end else if (~running) begin
+            quarter_base_i <= 16'sd0;
+            quarter_base_q <= 16'sd0;
+        end else if ((stage[1] & quarter_end) | dump) begin
+            quarter_sum_i  <= prompt_sum_i - quarter_base_i;
+            quarter_sum_q  <= prompt_sum_q - quarter_base_q;
+            quarter_base_i <= dump ? 16'sd0 : prompt_sum_i;
+            quarter_base_q <= dump ? 16'sd0 : prompt_sum_q;
         end
     end
 
@@ -534,10 +570,11 @@ module trk (
     assign prompt_epoch = sample_epoch;
     assign symbol_reset = sample_reset;
 
-    // Vectoring engine, in turn: the magnitude of the first half's prompt
-    // in the middle of each segment; then, after the segment, the prompt
-    // angle and magnitude, the code discriminator over the prompt magnitude
-    // and the magnitude of the second half's prompt; and the magnitude sum
+    // Vectoring engine, in turn: the magnitude and angle of the prompt of
+    // each of the segment's first three quarters, as each ends; then, after
+    // the segment, the prompt angle and magnitude, the code discriminator
+    // over the prompt magnitude, the last quarter's prompt and the sum of
+    // the quarters turned to their doubled angles; and the magnitude sum
     // over the input level each code period.
     always @(*) begin
         cordic_start  = 1'b0;
@@ -549,11 +586,16 @@ module trk (
             cordic_linear = 1'b0;
             cordic_x      = prompt_sum_i >>> 2;
             cordic_y      = prompt_sum_q >>> 2;
-        end else if (((task_state == TASK_IDLE) & half_request) | (task_state == TASK_HALF_START)) begin
-            cordic_start  = (task_state == TASK_IDLE) | first_valid;
+        end else if (((task_state == TASK_IDLE) & quarter_request) | (task_state == TASK_LAST_START)) begin
+            cordic_start  = (task_state == TASK_IDLE) | quarters_valid;
             cordic_linear = 1'b0;
-            cordic_x      = half_sum_i >>> 2;
-            cordic_y      = half_sum_q >>> 2;
+            cordic_x      = quarter_sum_i >>> 2;
+            cordic_y      = quarter_sum_q >>> 2;
+        end else if (task_state == TASK_DOUBLE_START) begin
+            cordic_start  = ~double_busy;
+            cordic_linear = 1'b0;
+            cordic_x      = {double_sum_i[21], double_sum_i[21:7]};
+            cordic_y      = {double_sum_q[21], double_sum_q[21:7]};
         end else if (task_state == TASK_CODE_START) begin
             cordic_start = prompt_strong & (cordic_magnitude[15:1] != 15'd0);
         end else if (task_state == TASK_LOCK_START) begin
@@ -681,24 +723,102 @@ module trk (
 
     // lock detectors
     assign ratio_ok     = (cordic_z > $signed({4'd0, cfg_lock_threshold, 4'd0})) & (level_epoch != 14'd0);
-    assign carrier_ok   = ({good_count, 2'b00} >= {1'b0, strong_count, 1'b0} + {2'b00, strong_count}) & ({coherent_count, 1'b0} >= {1'b0, strong_count}) & (strong_count != 5'd0);
+    assign ratio_high   = (cordic_z > 16'sd2048);
+    assign carrier_ok   = ({good_count, 2'b00} >= {1'b0, strong_count, 1'b0} + {2'b00, strong_count}) & ({(ratio_high ? clean_count : coherent_count), 1'b0} >= {1'b0, strong_count}) & (strong_count != 5'd0);
     assign loss_reached = ({1'b0, loss_count} + 9'd1 >= {1'b0, cfg_loss_epochs});
 
-    // A segment is coherent when its prompt magnitude is at least 7/8 of the
-    // sum of its halves' magnitudes. A residual carrier of half a cycle a
-    // segment, where the folded discriminators read no error, turns the
-    // second half a quarter cycle from the first and gives 0.71. A data
-    // transition in a strong segment leaves both halves with one sign, and
-    // gives 1.
-    // The sum of the halves and its scaling by 7 take a cycle each, ahead of
-    // the compare, because the three adds do not fit in one cycle.
-    assign whole_scaled = {1'b0, whole_magnitude, 3'b000};
-    assign coherent     = first_valid & (whole_scaled >= half_magnitude);
+    // A segment is coherent when its four quarter prompts, each turned to
+    // twice its angle and weighted by its magnitude, add up to at least 0.49
+    // of the sum of their magnitudes, and its prompt magnitude exceeds half
+    // of that sum. Doubling the angle takes out the sign of the data, so a
+    // data transition at a quarter boundary leaves the first ratio at 1. A
+    // residual carrier of r cycles a segment turns each quarter by r/4
+    // cycle, which the doubled angles spread over r cycles: the first ratio
+    // is 0 at half a cycle and at a whole cycle a segment, where the folded
+    // discriminators read no error, and 0.44 at a third. The second ratio
+    // is at most 1/2 at two cycles a segment, where the doubled angles
+    // repeat.
+    // The doubled-angle sum is taken by the engine (gain 3.29) at 1/8 of
+    // its size, so its magnitude is 0.41 times the sum's, and the first
+    // compare is made at a ratio of 1 / (5 x 0.41) = 0.49.
+    assign coherent = quarters_valid & ({cordic_magnitude, 2'b00} + {2'b00, cordic_magnitude} >= {2'b00, quarter_magnitude_sum}) & ({whole_magnitude, 1'b0} > {1'b0, quarter_magnitude_sum});
+
+    // Above a ratio r of 128 noise lowers the doubled-angle ratio little, so
+    // the lock then counts the segments that reach 0.69 (3.5 x 0.41 = 1.44),
+    // which a residual of a quarter cycle a segment already misses.
+    assign clean = coherent & ({1'b0, cordic_magnitude, 1'b0} + {2'b00, cordic_magnitude} + {3'b000, cordic_magnitude[15:1]} >= {2'b00, quarter_magnitude_sum});
+
+    // Turn each quarter's magnitude to twice its angle: read the table's
+    // 16 cos and 16 sin (0 to 16 in size) a cycle after the load, then add
+    // the magnitude shifted by each bit, one bit a cycle from the lowest.
+    sine_table u_double_table (
+        .phase  (double_angle),
+        .cosine (double_cosine),
+        .sine   (double_sine)
+    );
+
+    assign double_load = cordic_done & ((task_state == TASK_QUARTER_WAIT) | (task_state == TASK_LAST_WAIT));
+    assign double_angle = cordic_z[14:9] + {5'd0, cordic_z[8]};
+    assign double_busy  = (double_bit != 6'd0);
+
+    // Add or subtract the shifted magnitude in two 11-bit halves, the upper
+    // half taking the lower half's carry a cycle later, because a 22-bit
+    // add does not fit in one cycle. The sixth cycle adds only the carry.
+    assign double_addend_i  = double_cosine_bits[0] ? ({2'b00, double_multiplicand} ^ {22{double_cosine_negative}}) : 22'd0;
+    assign double_addend_q  = double_sine_bits[0] ? ({2'b00, double_multiplicand} ^ {22{double_sine_negative}}) : 22'd0;
+    assign double_low_sum_i = {1'b0, double_low_i} + {1'b0, double_addend_i[10:0]} + {11'd0, double_cosine_bits[0] & double_cosine_negative};
+    assign double_low_sum_q = {1'b0, double_low_q} + {1'b0, double_addend_q[10:0]} + {11'd0, double_sine_bits[0] & double_sine_negative};
+    assign double_sum_i     = {double_high_i, double_low_i};
+    assign double_sum_q     = {double_high_q, double_low_q};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            double_multiplicand    <= 20'd0;
+            double_cosine_bits     <= 5'd0;
+            double_sine_bits       <= 5'd0;
+            double_cosine_negative <= 1'b0;
+            double_sine_negative   <= 1'b0;
+            double_bit             <= 6'd0;
+            double_low_i           <= 11'd0;
+            double_low_q           <= 11'd0;
+            double_high_i          <= 11'd0;
+            double_high_q          <= 11'd0;
+            double_carry_i         <= 1'b0;
+            double_carry_q         <= 1'b0;
+        end else if (double_load) begin
+            double_multiplicand    <= {4'd0, cordic_magnitude};
+            double_cosine_bits     <= double_cosine[5] ? 5'd0 - double_cosine[4:0] : double_cosine[4:0];
+            double_sine_bits       <= double_sine[5] ? 5'd0 - double_sine[4:0] : double_sine[4:0];
+            double_cosine_negative <= double_cosine[5];
+            double_sine_negative   <= double_sine[5];
+            double_carry_i         <= 1'b0;
+            double_carry_q         <= 1'b0;
+            double_bit             <= 6'd1;
+            if (quarter_first) begin
+                double_low_i  <= 11'd0;
+                double_low_q  <= 11'd0;
+                double_high_i <= 11'd0;
+                double_high_q <= 11'd0;
+            end
+        end else if (double_bit != 6'd0) begin
+            double_low_i        <= double_low_sum_i[10:0];
+            double_low_q        <= double_low_sum_q[10:0];
+            double_carry_i      <= double_low_sum_i[11];
+            double_carry_q      <= double_low_sum_q[11];
+            double_high_i       <= double_high_i + double_addend_i[21:11] + {10'd0, double_carry_i};
+            double_high_q       <= double_high_q + double_addend_q[21:11] + {10'd0, double_carry_q};
+            double_cosine_bits  <= {1'b0, double_cosine_bits[4:1]};
+            double_sine_bits    <= {1'b0, double_sine_bits[4:1]};
+            double_multiplicand <= {double_multiplicand[18:0], 1'b0};
+            double_bit          <= {double_bit[4:0], 1'b0};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             task_state        <= TASK_IDLE;
             nco_freq          <= 32'd0;
+            freq_low_sum      <= 17'd0;
             code_phase        <= 11'd0;
             code_error        <= 16'sd0;
             carrier_enable    <= 1'b0;
@@ -711,9 +831,12 @@ module trk (
             strong_count      <= 5'd0;
             good_count        <= 5'd0;
             coherent_count    <= 5'd0;
-            half_request      <= 1'b0;
-            first_valid       <= 1'b0;
-            half_magnitude    <= 20'd0;
+            clean_count       <= 5'd0;
+            quarter_request   <= 1'b0;
+            quarter_first     <= 1'b1;
+            quarter_count     <= 2'd0;
+            quarters_valid    <= 1'b0;
+            quarter_magnitude_sum <= 16'd0;
             whole_magnitude   <= 16'd0;
             segment_strong    <= 1'b0;
             loss_count        <= 8'd0;
@@ -727,16 +850,18 @@ module trk (
             code_error    <= 16'sd0;
             prompt_strong <= 1'b0;
             average_valid <= 1'b0;
-            half_request  <= 1'b0;
-            first_valid   <= 1'b0;
+            quarter_request <= 1'b0;
+            quarter_first <= 1'b1;
+            quarters_valid <= 1'b0;
             loss_count    <= 8'd0;
             carrier_lock  <= 1'b0;
             code_lock     <= 1'b0;
             trk_lost      <= 1'b0;
         end else if (stop) begin
             task_state   <= TASK_IDLE;
-            half_request <= 1'b0;
-            first_valid  <= 1'b0;
+            quarter_request <= 1'b0;
+            quarter_first <= 1'b1;
+            quarters_valid <= 1'b0;
             carrier_lock <= 1'b0;
             code_lock    <= 1'b0;
             trk_lost     <= 1'b0;
@@ -745,16 +870,18 @@ module trk (
                 TASK_IDLE: begin
                     if (dump)
                         task_state <= TASK_CARRIER_WAIT;
-                    else if (half_request)
-                        task_state <= TASK_FIRST_WAIT;
+                    else if (quarter_request)
+                        task_state <= TASK_QUARTER_WAIT;
                 end
 
-                // magnitude of the first half
-                TASK_FIRST_WAIT: begin
+                // magnitude and angle of one of the first three quarters
+                TASK_QUARTER_WAIT: begin
                     if (cordic_done) begin
-                        half_magnitude  <= {4'd0, cordic_magnitude};
-                        first_valid     <= 1'b1;
-                        half_request    <= 1'b0;
+                        quarter_magnitude_sum <= (quarter_first ? 16'd0 : quarter_magnitude_sum) + cordic_magnitude;
+                        quarter_count   <= (quarter_first ? 2'd0 : quarter_count) + 2'd1;
+                        quarters_valid  <= (quarter_first ? 2'd0 : quarter_count) == 2'd2;
+                        quarter_first   <= 1'b0;
+                        quarter_request <= 1'b0;
                         task_state      <= TASK_IDLE;
                     end
                 end
@@ -778,8 +905,13 @@ module trk (
                 end
 
                 TASK_FREQUENCY: begin
+                    // Add the lower half of the step a cycle ahead, from
+                    // the gain's last shift, because the 32-bit add does
+                    // not fit in one cycle.
+                    if (gain_count == 5'd1)
+                        freq_low_sum <= {1'b0, nco_freq[15:0]} + {1'b0, gain_value[16:1]};
                     if (gain_ready & carrier_enable)
-                        nco_freq <= nco_freq + gain_value;
+                        nco_freq <= {nco_freq[31:16] + gain_value[31:16] + {15'd0, freq_low_sum[16]}, freq_low_sum[15:0]};
                     if (gain_ready)
                         task_state <= TASK_PHASE;
                 end
@@ -794,7 +926,7 @@ module trk (
                     if (cordic_start)
                         task_state <= TASK_CODE_WAIT;
                     else
-                        task_state <= TASK_HALF_START;
+                        task_state <= TASK_LAST_START;
                 end
 
                 TASK_CODE_WAIT: begin
@@ -824,34 +956,46 @@ module trk (
                         code_error <= code_error_next[15:0];
                     end
                     if (slip_allowed)
-                        task_state <= TASK_HALF_START;
+                        task_state <= TASK_LAST_START;
                 end
 
-                // magnitude of the second half, then the carrier lock count
-                TASK_HALF_START: begin
+                // the last quarter, the doubled-angle sum, then the carrier
+                // lock count
+                TASK_LAST_START: begin
                     if (cordic_start) begin
-                        task_state <= TASK_HALF_WAIT;
+                        task_state <= TASK_LAST_WAIT;
                     end else begin
                         coherent_count <= segment_first ? 5'd0 : coherent_count;
+                        clean_count    <= segment_first ? 5'd0 : clean_count;
+                        quarter_first  <= 1'b1;
                         task_state     <= TASK_LOCK_START;
                     end
                 end
 
-                TASK_HALF_WAIT: begin
+                TASK_LAST_WAIT: begin
                     if (cordic_done) begin
-                        half_magnitude <= half_magnitude + {4'd0, cordic_magnitude};
-                        task_state     <= TASK_HALF_SCALE;
+                        quarter_magnitude_sum <= quarter_magnitude_sum + cordic_magnitude;
+                        task_state            <= TASK_DOUBLE_START;
                     end
                 end
 
-                TASK_HALF_SCALE: begin
-                    half_magnitude <= {half_magnitude[16:0], 3'b000} - half_magnitude;
-                    task_state     <= TASK_HALF_COUNT;
+                // wait for the last quarter's turn to end
+                TASK_DOUBLE_START: begin
+                    if (cordic_start)
+                        task_state <= TASK_DOUBLE_WAIT;
                 end
 
-                TASK_HALF_COUNT: begin
+                // the engine holds the sum's magnitude for the compare
+                TASK_DOUBLE_WAIT: begin
+                    if (cordic_done)
+                        task_state <= TASK_COHERENT;
+                end
+
+                TASK_COHERENT: begin
                     coherent_count <= (segment_first ? 5'd0 : coherent_count) + {4'd0, segment_strong & coherent};
-                    first_valid    <= 1'b0;
+                    clean_count    <= (segment_first ? 5'd0 : clean_count) + {4'd0, segment_strong & clean};
+                    quarters_valid <= 1'b0;
+                    quarter_first  <= 1'b1;
                     task_state     <= TASK_LOCK_START;
                 end
 
@@ -881,12 +1025,10 @@ module trk (
                     task_state <= TASK_IDLE;
                 end
             endcase
-            if (stage[1] & half_end) begin
-                half_request <= 1'b1;
-                first_valid  <= 1'b0;
-            end
+            if (stage[1] & quarter_end)
+                quarter_request <= 1'b1;
             if (dump)
-                half_request <= 1'b0;
+                quarter_request <= 1'b0;
             if (~track_enable) begin
                 carrier_lock <= 1'b0;
                 code_lock    <= 1'b0;
