@@ -60,6 +60,12 @@ SCENARIOS = [
      {"offbin": True, "handovers": [(2, 0, 212), (10, 0, -188)]}),
     ("off_250", 3, 2011, -63.0, 3 << 29, 30, 0, 1023, 17, 5150, 18, 0,
      {"offbin": True, "handovers": [(2, 1, 187), (10, 0, -313)]}),
+
+    # hand-overs a quarter cycle and nearly a whole cycle a segment below, short symbols
+    ("off_128_short", 3, 1147, -762.0, 381405007, 24, 0, 64, 32011, 1, 18, 0,
+     {"offbin": True, "handovers": [(2.213, 0, -890), (10.133, 0, -890)]}),
+    ("off_472_short", 0, 346, 538.0, 3435058134, 53, 0, 65, 15435, 1, 18, 0,
+     {"offbin": True, "handovers": [(2.32, 0, 66)]}),
 ]
 
 
@@ -80,20 +86,20 @@ def random_scenarios(count, seed):
     return scenarios
 
 
-def uplink_draw(generator, amplitudes, noises, shortest):
+def uplink_draw(generator, amplitudes, noises, lengths):
     return (int(generator.integers(0, 4)), int(generator.integers(0, BLOCK)),
             round(float(generator.uniform(-1000.0, 1000.0)), 4), int(generator.integers(0, 2**32)),
             int(generator.integers(amplitudes[0], amplitudes[1] + 1)),
-            int(generator.integers(noises[0], noises[1] + 1)), int(generator.integers(shortest, 1024)),
+            int(generator.integers(noises[0], noises[1] + 1)), int(generator.integers(lengths[0], lengths[1] + 1)),
             int(generator.integers(1, 2**16)), int(generator.integers(1, 2**32)))
 
 
-def corner_scenarios(count, seed, amplitudes, noises, drift):
+def corner_scenarios(count, seed, amplitudes, noises, lengths, drift):
     generator = np.random.default_rng(seed)
     scenarios = []
     for number in range(count):
         code, phi0, units, phase0, amplitude, noise, chips, data_seed, noise_seed = \
-            uplink_draw(generator, amplitudes, noises, 64)
+            uplink_draw(generator, amplitudes, noises, lengths)
         rate = drift * float(generator.choice([-1.0, 1.0]))
         period = int(generator.integers(8, 17))
 
@@ -122,12 +128,12 @@ def corner_scenarios(count, seed, amplitudes, noises, drift):
     return scenarios
 
 
-def offbin_scenarios(count, seed, amplitudes, noises, offsets):
+def offbin_scenarios(count, seed, amplitudes, noises, lengths, offsets):
     generator = np.random.default_rng(seed)
     scenarios = []
     for number in range(count):
         code, phi0, units, phase0, amplitude, noise, chips, data_seed, noise_seed = \
-            uplink_draw(generator, amplitudes, noises, 64)
+            uplink_draw(generator, amplitudes, noises, lengths)
         handovers = []
         for index in range(3):
             offset = float(generator.uniform(offsets[0], offsets[1])) * float(generator.choice([-1.0, 1.0]))
@@ -159,10 +165,14 @@ def build(verbose):
 
 def write_codes(path):
     words = tcr_model.store_words(tcr_model.gold_codes())
-    with open(path, "w") as handle:
+
+    # Write through a rename, because runs side by side read this file.
+    partial = f"{path}.{os.getpid()}"
+    with open(partial, "w") as handle:
         handle.write("// tests/unit/trk/run_trk.py\n")
         for word in words:
             handle.write(f"{word:016x}\n")
+    os.replace(partial, path)
 
 
 def make_samples(scenario, path):
@@ -230,6 +240,137 @@ def polarity_errors(agreement):
     return int(wrong.sum()), inverted
 
 
+def lock_spans(states, start, end):
+    """Samples from [start, end) at which both flags are set in track, each with the sample that clears one."""
+    spans = []
+    locked = None
+    for k, state, carrier, code in states:
+        if not start <= k < end:
+            continue
+        both = state == 2 and carrier and code
+        if both and locked is None:
+            locked = k
+        elif not both and locked is not None:
+            spans.append((locked, k))
+            locked = None
+    if locked is not None:
+        spans.append((locked, end))
+    return spans
+
+
+def frequency_at(frequencies, k):
+    before = [value for sample, value in frequencies if sample <= k]
+    return before[-1] if before else 0
+
+
+def symbol_kind(agreement):
+    errors, _ = polarity_errors(agreement)
+    if len(agreement) < 4:
+        return f"{len(agreement)} symbols to compare"
+    if errors > len(agreement) // 4:
+        return f"symbols off the data, {errors} of {len(agreement)} wrong"
+    return f"symbols following the data, {errors} of {len(agreement)} wrong"
+
+
+def check_offbin(scenario, signal, events, data, start, end, handed_phase, corrupt, stats, failures):
+    units, periods, extra = scenario[3], scenario[10], scenario[12]
+    last = end >= periods * BLOCK
+    end = min(end, periods * BLOCK)
+    states = [(k, state, carrier, code) for k, state, carrier, code, _ in events["STATE"]]
+    frequencies = [(k, value) for k, value in events["FREQ"]]
+    changes = [(k, phase) for k, phase in events["CODE"] if start <= k < end]
+    made = [tuple(item) for item in events["MADE"]]
+    losses = [item[0] for item in events["LOST"] if start <= item[0] < end]
+    allowed = extra.get("errors", 0)
+    expected_units = units + (3 * FREQUENCY_UNITS if corrupt else 0)
+    spans = lock_spans(states, start, end)
+    deadline = start + FALSE_LOSS_EPOCHS * BLOCK
+    lost_at = losses[0] if losses else None
+
+    # every lock away from the uplink's step fails
+    away = [(lock, release) for lock, release in spans if abs(frequency_at(frequencies, lock) - units) > FREQUENCY_UNITS]
+    if away:
+        lock, release = away[0]
+        offset = frequency_at(frequencies, lock) - units
+        held = [value - units for k, value in frequencies if away[0][0] < k < away[-1][1]]
+        farthest = max([offset] + held, key=abs)
+        kind = symbol_kind(np.multiply(*symbol_signs(made, signal, data, lock, release)))
+        if lost_at is not None:
+            outcome = f"lost {(lost_at - start) / BLOCK:.2f} code periods after the hand-over"
+        else:
+            outcome = f"not lost before the {'end of the run' if last else 'next hand-over'}"
+        failures.append(f"lock away from the uplink's step: both flags set at sample {lock}, "
+                        f"{(lock - start) / BLOCK:.2f} code periods after the hand-over at sample {start}, "
+                        f"CARRIER_FREQ {offset:+.1f} units from the uplink's step (up to {farthest:+.1f}), "
+                        f"{kind}, both flags held {sum(b - a for a, b in away) / BLOCK:.2f} code periods in "
+                        f"{len(away)} lock{'s' if len(away) > 1 else ''}, {outcome}")
+
+    # a lock or a loss within the bound
+    first = spans[0][0] if spans else None
+    if first is None and lost_at is not None and lost_at <= deadline:
+        late = (lost_at - start) / BLOCK
+        stats["false_loss"].append(late)
+        print(f"  hand-over at sample {start} lost after {late:.2f} code periods, no lock")
+    elif first is None or first > deadline:
+        stats["undecided"] += 1
+        failures.append(f"no lock and no loss within {FALSE_LOSS_EPOCHS} code periods of the hand-over at "
+                        f"sample {start}")
+    if away:
+        stats["false"] += 1
+        return
+    if not spans:
+        return
+
+    # a lock pulled in onto the uplink's step
+    lock, release = spans[0]
+    stats["pulled"] += 1
+    stats["pulled_lock"].append((lock - start) / BLOCK)
+    before = [phase for k, phase in changes if k <= lock]
+    phase = before[-1] if before else handed_phase
+    truth = int(uplink.code_phase(signal, lock))
+    if cyclic_distance(phase, truth) > (1 if signal.drift else 0):
+        failures.append(f"code phase {phase} at the pulled-in lock at sample {lock}, uplink at {truth}")
+    moved = [k for k, _ in changes if lock < k < release]
+    if moved and not signal.drift:
+        failures.append(f"code phase moved at sample {moved[0]}, after the pulled-in lock")
+    print(f"  hand-over at sample {start} pulled in, lock {(lock - start) / BLOCK:.2f} code periods after it, "
+          f"CARRIER_FREQ {frequency_at(frequencies, lock) - units:+.1f} units from the uplink's step")
+
+    # both flags stay set while the uplink is there
+    if release < end:
+        stats["pulled_dropped"] += 1
+        failures.append(f"a lock flag dropped at sample {release} after the pulled-in lock at sample {lock}, "
+                        f"uplink present")
+    if lost_at is not None:
+        failures.append(f"lock lost at sample {lost_at} after the pulled-in lock at sample {lock}, uplink present")
+
+    # CARRIER_FREQ stays on the uplink's step
+    values = [frequency_at(frequencies, lock)] + [value for k, value in frequencies if lock < k < release]
+    farthest = max(abs(value - expected_units) for value in values)
+    stats["pulled_frequency"].append(farthest)
+    if farthest > FREQUENCY_UNITS:
+        stats["strayed"] += 1
+        failures.append(f"CARRIER_FREQ {farthest:.1f} units from the uplink's step while both flags were set, "
+                        f"after the pulled-in lock at sample {lock}")
+
+    # symbols against the data after settling, one polarity per lock
+    signs, bits = symbol_signs(made, signal, data, lock, release)
+    if len(signs) == 0:
+        print(f"  no symbols to check after the pulled-in lock at sample {lock}, CARRIER_FREQ within "
+              f"{farthest:.1f} units")
+        return
+    if corrupt:
+        bits[len(bits) // 2:] *= -1
+    errors, inverted = polarity_errors(signs * bits)
+    stats["pulled_symbols"] += len(signs)
+    stats["pulled_errors"] += errors
+    note = f", inverted from symbol {inverted + SETTLE_SYMBOLS + 1}" if inverted is not None else ""
+    print(f"  {len(signs)} symbols checked after the pulled-in lock at sample {lock}, {errors} errors{note}, "
+          f"CARRIER_FREQ within {farthest:.1f} units")
+    if errors > allowed or inverted is not None:
+        failures.append(f"{errors} symbol errors{note} after the pulled-in lock at sample {lock}, {allowed} allowed")
+
+
 def check(scenario, signal, events, corrupt, stats):
     name, _, _, units, _, _, _, chips, _, _, _, _, extra = scenario
     failures = [" ".join(str(part) for part in item) for item in events["FAIL"]]
@@ -250,28 +391,9 @@ def check(scenario, signal, events, corrupt, stats):
         locks = [k for k, state, carrier, code in states if start <= k < end and state == 2 and carrier and code]
         losses = [k for k in lost if start <= k < end]
 
-        # a hand-over outside the pull-in range: no lock, then loss within the bound
+        # a hand-over outside the pull-in range: a lock on the uplink's step, or a loss
         if extra.get("offbin"):
-            for lock in locks[:1]:
-                agreement = np.multiply(*symbol_signs(made, signal, data, lock, min(losses + [end])))
-                errors, _ = polarity_errors(agreement)
-                if len(agreement) < 4:
-                    kind = f"{len(agreement)} symbols to compare"
-                elif errors > len(agreement) // 4:
-                    kind = f"symbols off the data, {errors} of {len(agreement)} wrong"
-                else:
-                    kind = f"symbols following the data, {errors} of {len(agreement)} wrong"
-                offset = [value for k, value in frequencies if k <= lock][-1] - units
-                stats["pulled" if abs(offset) <= FREQUENCY_UNITS else "false"] += 1
-                failures.append(f"both flags set at sample {lock} after the hand-over at sample {start}, "
-                                f"CARRIER_FREQ {offset:+.1f} units from the uplink's step, {kind}")
-            if not losses or losses[0] > start + FALSE_LOSS_EPOCHS * BLOCK:
-                failures.append(f"no loss within {FALSE_LOSS_EPOCHS} code periods of the hand-over at sample {start}")
-            else:
-                late = (losses[0] - start) / BLOCK
-                stats["false_loss"].append(late)
-                print(f"  hand-over at sample {start} lost after {late:.2f} code periods, "
-                      f"{len(locks)} locks")
+            check_offbin(scenario, signal, events, data, start, end, handed_phase, corrupt, stats, failures)
             continue
 
         # lock within the bound after the hand-over
@@ -428,10 +550,16 @@ def summary(stats):
     if stats["loss"]:
         print(f"loss at most {worst('loss', '{:.2f}')} code periods after the uplink stopped "
               f"({len(stats['loss'])} stops)")
-    if stats["false_loss"] or stats["pulled"] or stats["false"]:
+    if stats["false_loss"] or stats["pulled"] or stats["false"] or stats["undecided"]:
         print(f"hand-overs off the pull-in range: {len(stats['false_loss'])} lost, at most "
               f"{worst('false_loss', '{:.2f}')} code periods after the hand-over, {stats['pulled']} locked "
-              f"on the uplink's step, {stats['false']} locked off it")
+              f"on the uplink's step, {stats['false']} locked off it, {stats['undecided']} neither locked nor "
+              f"lost in time")
+    if stats["pulled"]:
+        print(f"pulled-in locks: lock at most {worst('pulled_lock', '{:.2f}')} code periods after the hand-over, "
+              f"CARRIER_FREQ at most {worst('pulled_frequency', '{:.1f}')} units from the uplink's step "
+              f"({stats['strayed']} left it), {stats['pulled_errors']} symbol errors in {stats['pulled_symbols']}, "
+              f"a flag dropped in {stats['pulled_dropped']} locks")
     if stats["frequency"]:
         print(f"CARRIER_FREQ at most {worst('frequency', '{:.1f}')} units from the uplink's step after the lock")
     if stats["code"]:
@@ -453,8 +581,11 @@ def main():
                         help="run N uplinks with three hand-overs off the pull-in range each")
     parser.add_argument("--amplitude", type=int, nargs=2, default=[20, 60], metavar=("LOW", "HIGH"))
     parser.add_argument("--noise", type=int, nargs=2, default=[0, 24], metavar=("LOW", "HIGH"))
+    parser.add_argument("--chips", type=int, nargs=2, default=[64, 1023], metavar=("LOW", "HIGH"),
+                        help="symbol length range of the corner and off-range runs")
     parser.add_argument("--offset", type=float, nargs=2, default=[140.0, 250.0], metavar=("LOW", "HIGH"),
-                        help="Doppler error of an off-range hand-over in units of 2^-16 cycle per sample")
+                        help="Doppler error of an off-range hand-over in units of 2^-16 cycle per sample "
+                             "(up to 512)")
     parser.add_argument("--drift", type=float, default=0.0, metavar="RATE",
                         help="code drift of the corner runs in samples per code period, either sign")
     parser.add_argument("--seed", type=int, default=1)
@@ -463,6 +594,10 @@ def main():
                              "and off-range runs, by default)")
     parser.add_argument("--verbose", action="store_true")
     options = parser.parse_args()
+    if not 16 <= options.chips[0] <= options.chips[1] <= 1023:
+        parser.error("--chips needs 16 <= LOW <= HIGH <= 1023")
+    if not 0 <= options.offset[0] <= options.offset[1] <= 512:
+        parser.error("--offset needs 0 <= LOW <= HIGH <= 512")
 
     os.makedirs(BUILD, exist_ok=True)
     binary = build(options.verbose)
@@ -470,13 +605,16 @@ def main():
     if options.random:
         selected = random_scenarios(options.random, options.seed)
     elif options.corner:
-        selected = corner_scenarios(options.corner, options.seed, options.amplitude, options.noise, options.drift)
+        selected = corner_scenarios(options.corner, options.seed, options.amplitude, options.noise, options.chips,
+                                    options.drift)
     elif options.offbin:
-        selected = offbin_scenarios(options.offbin, options.seed, options.amplitude, options.noise, options.offset)
+        selected = offbin_scenarios(options.offbin, options.seed, options.amplitude, options.noise, options.chips,
+                                    options.offset)
     else:
         selected = [s for s in SCENARIOS if not options.names or s[0] in options.names]
     stats = {"lock": [], "loss": [], "false_loss": [], "frequency": [], "code": [], "symbols": 0, "errors": 0,
-             "dropped": 0, "pulled": 0, "false": 0}
+             "dropped": 0, "pulled": 0, "false": 0, "undecided": 0, "pulled_lock": [], "pulled_frequency": [],
+             "pulled_symbols": 0, "pulled_errors": 0, "pulled_dropped": 0, "strayed": 0}
     failed = 0
     for scenario in selected:
         extra = scenario[12]
