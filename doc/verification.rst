@@ -82,14 +82,17 @@ each of its searches in ``modeswitch`` gives the model's row exactly. Nor was
 it repeated for the scenarios of ``ownbin``, ``falselock`` and
 ``midwrite``, added later still. Each search of ``ownbin`` and
 ``midwrite`` gives the model's row exactly, and each hand-over of
-``falselock`` the model's phase.
+``falselock`` the model's phase. The samples of ``halfseg`` were
+compared when it was added, and they are equal.
 
 A scenario gives the code ``c`` (0 to 3), the code phase ``phi0``
 (0 to 2,045), the carrier step (32 bits, signed, in units of 2^-32 cycle
 per sample), the carrier phase ``phase0`` (32 bits), the amplitude ``A``
 (0 to 127), the noise scale ``N`` (0 to 255), the symbol length ``L``
 (16 to 1,023 chips), the data seed (16 bits, not 0) and the noise seed
-(32 bits, not 0).
+(32 bits, not 0). It can also give an edge offset ``E`` (0 to L - 1
+chips, 0 unless given) and choose alternating data in place of the data
+register.
 
 Sample ``k`` counts the samples offered to the block from the first one
 after the core leaves reset, and starts again at 0 after every core
@@ -101,9 +104,10 @@ reset. For each sample:
    j       = t >> 1                                chip, 0 to 1022
    ch      = +1 if bit j of code c is 0, else -1
 
-   u       = k + 2046 - phi0
+   u       = k + 2046 - phi0 + 2 E
    m       = floor(u / (2 L))                      data symbol
-   d       = +1 if s[0] is 0, else -1
+   d       = +1 if s[0] is 0, else -1           data register
+   d       = +1 if m is even, else -1           alternating data
 
    phase_k = (phase0 + k * step) mod 2^32
    a       = phase_k >> 22                         0 to 1023
@@ -123,7 +127,11 @@ The data register ``s`` is a 16-bit Fibonacci LFSR with taps 16, 14, 13
 and 11: the feedback is ``s[15] ^ s[13] ^ s[12] ^ s[10]`` and the next
 state is ``{s[14:0], feedback}``. It holds the data seed for ``m = 0`` and
 steps once each time ``m`` grows. Note that ``m`` is already above 0 at
-``k = 0`` when ``2046 - phi0`` reaches ``2L``.
+``k = 0`` when ``2046 - phi0 + 2E`` reaches ``2L``.
+
+The edge offset moves every symbol edge ``E`` chips earlier against the
+code. Alternating data does not use the data register, and its symbol
+``m = 0`` is +1.
 
 ``ci`` and ``si`` are computed in double precision with the C library's
 ``cos`` and ``sin``, with the argument formed as ``2.0 * pi * a / 1024.0``
@@ -159,7 +167,9 @@ acquisition that follows a register reset.
 decimal, ``c phi0 step phase0 A N L dataseed noiseseed bins dopp_start
 dopp_step dwell level_manual level_shift``. The last six are the search
 settings: DOPPLER_BINS, DOPPLER_START and DOPPLER_STEP of the mode set,
-and DWELL2, LEVEL_MANUAL and LEVEL_SHIFT of CONTROL.
+and DWELL2, LEVEL_MANUAL and LEVEL_SHIFT of CONTROL. A line can end with
+two more values, the edge offset ``E`` and 1 for alternating data (0 for
+the data register). Both are 0 when they are left out.
 
 ``bin_steps.txt`` gives, for a scenario whose search has a DOPPLER_START
 or DOPPLER_STEP write in it, the 16-bit NCO step of each bin, as
@@ -169,7 +179,9 @@ registers three cycles before it starts. The rows of such a scenario use
 these steps, and ``NAME_steps.hex`` holds them, one word a bin.
 
 ``NAME.hex`` holds one scenario as 32-bit words. Words 0 to 14 are the 15
-values of its line (two's complement where signed) and word 15 is spare.
+values of its line (two's complement where signed). Word 15 holds the
+edge offset in bits 15:0 and the alternating data flag in bit 16, so it
+is 0 for a line without them.
 From word 16 on come 48 rows of three words (phase, bin, peak), one for
 each block number ``b`` of 0 to 47, computed as the specification
 defines with the level shift in force from the first sample after reset.
@@ -200,14 +212,17 @@ lockp250      3     77     54, 0   137   1     dwell 1, level 4 then auto  ``rea
 lockm250      0     1234   54, 0   137   1     dwell 1, level 4 then auto  ``reacquire``
 mwstart       0     1234   50, 10  256   3     dwell 1, level 4 then auto  ``search``
 mwstep        3     321    50, 10  256   3     dwell 1, level 4 then auto  ``search``
+halfseg       3     841    54, 0   64    3     dwell 1, level 4 then auto  ``reacquire``
 ============  ====  =====  ======  ====  ====  ==========================  ===============
 
-Each uplink but those of ``falselock`` sits at the centre of one bin, so
-that the Doppler error handed to tracking is well under half a bin, and
-the tracking runs keep to the amplitude, noise and symbol length for which
-the specification gives its lock bounds. Every uplink but ``strong`` and
-those of ``falselock``, which have one bin, is found in bin 1 or 2, so
-that a bin read as 0 cannot pass. The automatic level shift is 4
+Each uplink but those of ``falselock`` sits at the centre of one bin.
+Except in ``halfseg``, whose search hands over a neighbouring bin, the
+Doppler error handed to tracking is then well under half a bin, and the
+tracking runs keep to the amplitude, noise and symbol length for which
+the specification gives its lock bounds. Every uplink but ``strong``,
+``halfseg`` and those of ``falselock`` is found in bin 1 or 2, so that a
+bin read as 0 cannot pass. ``strong`` and the ``lock`` scenarios have one
+bin, and the model puts block 1 of ``halfseg`` in bin 0. The automatic level shift is 4
 in ``workload`` and ``track`` and 1 in ``bankedge``, and ``track`` falls
 to 2 while its signal is removed, so both odd and even shifts are used.
 ``clean`` has no noise and no Doppler, so that its soft symbols can be
@@ -224,6 +239,16 @@ below, 250 above and 250 below a single bin at -897 (``lockp171`` is at
 -726). ``mwstart`` and ``mwstep`` take their bin steps from
 ``bin_steps.txt``: 0xFFAF, 0x00A6 and 0x04F3, and 0x00CA, 0x012E and
 0x0486, with the uplink at the step of bin 2.
+
+``halfseg`` has alternating data with an edge offset of 34 chips, which
+puts a symbol edge at chip 32 + 64m of the code period that begins in
+block 1, the centre of every 64-chip code segment. Since 16 symbols are
+one chip longer than a code period, the edges lie one chip later in each
+later code period. Its bins start at 0x0603 and are 512 units apart, with
+the uplink at 0x0803 in the centre of bin 1. Every segment of bin 1 then
+cancels in the search of block 1, while its neighbours, which turn a whole
+cycle over a segment, keep 2/pi of it, and the model hands the block over
+in bin 0.
 
 Checks in every run
 -------------------
@@ -262,8 +287,8 @@ Acquisition checks
 ~~~~~~~~~~~~~~~~~~
 
 THRESHOLD is set to half of the smallest peak in the scenario's first
-eight rows, except in ``ownbin``, ``falselock`` and ``midwrite``, which write
-0 so that every search hands over. While the testbench waits for a hand-over, STATE must read 1. After
+eight rows, except in ``ownbin``, ``falselock``, ``halfseg`` and ``midwrite``,
+which write 0 so that every search hands over. While the testbench waits for a hand-over, STATE must read 1. After
 it, ACQ_RESULT, ACQ_PEAK and ACQ_BLOCK must equal the row of block
 ACQ_BLOCK exactly, and the first hand-over after a reset must come from
 block 0 after one search unless the run expects otherwise. No field may
@@ -306,10 +331,11 @@ Runs
 ----
 
 Sign-off runs the twelve runs below. Three of them run parts in turn, and
-each part was a run of its own before and keeps its name in the log and
-in this document. ``reacquire`` ends with ``falselock``, ``resets`` runs
-``corereset`` and then ``axireset``, and ``search`` runs ``ownbin`` and
-then ``midwrite``. ``axireset`` starts from both resets, as at time 0.
+each part but ``halfseg`` was a run of its own before and keeps its name
+in the log and in this document. ``reacquire`` ends with ``falselock``
+and then ``halfseg``, ``resets`` runs ``corereset`` and then
+``axireset``, and ``search`` runs ``ownbin`` and then ``midwrite``.
+``axireset`` starts from both resets, as at time 0.
 Every other part starts from ``rst_n`` alone and uses the code store that
 the part before it wrote. The watchdog starts again with each part, and
 the first ``BENCH FAIL`` ends the run.
@@ -373,7 +399,7 @@ reacquire     hr     track,      Removes the signal (amplitude 0, noise goes on)
                      lockp171,   track. Lock must be lost within LOSS_EPOCHS + 2
                      lockm140,   code periods, with both flags clear and EPOCHS
                      lockp250,   kept, and two more searches must end without a
-                     lockm250    hand-over, while ACQ_RESULT, ACQ_PEAK and
+                     lockm250,   hand-over, while ACQ_RESULT, ACQ_PEAK and
                                  ACQ_BLOCK keep the values of the first one,
                                  read every 256 ``aclk`` cycles.
                                  CARRIER_FREQ must not move from the third to
@@ -400,6 +426,23 @@ reacquire     hr     track,      Removes the signal (amplitude 0, noise goes on)
                                  must follow the data, or its inverse. The marks of
                                  the track must count by one and follow the
                                  uplink's code epochs. The bound is derived below.
+                     halfseg     Last, the ``halfseg`` part after a core reset,
+                                 with three bins, THRESHOLD 0, TRACK and LOOP at
+                                 their reset values and ENABLE set in the middle of
+                                 block 0. The hand-over must come from block 1 with
+                                 the model's row and the step of its bin, 512 units
+                                 below the uplink. STATUS is then read every 32
+                                 ``aclk`` cycles, and CARRIER_FREQ whenever both
+                                 lock flags are read. Both flags may be read
+                                 together only with CARRIER_FREQ[31:16] within 16
+                                 units of the uplink's step. Without such a lock,
+                                 lock must be lost within PULLIN_EPOCHS +
+                                 LOSS_EPOCHS + 1 code periods of the hand-over,
+                                 with both flags clear in acquisition, the marks of
+                                 the track must count by one and follow the
+                                 uplink's code epochs, and the next search must
+                                 hand over the first block after the loss as the
+                                 model gives.
 resets        hr     track       Two parts. In ``corereset``, ``rst_n`` alone
                                  three times. In track, during a THRESHOLD
                                  write, which must still respond OKAY.
@@ -559,8 +602,8 @@ old or its new value, and no other word may change.
 Search parts
 ~~~~~~~~~~~~
 
-``ownbin``, ``falselock`` and ``midwrite`` compare a step in full before
-they fail. Every mismatch of the step prints a line that begins with
+``ownbin``, ``falselock``, ``halfseg`` and ``midwrite`` compare a step in
+full before they fail. Every mismatch of the step prints a line that begins with
 ``CHECK FAIL:``, and the run then stops with ``BENCH FAIL`` and the first
 of them. Each case but the first of ``ownbin`` starts from ``rst_n``
 alone, so that its scenario begins at sample 0 of block 0. The code store
@@ -575,7 +618,7 @@ NCO at the end of a segment at the earliest, so CARRIER_FREQ holds the
 step that the hand-over carried for at least 256 samples.
 
 ``falselock`` derives its bound on the loss of lock from the tracking
-section of the specification, whose table of bounds has no row for a
+section of the specification, whose last row of bounds covers a
 hand-over more than half a bin off. The correlators start at most 256
 samples after the hand-over, pull-in ends at the PULLIN_EPOCHS-th code
 period boundary after that, and after LOSS_EPOCHS whole periods in track
@@ -589,6 +632,14 @@ once a period, a STATUS read every 32 ``aclk`` cycles sees the flags of
 every period. As in the tracking checks, the symbols of a lock are
 checked from the ninth after the read of both flags, while the
 specification gives the eighth after both are set.
+
+``halfseg`` allows the same PULLIN_EPOCHS + LOSS_EPOCHS + 1 periods,
+which the last row of the specification's bounds gives for a hand-over
+more than half a bin off. It reads CARRIER_FREQ right after each STATUS
+read that shows both flags, a few ``aclk`` cycles later. After the loss,
+the next search must come from the first block that starts after it. The
+run bounds that block by the last STATUS read in track and the first in
+acquisition, with 8 samples of margin on each side.
 
 ``midwrite`` times each write from the sample port and from SEARCH_CYCLES.
 The search of block 0 starts as the block is complete, so bin ``b``
@@ -655,8 +706,7 @@ passed, since neither part takes 4 ms.
 Each sign-off fault, applied by hand to a copy of the project, fails its
 run. ``magnitude_sum_of_components.patch`` and
 ``bin_step_accumulated.patch`` fail ``search``, the second in its
-``midwrite`` part. ``lock_without_coherence.patch`` fails ``reacquire``
-in its ``falselock`` part, ``enable_stop_missing.patch`` fails ``stop``
+``midwrite`` part. ``lock_without_coherence.patch`` fails ``reacquire``, ``enable_stop_missing.patch`` fails ``stop``
 and ``state_idle_at_handover.patch`` fails ``state``.
 
 The ``state`` run came later. On the Release 1.0 RTL, which shows STATE
@@ -682,7 +732,7 @@ and the bench must fail on it at each grade.
 
 ``modeswitch`` is the longest run without parts at about 4.7 ms of
 simulated time, which is why the watchdog's default is 6 ms for each
-part. ``reacquire`` takes 6.4 ms in two parts. Every mark after a lock came
+part. ``reacquire`` takes 8.0 ms in three parts at 133 MHz. Every mark after a lock came
 10 cycles after the uplink's code epoch, in hr and in lr.
 
 The same build, run by hand with ``+seed`` of 2, 3 and 4, passed every
@@ -754,6 +804,27 @@ after the block gave ``BENCH FAIL: the write came in cycles 5000 to 5010
 of the search, bin 1 is cycles 10228 to 20456``, its search result being
 unchanged; and ``ownbin`` expecting one block too late after RESTART
 printed ``CHECK FAIL: ACQ_BLOCK 3, expected 4``.
+
+``halfseg`` came later still. In a hand build of the testbench on the RTL,
+``+test=reacquire`` passed at a ``+period_ns`` of 7.518 and of 6.666, and
+with ``+seed=2`` at 7.518. In each of these runs the search handed block
+1 over in bin 0 at phase 841 with the model's peak of 4,481, track began
+3,128 samples after the hand-over, and both lock flags were never read
+together. CARRIER_FREQ stayed 513 units below the uplink's step, lock was
+lost 5.54 code periods after the hand-over, and the next search handed
+block 10 over in bin 2 as the model gives. The run ended at 8.0 ms of
+simulated time at 133 MHz and 7.1 ms at 150 MHz. With the tracking RTL
+of Release 3.0 (commit 2b1e1ef) in place of the present one, the part
+failed at both periods with the same lines but for the time, at 133 MHz
+with these:
+
+.. code-block:: text
+
+   CHECK FAIL: both lock flags read 5199 samples after the hand-over with CARRIER_FREQ 0x0602eb50, -513 units from the uplink's step
+   CHECK FAIL: lock not lost within 7 code periods of the hand-over (PULLIN_EPOCHS 2 + LOSS_EPOCHS 4 + 1), STATUS 0x0000012f
+   BENCH FAIL: both lock flags read 5199 samples after the hand-over with CARRIER_FREQ 0x0602eb50, -513 units from the uplink's step, and 1 more above (at 7751235000 ps, sample 22274)
+
+The ``falselock`` part passed on that RTL.
 
 Mutants
 ~~~~~~~
@@ -943,6 +1014,10 @@ What is not covered
 - ``falselock`` is noise-free with symbols of 137 chips, and checks the
   bound on a loss of lock only for a lock that is never held. A hand-over
   from 128 to 140 units off is not tried.
+- ``halfseg`` is noise-free, at one carrier phase and one placement of the
+  symbol edges. The run accepts a lock pulled in onto the uplink's step
+  in place of the loss, and then checks the symbols of the lock, but no
+  run has shown such a lock.
 
 The ENABLE stop
 ---------------

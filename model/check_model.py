@@ -84,6 +84,17 @@ def main():
     check("data bits and epochs of a clean uplink", seen == wanted and 0 in bits and 1 in bits
           and epochs == [2146, 4192] and tcr_model.mark_counts(255, 3) == [255, 0, 1])
 
+    # Find the symbol edges of alternating data at the chips that the edge offset gives
+    scenario = uplink.Scenario("alternate", [3, 841, 0, 0, 54, 0, 64, 1, 1, 1, 0, 128, 1, 0, 4], edge=34,
+                               alternate=1)
+    k = np.arange(3 * 2046)
+    i, _ = uplink.samples(scenario, codes[3], len(k))
+    sign = (i * (1 - 2 * codes[3][((k - scenario.phi0) % 2046) >> 1])) < 0
+    edges = k[1:][sign[1:] != sign[:-1]]
+    chips = [int((edge - scenario.phi0) % 2046) // 2 for edge in edges if 2046 + 841 <= edge < 2 * 2046 + 841]
+    check("alternating data with edges at chip 32 + 64 m", chips == [32 + 64 * m for m in range(16)]
+          and list(tcr_model.symbol_bits(scenario, 4)) == [0, 1, 0, 1] and scenario.data_word() == 0x10022)
+
     # Round-trip a block through the buffer packing
     rng = np.random.default_rng(1)
     code_i = rng.integers(0, 8, uplink.BLOCK)

@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from uplink import BLOCK, data_states, symbol_index
+from uplink import BLOCK, data_bits, symbol_index
 
 CHIPS = 1023
 WORDS = 16
@@ -275,7 +275,7 @@ def sweep_by_passes(acquisition, block, store, pmf_count, masked=True):
 
 def symbol_bits(scenario, count):
     """Data bit of symbols m = 0..count-1 (0 for a +1 chip product)."""
-    return [int(state & 1) for state in data_states(scenario.data_seed, count)]
+    return [int(bit) for bit in data_bits(scenario, count)]
 
 
 def symbol_of_sample(scenario, k):

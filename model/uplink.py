@@ -10,15 +10,21 @@ FIELDS = ("code", "phi0", "step", "phase0", "amplitude", "noise", "symbol_chips"
           "level_manual", "level_shift")
 
 
+# Word 15 of a vector file holds the edge offset in bits 15:0 and this flag for alternating data
+ALTERNATE_FLAG = 0x10000
+
+
 class Scenario:
 
-    def __init__(self, name, values, drift=0):
+    def __init__(self, name, values, drift=0, edge=0, alternate=0):
         if len(values) != len(FIELDS):
             raise ValueError(f"scenario {name}: {len(values)} values, expected {len(FIELDS)}")
         self.name = name
         for field, value in zip(FIELDS, values):
             setattr(self, field, value)
         self.drift = drift
+        self.edge = edge
+        self.alternate = alternate
         self.check()
 
     def check(self):
@@ -36,6 +42,9 @@ class Scenario:
     def values(self):
         return [getattr(self, field) for field in FIELDS]
 
+    def data_word(self):
+        return self.edge | (ALTERNATE_FLAG if self.alternate else 0)
+
 
 def read_scenarios(path):
     scenarios = []
@@ -47,7 +56,12 @@ def read_scenarios(path):
             parts = text.split()
             try:
                 values = [int(part, 10) for part in parts[1:]]
-                scenarios.append(Scenario(parts[0], values))
+
+                # an edge offset and the alternating data flag may follow the search settings
+                if len(values) > len(FIELDS) + 2:
+                    raise ValueError(f"{len(values)} values, expected {len(FIELDS)} to {len(FIELDS) + 2}")
+                extra = values[len(FIELDS):] + [0, 0]
+                scenarios.append(Scenario(parts[0], values[:len(FIELDS)], edge=extra[0], alternate=extra[1]))
             except ValueError as error:
                 raise ValueError(f"{path}:{number}: {error}") from None
     names = [scenario.name for scenario in scenarios]
@@ -109,7 +123,14 @@ def symbol_index(scenario, k):
     k = np.asarray(k, dtype=np.int64)
     if scenario.drift:
         k = k - code_slip(scenario, k)
-    return (k + BLOCK - scenario.phi0) // (2 * scenario.symbol_chips)
+    return (k + BLOCK - scenario.phi0 + 2 * scenario.edge) // (2 * scenario.symbol_chips)
+
+
+def data_bits(scenario, count):
+    """Data bit of symbols m = 0..count-1, 1 for a data value of -1."""
+    if scenario.alternate:
+        return np.arange(count, dtype=np.int64) & 1
+    return data_states(scenario.data_seed, count) & 1
 
 
 def samples(scenario, chip_bits, count):
@@ -122,8 +143,7 @@ def samples(scenario, chip_bits, count):
 
     # data symbol
     symbols = symbol_index(scenario, k)
-    states = data_states(scenario.data_seed, int(symbols[-1]) + 1)
-    data = 1 - 2 * (states[symbols] & 1)
+    data = 1 - 2 * data_bits(scenario, int(symbols[-1]) + 1)[symbols]
 
     # carrier
     phase = (scenario.phase0 + k * scenario.step) % 2**32

@@ -1554,6 +1554,172 @@ task automatic run_falselock();
     falselock_case("lockm250");
 endtask
 
+// Distance of CARRIER_FREQ[31:16] from the uplink's step, in units of 2^-16 cycle per sample
+function automatic int step_distance(input logic [31:0] value);
+    logic [15:0] difference;
+    difference = value[31:16] - 16'(up_step >>> 16);
+    return int'($signed(difference));
+endfunction
+
+// Half-segment edges: alternating data with an edge at the centre of every code segment of the
+// searched block, which cancels nearly every segment of the uplink's own bin, so the search hands
+// over a neighbour 512 units off. That is a whole cycle a segment, where the frequency discriminator
+// reads no error. Both lock flags may only be read with CARRIER_FREQ[31:16] within 16 units of the
+// uplink's step, and without such a lock, lock must be lost within the bound that falselock derives.
+task automatic halfseg_case(input string name);
+    logic [31:0] value;
+    int bin_step;
+    int distance;
+    int unsigned deadline;
+    int unsigned track_sample;
+    int unsigned lock_sample;
+    int unsigned loss_sample;
+    int state;
+    int off_reads;
+    int first_block;
+    int last_block;
+    bit tracked;
+    bit pulled_in;
+    bit lost;
+    int symbols;
+    int marks;
+    string message;
+
+    // core reset, and the mode set with ENABLE clear
+    load_scenario(name);
+    assert_reset(1);
+    beats_allowed = 0;
+    release_core_reset();
+    wait_config_ready();
+    configure(0, TRACK_SETTING, 0);
+    reg_write(THRESHOLD, 32'd0);
+    threshold = 0;
+    read_expect(SET_HR + LOOP, 32'h0000_4622, OKAY);
+
+    // the uplink at the centre of bin 1, and the model's hand-over of block 1 more than half a bin off
+    bin_step = (sc_dopp_start + row_bin(1) * sc_dopp_step) & 16'hffff;
+    distance = step_distance(32'(bin_step) << 16);
+    if (!up_alternate || up_noise != 0 || sc_bins != 3 || sc_dwell != 1 ||
+        up_step != step_of((sc_dopp_start + sc_dopp_step) & 16'hffff))
+        bench_fail($sformatf("scenario %s is not a noise-free uplink with alternating data at the centre of bin 1 of 3",
+                             name));
+    if (distance >= -64 && distance <= 64)
+        bench_fail($sformatf("scenario %s: the model hands block 1 over in bin %0d, %0d units from the uplink", name,
+                             row_bin(1), distance));
+    $display("[%0t] halfseg: %s, symbols of %0d chips, the model hands block 1 over in bin %0d, %0d units from the uplink",
+             $time, name, up_symbol_chips, row_bin(1), distance);
+
+    // ENABLE in the middle of block 0, so that block 1 is the first whole block
+    start_samples();
+    while (up_k < BLOCK / 2)
+        @(negedge aclk);
+    reg_write(CONTROL, control_value(1));
+    read_status();
+    if (status !== (32'h20 | STATE_ACQUIRE) || up_k >= BLOCK)
+        bench_fail($sformatf("STATUS 0x%08x at sample %0d after ENABLE, expected acquisition in block 0", status, up_k));
+    $display("[%0t] ENABLE set at sample %0d", $time, up_k);
+    poll_handover(handover_limit() + BLOCK * 4);
+    check_search(1, row_bin(1), bin_step);
+    if (hand_searches != 1)
+        bench_fail($sformatf("first hand-over after %0d searches", hand_searches));
+
+    // follow pull-in and track, with CARRIER_FREQ read whenever both lock flags are
+    deadline = hand_sample + (pullin_epochs + loss_epochs + 1) * BLOCK;
+    step_problems = 0;
+    off_reads = 0;
+    tracked = 0;
+    pulled_in = 0;
+    lost = 0;
+    track_sample = up_k;
+    forever begin
+        wait_aclk(32);
+        read_status();
+        state = status_state(status);
+        if (state == STATE_ACQUIRE) begin
+            if (!tracked)
+                bench_fail($sformatf("STATUS 0x%08x in pull-in, before track", status));
+            lost = 1;
+            loss_sample = up_k;
+            break;
+        end
+        if (state == STATE_IDLE || (state == STATE_PULLIN && tracked))
+            bench_fail($sformatf("STATUS 0x%08x after the hand-over, expected pull-in, track or acquisition", status));
+        track_sample = up_k;
+        if (state == STATE_TRACK && !tracked) begin
+            tracked = 1;
+            beats_allowed = 1;
+            track_beat = beats.size();
+            $display("[%0t] track %0d samples after the hand-over", $time, up_k - hand_sample);
+        end
+        if (status[2] && status[3]) begin
+            reg_read(CARRIER_FREQ, value);
+            distance = step_distance(value);
+            if (distance > 16 || distance < -16) begin
+                if (off_reads == 0)
+                    problem($sformatf("both lock flags read %0d samples after the hand-over with CARRIER_FREQ 0x%08x, %0d units from the uplink's step",
+                                      up_k - hand_sample, value, distance));
+                off_reads++;
+            end else if (!pulled_in) begin
+                pulled_in = 1;
+                lock_beat = beats.size();
+                lock_sample = up_k;
+                $display("[%0t] both lock flags read %0d samples after the hand-over with CARRIER_FREQ 0x%08x, pulled in",
+                         $time, up_k - hand_sample, value);
+            end
+        end
+        if (up_k > deadline)
+            break;
+    end
+    reg_read(CARRIER_FREQ, value);
+    $display("[%0t] CARRIER_FREQ 0x%08x, %0d units from the uplink's step, %0d reads of both flags further than 16 units",
+             $time, value, step_distance(value), off_reads);
+    if (tracked && lost)
+        drain_beats();
+
+    // a loss within the bound unless the error was pulled in, and the marks of the track
+    if (!lost && !pulled_in)
+        problem($sformatf("lock not lost within %0d code periods of the hand-over (PULLIN_EPOCHS %0d + LOSS_EPOCHS %0d + 1), STATUS 0x%08x",
+                          pullin_epochs + loss_epochs + 1, pullin_epochs, loss_epochs, status));
+    else if (lost && (status[2] || status[3]))
+        problem($sformatf("STATUS 0x%08x: lock flags set in acquisition after the loss", status));
+    else if (lost)
+        $display("[%0t] lock lost %0d samples (%0d.%02d code periods) after the hand-over", $time,
+                 loss_sample - hand_sample, (loss_sample - hand_sample) / BLOCK,
+                 (loss_sample - hand_sample) % BLOCK * 100 / BLOCK);
+    if (tracked) begin
+        message = beats_problem(track_beat, beats.size(), pulled_in ? lock_beat : beats.size(), LOCK_SYMBOLS, 1, 1,
+                                symbols, marks);
+        if (message != "" && pulled_in)
+            problem($sformatf("both lock flags set at sample %0d, and then %s", lock_sample, message));
+        else if (message != "")
+            problem(message);
+        else
+            $display("[%0t] %0d marks count by one and follow the uplink's code epochs, %0d symbols checked", $time,
+                     marks, symbols);
+    end
+    problems_end();
+    if (!lost)
+        return;
+
+    // a new search of the first block after the loss
+    first_block = (track_sample - 8) / BLOCK + 1;
+    last_block = (loss_sample + 8) / BLOCK + 1;
+    poll_handover(handover_limit() + 2 * BLOCK * 4);
+    read_handed_step(value);
+    read_results(1);
+    if (hand_searches != 2 || hand_block < first_block || hand_block > last_block)
+        bench_fail($sformatf("hand-over from block %0d after %0d searches, expected block %0d to %0d after 2",
+                             hand_block, hand_searches, first_block, last_block));
+    if (value !== 32'((sc_dopp_start + hand_bin * sc_dopp_step) & 16'hffff) << 16)
+        bench_fail($sformatf("CARRIER_FREQ 0x%08x after the hand-over, expected the step of bin %0d", value, hand_bin));
+    $display("[%0t] acquisition ran again and handed block %0d over as the model gives", $time, hand_block);
+endtask
+
+// The third part of reacquire, after falselock and a core reset
+task automatic run_halfseg();
+    halfseg_case("halfseg");
+endtask
+
 // Mid-search writes: DOPPLER_START, then DOPPLER_STEP, written so that each reaches the core in bin 1
 // of three. Bins 0 and 1 keep the old values and bin 2 takes the new, so the uplink at bin 2's new
 // step is handed over from bin 2 with that step. The model's rows use the same bin steps.

@@ -661,6 +661,8 @@ module tcr_tb;
             run_reacquire();
             watchdog_arm();
             run_falselock();
+            watchdog_arm();
+            run_halfseg();
             bench_pass();
         end
     end

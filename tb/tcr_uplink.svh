@@ -2,7 +2,7 @@
 
 localparam int BLOCK = 2046;
 
-// scenario words, with 15 parameters, a spare word and a row of phase, bin and peak for each block
+// scenario words, with 15 parameters, the data word and a row of phase, bin and peak for each block
 localparam int SCENARIO_ROWS = 48;
 
 logic [31:0] scenario_words [0:16 + 3 * SCENARIO_ROWS - 1];
@@ -15,6 +15,8 @@ int unsigned up_phase0;
 int          up_amplitude;
 int          up_noise;
 int          up_symbol_chips;
+int          up_edge;
+bit          up_alternate;
 int          up_data_seed;
 int unsigned up_noise_seed;
 int          sc_bins;
@@ -76,7 +78,7 @@ function automatic bit code_chip(input int code, input int chip);
 endfunction
 
 function automatic int unsigned symbol_of_sample(input int unsigned k);
-    return (k + BLOCK - up_phi0) / (2 * up_symbol_chips);
+    return (k + BLOCK - up_phi0 + 2 * up_edge) / (2 * up_symbol_chips);
 endfunction
 
 // Load a scenario and build its carrier tables
@@ -107,17 +109,19 @@ task automatic load_scenario(input string name);
     sc_dwell        = int'(scenario_words[12]);
     sc_level_manual = int'(scenario_words[13]);
     sc_level_shift  = int'(scenario_words[14]);
+    up_edge         = int'(scenario_words[15][15:0]);
+    up_alternate    = scenario_words[15][16];
 
     // reject a file that is missing or out of range
     if (up_code > 3 || up_phi0 > 2045 || up_amplitude > 127 || up_noise > 255 ||
         up_symbol_chips < 16 || up_symbol_chips > 1023 || up_data_seed == 0 ||
         up_data_seed > 65535 || up_noise_seed == 0 || sc_dwell < 1 || sc_dwell > 2 ||
-        sc_bins < 1 || sc_bins > 32)
+        sc_bins < 1 || sc_bins > 32 || up_edge >= up_symbol_chips || scenario_words[15][31:17] != 0)
         bench_fail($sformatf("scenario %s has parameters out of range", name));
 
     data_state = up_data_seed[15:0];
     for (int m = 0; m < 8192; m++) begin
-        data_bits[m] = data_state[0];
+        data_bits[m] = up_alternate ? m[0] : data_state[0];
         data_state = lfsr_next(data_state);
     end
     for (int a = 0; a < 1024; a++) begin
@@ -127,6 +131,9 @@ task automatic load_scenario(input string name);
     end
     $display("[%0t] scenario %s: code %0d, phase %0d, step %0d, amplitude %0d, noise %0d, %0d chips a symbol",
              $time, name, up_code, up_phi0, up_step, up_amplitude, up_noise, up_symbol_chips);
+    if (up_alternate || up_edge != 0)
+        $display("[%0t] scenario %s: %s data, symbol edges %0d chips early", $time, name,
+                 up_alternate ? "alternating" : "register", up_edge);
 endtask
 
 // Restart at sample k = 0
@@ -134,12 +141,14 @@ task automatic uplink_restart();
     int u;
     up_k = 0;
     up_t = (BLOCK - up_phi0) % BLOCK;
-    u = BLOCK - up_phi0;
+    u = BLOCK - up_phi0 + 2 * up_edge;
     up_symbols = u / (2 * up_symbol_chips);
     up_symbol_pos = u % (2 * up_symbol_chips);
     up_data = up_data_seed[15:0];
     for (int m = 0; m < int'(up_symbols); m++)
         up_data = lfsr_next(up_data);
+    if (up_alternate)
+        up_data = 16'(up_symbols[0]);
     up_phase = up_phase0;
     up_noise_state = up_noise_seed;
     up_code_hold = 0;
@@ -178,6 +187,6 @@ task automatic uplink_next(output logic [7:0] sample_i, output logic [7:0] sampl
     if (up_symbol_pos == 2 * up_symbol_chips) begin
         up_symbol_pos = 0;
         up_symbols++;
-        up_data = lfsr_next(up_data);
+        up_data = up_alternate ? 16'(!up_data[0]) : lfsr_next(up_data);
     end
 endtask
