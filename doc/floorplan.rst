@@ -68,9 +68,10 @@ The plan's estimate of about 3,170 x 790 um assumed 710,000 um2 of cells.
 Scan flip-flops and the tie cells of flip-flops without a reset account
 for most of the difference.
 
-Release 3.0's netlist (the two-stage magnitude, the per-bin step and the
-coherence test) has 41,448 cells of 855,212 um2 after scan replacement,
-which fill 54.3% of the same core. The floorplan check holds the die to
+Release 3.1's netlist (Release 3.0's with the quarter-segment coherence
+test of tracking) has 42,309 cells of 871,563 um2 after scan replacement,
+which fill 54.9% of the same core (Release 3.0: 41,448 cells of 855,212
+um2, 54.3%). The floorplan check holds the die to
 the fixed outline and the starting utilization to at most 55%, since the
 tree, the repairs and the hold cells add about four points and Release
 2.0 routed clean at 57.4%.

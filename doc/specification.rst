@@ -343,8 +343,7 @@ quarter cycle over the segment, only part of it. With data the search
 can therefore hand over a neighbouring bin, the more often the shorter
 the symbols, while the phase stays within a sample of the uplink's.
 Tracking then pulls the error in, or loses lock so that the search runs
-again, and in rare cases reports lock away from the uplink's step
-("Bounds"). The table
+again ("Bounds"). The table
 gives the share for the uplink above, with data, at each symbol length.
 The uplink generator of the verification document starts its symbols at
 a code period, so that 1,023-chip symbols change only there and cut no
@@ -1267,12 +1266,12 @@ unambiguous up to a quarter cycle per segment, that is 128 units, and a
 larger error is not reliably pulled in. Folded, the discriminator repeats
 every 256 units, so an error from 128 to 256 units mostly drives the loop
 on to half a cycle per segment, where both folded discriminators read no
-error. The coherence test of the lock detector keeps CARRIER_LOCK clear
-there in nearly every case, so lock is lost after LOSS_EPOCHS periods in
-track and acquisition runs again. Noise can carry the loop back onto the
-uplink's own step instead, and it locks there. Rarely, and mostly with
-symbols shorter than two segments, lock is reported away from the
-uplink's step ("Bounds").
+error. The same holds at a whole cycle a segment (512 units), to which a
+search at a DOPPLER_STEP of 512 can hand over ("Known losses"). The
+coherence test of the lock detector keeps CARRIER_LOCK clear at such a
+step, so lock is lost after LOSS_EPOCHS periods in track and acquisition
+runs again. Noise can carry the loop back onto the uplink's own step
+instead, and it locks there.
 
 Lock detectors
 ~~~~~~~~~~~~~~
@@ -1289,24 +1288,52 @@ where each magnitude is the engine's output for ``P / 4``, which is 3.29
 times ``|P / 4|``. CODE_LOCK is set for a period with ``r`` above
 LOCK_THRESHOLD, and CARRIER_LOCK for a period spent in track with
 CODE_LOCK where at least three quarters of the strong segments had a
-folded angle within 45 degrees and at least half of them were coherent.
+folded angle within 45 degrees and at least half of them were coherent,
+or clean when ``r`` is above 128.
 
-A segment is coherent when the engine's magnitude of its prompt ``P`` is
-at least 7/8 of the sum of the engine's magnitudes of ``P1 / 4`` and
-``P2 / 4``, the prompt sums over the samples with ``t mod 128`` below 64
-and from 64 on (``P = P1 + P2``). The engine finds the first half's
-magnitude in the middle of the segment and the second half's after the
-code loop's update. With no residual carrier the ratio is 1, and a data
-transition inside a strong segment leaves both halves with one sign, so
-the ratio stays 1. A residual of half a cycle a segment turns the second
-half a quarter cycle from the first and gives 0.71, below 7/8; the
-threshold lies at a turn of 58 degrees between the halves, that is 165
-units of 2^-16 cycle per sample. Symbols shorter than a segment can put
-two transitions into one, so that its halves differ in sign, and the
-test therefore asks for only half of the strong segments. Both flags are updated early in the first
-segment after each period boundary, CARRIER_LOCK only after a whole
-period in track. The ratio is independent of the level, as the table shows for
-periods measured in the unit test.
+A segment is coherent when two tests on its quarters hold. ``Q1`` to
+``Q4`` are the prompt sums over the samples with ``t mod 128`` from 0, 32,
+64 and 96 on (``P = Q1 + Q2 + Q3 + Q4``), and ``m_k`` and ``a_k`` are the
+engine's magnitude and angle of ``Q_k / 4``:
+
+.. code-block:: text
+
+   |sum of m_k exp(j 2 a_k)|  >=  0.49 (sum of m_k)
+   |P|                        >   0.5 (sum of |Q_k|)
+
+Doubling each angle takes out the sign of the data, so a data transition
+at a quarter boundary leaves the first ratio at 1 and one inside a
+quarter only weakens that quarter. A residual carrier of ``x`` cycles a
+segment turns each quarter by ``x / 4`` cycle from the one before, and the
+doubled angles spread over ``x`` cycles. Without data the first ratio is
+then 0.65 at a quarter cycle a segment (128 units of 2^-16 cycle per
+sample), 0.43 at a third and 0 at half a cycle and at a whole cycle a
+segment, where the folded discriminators read no error. The threshold
+lies at about 0.31 cycle a segment, that is 160 units. The doubled angles
+repeat at two cycles a segment (1,024 units), where the second test
+fails, since without noise the prompt is then at most half of the
+quarters' sum.
+
+The engine finds each of the first three quarters' magnitude and angle
+as the quarter ends, and the last quarter's after the code loop's update.
+It turns each magnitude by the doubled angle with the 64-entry table of
+"Carrier and replica", and takes the magnitude of the sum at 1/8 of its
+size, so the first compare is made at 1 / (5 x 0.41), which is 0.486.
+The test asks for only half of the strong segments because noise at the
+weakest uplink of "Bounds" lowers the first ratio.
+
+A coherent segment is clean when its first ratio reaches 0.69, which
+the engine compares at 1 / (3.5 x 0.41). Without noise the first ratio
+is 1 on the uplink's own step, and a residual of a quarter cycle a
+segment already misses 0.69. Above an ``r`` of 128 the uplink is clean
+enough for the stricter count, and a loop left 130 to 170 units off by a
+noisy pull-in then reports no lock. Below it, at the weakest uplinks,
+the count of coherent segments keeps the lock.
+
+Both flags are updated early in the first segment after each period
+boundary, CARRIER_LOCK only after a whole period in track. The ratio
+``r`` is independent of the level, as the table shows for periods
+measured in the unit test.
 
 ======================================  =========================
 Input                                   ``r``
@@ -1352,8 +1379,7 @@ hand-over more than 64 units off     both flags set only with
                                      the uplink's step (the error pulled in),
                                      and otherwise a loss of lock within
                                      PULLIN_EPOCHS + LOSS_EPOCHS + 1 code
-                                     periods of the hand-over, except in 10 of
-                                     5,430 hand-overs of the runs below
+                                     periods of the hand-over
 ===================================  ==========================================
 
 At the reset values of TRACK (PULLIN_EPOCHS 2, LOSS_EPOCHS 4) a hand-over
@@ -1365,7 +1391,7 @@ in the 1,033 hand-overs at the exact phase, nor in the 1,071 at amplitude
 21 to 60. A hand-over more than 64 units off is mostly pulled in onto the
 uplink's own step and locks there up to 128 units off, in about half of
 the runs at 128 units and now and then further out, in the runs below up
-to 207 units off.
+to 256 units off.
 
 The unit test (``tests/unit/trk/run_trk.py``) gave the figures below, with
 the options and seeds shown. Lock is the latest lock in code periods after
@@ -1392,7 +1418,7 @@ drift 0.5           ``--corner 12 --drift 0.5`` with               288     286  
                     ``--amplitude 20 20 --noise N N``,
                     seeds 54 (20), 75 and 76 (16), 95 and
                     96 (12)
-drift 0.75 or 1     ``--corner 12 --noise 0 N --drift D``,         144     144  3.12  4.97   7.6
+drift 0.75 or 1     ``--corner 12 --noise 0 N --drift D``,         144     144  3.13  4.98   7.6
                     seeds 55 (N 20, D 0.75), 81 (16,
                     0.75), 56 (20, 1.0) and 82 (16, 1.0)
 ==================  ======================================  ==========  ======  ====  ====  ====
@@ -1404,49 +1430,54 @@ each lock.
 =====================  =======================================  ==========  =====  ===========  =========  ===
 Doppler error (units)  Options and seeds                        Hand-overs  Lost   Latest loss  Pulled in  Off
 =====================  =======================================  ==========  =====  ===========  =========  ===
-64 to 128              ``--offbin 100 --offset 64 128``,             1,200    105         6.11      1,094    1
+64 to 128              ``--offbin 100 --offset 64 128``,             1,200    106         6.11      1,094    0
                        seeds 113, 114, 126 and 127
-128                    ``--offbin 100 --offset 128 128``,            1,800    854         6.13        943    3
+128                    ``--offbin 100 --offset 128 128``,            1,800    857         6.13        943    0
                        seeds 111, 112 and 116 to 119
-128, no noise          ``--offbin 100 --offset 128 128                 300    128         6.13        171    1
+128, no noise          ``--offbin 100 --offset 128 128                 300    129         6.13        171    0
                        --amplitude 40 40 --noise 0 0``,
                        seed 115
-129 to 139             ``--offbin 20 --offset 129 139``,               660    465         6.13        194    1
+129 to 139             ``--offbin 20 --offset 129 139``,               660    466         6.13        194    0
                        seed 63, and ``--offbin 100 --offset
                        129 139``, seeds 124 and 125
-140 to 250             ``--offbin 35``, seeds 61 and 62, and         1,410  1,389         6.13         17    4
+140 to 250             ``--offbin 35``, seeds 61 and 62, and         1,410  1,393         6.14         17    0
                        ``--offbin 100``, seeds 120 to 123
 251 to 255             ``--offbin 20 --offset 251 255``,                60     60         6.11          0    0
                        seed 64
+140 to 250             ``--offbin 100 --chips 64 150 --offset          900    877         6.13         23    0
+                       140 250``, seeds 130 to 132
+251 to 384             ``--offbin 100 --chips 64 150 --offset          900    900         6.13          0    0
+                       251 384``, seeds 133 to 135
+385 to 512             ``--offbin 100 --chips 64 150 --offset          900    900         6.14          0    0
+                       385 512``, seeds 136 to 138
+256                    ``--offbin 100 --chips 64 150 --offset          900    899         6.13          1    0
+                       256 256``, seeds 139 to 141
+512                    ``--offbin 100 --chips 64 150 --offset          900    900         6.13          0    0
+                       512 512``, seeds 142 to 144
 =====================  =======================================  ==========  =====  ===========  =========  ===
 
 Lost counts the hand-overs that ended in a loss of lock without both
 flags, and the latest loss is in code periods after the hand-over. Pulled
 in counts the locks with CARRIER_FREQ[31:16] within 16 units of the
-uplink's step, and Off those further from it. A hand-over 128 units off is
-what a search makes when it chooses a neighbour of an uplink on a bin
-centre at the reset step. It ended in a loss of lock in 47% of the runs
-and was pulled in and locked in 52% (43% and 57% at amplitude 40 without
-noise). The pulled-in hand-overs from 129 to 250 units were at most 207
-units off.
+uplink's step, and Off those further from it, which the unit test fails.
+The last five rows have symbols of 64 to 150 chips.
+Lock was reported away from the uplink's step in none of the 9,930
+hand-overs, and every pulled-in lock kept CARRIER_FREQ within 16 units
+and its symbols on the data. A hand-over 128 units off is what a search
+makes when it chooses a neighbour of an uplink on a bin centre at the
+reset step. It ended in a loss of lock in 48% of the runs and was pulled
+in and locked in 52% (43% and 57% at amplitude 40 without noise). The
+pulled-in hand-overs from 129 to 250 units were at most 216 units off,
+and one of 256 units was pulled in too. A search at a DOPPLER_STEP of 512
+that hands over a neighbouring bin gives the 512-unit row.
 
-Three weaknesses are not bounded. At amplitude 20 and a noise scale of 16 to
+Two weaknesses are not bounded. At amplitude 20 and a noise scale of 16 to
 24, CARRIER_LOCK, sometimes with CODE_LOCK, cleared for one code period in
-mid-lock without a loss of lock, in 8 of the 2,829 locks (seeds 13, 14, 34
-and 72, and seeds 54 and 75 under a drift). Symbols from the ninth after
-the lock were in error in 10 locks, 25 errors in 69,853 symbols (seed 11,
-seeds 54 and 95 under a drift of 0.5 and seeds 56, 81 and 82 under a
-drift of 0.75 or 1).
-
-After a hand-over more than 64 units off, lock was reported away from the
-uplink's step in 10 of the 5,430 hand-overs of the off-range runs (seeds
-112, 113, 115, 117, 119, 120, 122, 123 twice and 125), with CARRIER_FREQ
-164 to 257 units from the uplink's step, six of them within 5 units of
-256 (half a cycle a segment). Both flags stayed set for 1 to 6.7 code
-periods, and in nine of the locks about half of the symbols were in
-error. Lock was lost 7.4 to 9.2 code periods after the hand-over in five,
-and in the other five not before the next hand-over, 8.6 to 9.8 periods
-after it. Nine of the ten uplinks had symbols of 127 chips or fewer.
+mid-lock without a loss of lock, in 10 of the 2,829 locks (seeds 12, 13,
+14, 34 and 72, and seeds 54 and 75 under a drift). Symbols from the ninth
+after the lock were in error in 10 locks, 25 errors in 69,843 symbols
+(seed 11, seeds 54 and 95 under a drift of 0.5 and seeds 56, 81 and 82
+under a drift of 0.75 or 1).
 
 Output unit
 -----------
