@@ -739,11 +739,13 @@ The same build, run by hand with ``+seed`` of 2, 3 and 4, passed every
 run, and ``modeswitch`` also passed with seeds 5 and 6, each time with
 24 soft symbols of exactly 58.
 
-On Release 3.0's RTL and bench, the coverage check of CI (``--only
-lock,design,bench,coverage,mutants`` of both release configurations)
-reached 98.77% of the lines (1,525 of 1,544) and 97.14% of the branches
-(746 of 768), and the release runs passed ``gatesim`` (24 of 24 items)
-and ``faults`` (5 of 5) at both grades. On Release 2.0's RTL,
+On Release 3.1's RTL and bench, the coverage check of the 133 MHz
+release configuration (``--only lock,design,bench,coverage,mutants,
+faults``) reached 98.82% of the lines (1,589 of 1,608) and 97.11% of the
+branches (772 of 795). In tracking, the path of a segment whose first
+three quarters were not measured is never taken. On Release 3.0's RTL
+and bench the figures were 98.77% (1,525 of 1,544) and 97.14% (746 of
+768). On Release 2.0's RTL,
 ``signoff run signoff/tcr.toml -j 3 --only coverage`` reached 98.3% of
 the lines (1,434 of 1,459) and 96.4% of the branches (705 of 731), with
 no exclusion. ``coverage/uncovered.txt`` in the run's folder lists the
@@ -1159,6 +1161,16 @@ Until the final database exists, the script runs once on the synthesized
 netlist with unit delays. The notes beside the testbench list every check
 and option, and show the check failing on a stricter pulse limit and on a
 broken netlist.
+
+A corner also fails when Icarus reports that part of the SDF was not
+applied. Icarus merges two ports of an instance that one net drives, and
+then cannot match the SDF path of the second port. The layout can clock
+both ports of a partial-sum bank from one buffer, as in Release 3.1's
+bank 1, so ``scripts/mode_switch.py`` gives the second clock pin of such
+a macro a copy of the net through a zero-delay ``buf`` and prints how
+many pins it split. Without that, both corners of both grades failed on
+Release 3.1's layout with ``Unable to match ModPath B_CLK -> B_DOUT in
+tb_mode_switch.u_dut.u_psum__u_psum1__u_macro``.
 
 The typical corner is not simulated, conditional delays are replaced by
 the unconditional delay of their arc, and only seed 1 is run.

@@ -27,6 +27,46 @@ KEYWORDS = {"module", "wire", "input", "output", "inout", "assign", "endmodule"}
 instance_renames = {}
 
 
+MACRO = re.compile(r"^(\s*)(RM_IHPSG13_\w+)\s+(\w+)\s*\((.*?)\);", re.M | re.S)
+CLOCK_PIN = re.compile(r"\.(\w*CLK)\(\s*(\w+)\s*\)")
+
+
+def split_clock_pins(text, names):
+    """Give each clock pin of a macro a net of its own, through a zero-delay buffer."""
+
+    # Icarus merges two ports of an instance that one net drives, and then
+    # cannot match the SDF path of the second port's clock, so that port gets
+    # a buffered copy of the net.
+    count = 0
+
+    def macro(match):
+        nonlocal count
+        indent, cell, name, pins = match.groups()
+        seen = {}
+        added = []
+
+        def pin(clock):
+            nonlocal count
+            port, net = clock.groups()
+            if net not in seen:
+                seen[net] = port
+                return clock.group(0)
+            copy = f"{net}_{port}"
+            while copy in names:
+                copy += "_"
+            names.add(copy)
+            added.append(f"{indent}wire {copy};\n{indent}buf {copy}_split ({copy}, {net});\n")
+            count += 1
+            return f".{port}({copy})"
+
+        pins = CLOCK_PIN.sub(pin, pins)
+        return "".join(added) + f"{indent}{cell} {name} ({pins});"
+
+    text = MACRO.sub(macro, text)
+    print(f"mode_switch.py: {count} macro clock pins that share a net with another given a buffered copy")
+    return text
+
+
 def rewrite_netlist(source, target):
     with open(source) as file:
         text = file.read()
@@ -55,6 +95,7 @@ def rewrite_netlist(source, target):
         return match.group(1) + cell + match.group(3) + new + match.group(5)
 
     text = INSTANCE.sub(instance, text)
+    text = split_clock_pins(text, names)
     with open(target, "w") as file:
         file.write(text)
     print(f"mode_switch.py: {target} written, {len(renamed)} escaped names made plain, "
