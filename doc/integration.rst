@@ -690,11 +690,12 @@ What was not checked on the block
 Status
 ------
 
-The views in ``views/`` are Release 3.0's, from run 8's layout
-(runs/08_release_3_0.rst), which is a full build and not an ECO. The
-outline, the pins and the grid are Release 2.0's, so the abstract differs
-from Release 2.1's in its obstructions and antenna figures, and the
-timing models and hand-off constraint files are new. The committed text
+The views in ``views/`` are Release 3.1's, from run 9's layout
+(runs/09_release_3_1.rst), which is a full build and not an ECO. The
+outline, the pins and the grid are those of Release 2.0 and 3.0, and the
+abstract differs from Release 3.0's only in the order of two antenna
+lines of one pin. The timing models and hand-off constraint files are
+new. The committed text
 views equal the ones that make views built at 8 flow threads, which the
 sign-off ``rebuilt`` check of each configuration confirms (28 of 28
 items). The files that that build wrote, in bytes:
@@ -702,23 +703,23 @@ items). The files that that build wrote, in bytes:
 ==================================  ===========  ==============================
 File                                Size         Committed
 ==================================  ===========  ==============================
-``tcr_top.gds``                     56,472,852   no (build only)
+``tcr_top.gds``                     57,672,040   no (build only)
 ``tcr_top.lef``                     48,380       yes
-``tcr_top.v``                       6,778,616    no
-``tcr_top.pg.v``                    8,263,921    no
-``tcr_top_CORNER.spef``             44,901,615   no, one per corner
-                                    to 618
-``tcr_top_MODE_CORNER.lib``         118,011 to   yes, nine
-                                    118,649
+``tcr_top.v``                       6,927,239    no
+``tcr_top.pg.v``                    8,446,324    no
+``tcr_top_CORNER.spef``             46,112,832   no, one per corner
+                                    to 835
+``tcr_top_MODE_CORNER.lib``         118,012 to   yes, nine
+                                    118,650
 ``tcr_top_MODE_CORNER_G.sdc``       3,564 to     yes, eighteen
                                     4,077
 ``tcr_model_MODE.sdc``              663 to 725   no
 ==================================  ===========  ==============================
 
 Figures in this document that name run 6 are Release 2.0's and were not
-measured again on Release 3.0's views. Each of the 18 hand-off constraint
-files passed its check on Release 3.0's netlist, and the nine models
-agree with flat timing of that netlist, in the ``make views`` of run 8.
+measured again on Release 3.1's views. Each of the 18 hand-off constraint
+files passed its check on Release 3.1's netlist, and the nine models
+agree with flat timing of that netlist, in the ``make views`` of run 9.
 
 The netlists, the SPEF and the GDS are rebuilt from the committed files by
 ``make views``. The views of Release 2.0 and 2.1 are at commit 4d920a2.

@@ -688,6 +688,11 @@ stop          3.8        3.6        3.48       3.08       pass
 search        5.2        4.9        4.71       4.17       pass
 ============  =========  =========  =========  =========  ==========================================
 
+The ``reacquire`` row is from before ``halfseg``, with which the run takes
+8.0 ms of simulated time at 133 MHz and 7.1 ms at 150 MHz in a hand
+build. In the sign-off runs of Release 3.1 the twelve runs took 44 s of
+processor time in all at 133 MHz.
+
 Before the rows of later blocks were compared, ``modeswitch`` failed at
 block 20 with ``BENCH FAIL: acquisition after the switch at phase 400
 bin 0, expected phase 400 bin 1``, because it expected every later
@@ -742,7 +747,8 @@ run, and ``modeswitch`` also passed with seeds 5 and 6, each time with
 On Release 3.1's RTL and bench, the coverage check of the 133 MHz
 release configuration (``--only lock,design,bench,coverage,mutants,
 faults``) reached 98.82% of the lines (1,589 of 1,608) and 97.11% of the
-branches (772 of 795). In tracking, the path of a segment whose first
+branches (772 of 795), and the release runs passed ``gatesim`` (24 of 24
+items) and ``faults`` (5 of 5) at both grades. In tracking, the path of a segment whose first
 three quarters were not measured is never taken. On Release 3.0's RTL
 and bench the figures were 98.77% (1,525 of 1,544) and 97.14% (746 of
 768). On Release 2.0's RTL,

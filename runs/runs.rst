@@ -25,6 +25,7 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
 6    51e75f5  GDS        +0.203 *     0.000 *      +0.021 fast        0         0 router, 0 deck    937,270          06_grade_150.rst
 7    ef223d0  ECO, GDS   +0.203 *     0.000 *      +0.021 fast        0         0 router, 0 deck    937,354          07_enable_eco.rst
 8    2b1e1ef  GDS        +0.056 *     0.000 *      +0.045 fast        0         0 router, 0 deck    972,134          08_release_3_0.rst
+9    b8f920a  GDS        +0.371 *     0.000 *      +0.052 fast        0         0 router, 0 deck    993,823          09_release_3_1.rst
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================
 
 Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
@@ -47,3 +48,8 @@ Run 8 is a full build of Release 3.0 at the fixed outline, after three
 development builds that the record describes. At 133 MHz it had
 +0.882 ns. Its ``--release`` runs of both configurations ended in
 SIGNOFF PASS (32 passed each). Run 8 is the release run of Release 3.0.
+Run 9 is a full build of Release 3.1 at the fixed outline, with the
+quarter-segment coherence test of tracking, after four development builds
+that the record describes. At 133 MHz it had +1.197 ns. Its ``--release``
+runs of both configurations ended in SIGNOFF PASS (32 passed each). Run 9
+is the release run of Release 3.1.

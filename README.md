@@ -11,99 +11,85 @@ is hardened flat in IHP SG13G2: about 33,600 logic cells and seven SRAMs in
 a 4:1 bar, with full scan and clock gating, and the modes hr, lr and shift
 on one layout.
 
-![Layout of Release 3.0 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
+![Layout of Release 3.1 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
 
-**Status: Release 3.0, commit 2b1e1ef (run 8).** The search hands an
-uplink without data over in its own bin at nearly every carrier phase,
-tracking reports lock away from the uplink's step only rarely, and Doppler
-registers written during a search apply to the bins that follow, with
-CARRIER_FREQ at the step of the best bin. The block
-is laid out again from `rtl/`, which now holds Release 2.1's ENABLE stop.
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` on run 8's build at
+**Status: Release 3.1, commit b8f920a (run 9).** After a hand-over
+more than half a bin off, including a neighbouring bin half a cycle or a
+whole cycle a segment away, tracking either pulls the error in and locks
+on the uplink's own step, or loses lock within PULLIN_EPOCHS +
+LOSS_EPOCHS + 1 code periods so that the search runs again. None of the
+tracking unit test's 9,930 such hand-overs locked elsewhere. The block is
+laid out again from `rtl/`.
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` on run 9's build at
 that commit ended in `SIGNOFF PASS tcr_enable_eco: 32 passed; not
 applicable: frozen, levels` and `SIGNOFF PASS tcr150_enable_eco: 32
 passed; not applicable: frozen, levels` (faults 5 of 5, record 17 of 17
-within 2%), then `make: signoff passed` with every project check passed
-at both grades ([runs/08_release_3_0.rst](runs/08_release_3_0.rst)). Both
-grades are signed off. Release 2.1 (commit ef223d0, run 7) is the
-previous release.
+within 2%, gatesim 24 of 24). Of the project checks in that run, the
+mode-switch simulation failed at both grades because Icarus did not apply
+the SDF path of one SRAM clock pin, and every other check passed. Commit
+22b4728 mends the check's netlist (`scripts/mode_switch.py`), and `make
+mode-switch` then passed at both grades on the same build
+([runs/09_release_3_1.rst](runs/09_release_3_1.rst)). Both grades are
+signed off. Release 3.0 (commit 2b1e1ef, run 8) is the previous release.
 
 ## Targets and results
 
-Figures come from run 8 ([runs/08_release_3_0.rst](runs/08_release_3_0.rst)),
-the full build of Release 3.0. Release 2.1's are run 7's. Rows that name
+Figures come from run 9 ([runs/09_release_3_1.rst](runs/09_release_3_1.rst)),
+the full build of Release 3.1. Release 3.0's are run 8's. Rows that name
 one grade hold at both.
 
-| Target | Specification | 133 MHz | 150 MHz | Release 2.1 (133 / 150 MHz) |
+| Target | Specification | 133 MHz | 150 MHz | Release 3.0 (133 / 150 MHz) |
 |---|---|---|---|---|
-| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +0.882 ns, lr +2.447 ns, shift +2.447 ns | hr +0.056 ns, lr +2.047 ns, shift +2.047 ns | hr +1.029 / +0.203 ns, lr +2.475 / +2.075 ns, shift +2.020 / +1.168 ns |
-| Hold at the slow and fast corners | slack at least 0 | +0.045 ns at fast in every mode, +0.181 ns at slow | the same | +0.021 ns at fast |
-| Hold cells near the setup limit | none within 0.5 ns at 150 MHz | 1,438 delay cells, none within 0.5 ns | none within 0.5 ns | none |
+| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +1.197 ns, lr +2.471 ns, shift +1.981 ns | hr +0.371 ns, lr +2.071 ns, shift +1.129 ns | hr +0.882 / +0.056 ns, lr +2.447 / +2.047 ns, shift +2.447 / +2.047 ns |
+| Hold at the slow and fast corners | slack at least 0 | +0.052 ns at fast in every mode, +0.198 ns at slow | the same | +0.045 ns at fast, +0.181 ns at slow |
+| Hold cells near the setup limit | none within 0.5 ns at 150 MHz | 1,704 delay cells, none within 0.5 ns | the same | none within 0.5 ns |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.226 ns on clk_hr, 0.452 ns on aclk in hr | 0.200 ns, 0.400 ns | the same |
 | Bound on crossings and asynchronous inputs | one clk_hr period | 7.518 ns | 6.666 ns | the same |
 | North inputs, south outputs, AXI | 3.4 / 4.5, 3.0 / 4.0, 7.5 / 10.0 ns (hr / lr) | budgets met from the mean clock arrival (sign-off `clocks` and `sdc`) | the same nanoseconds, met | met |
-| clk_core insertion delay through the mux | under 2.7 ns | hr 2.410 ns, lr 2.431 ns | the same | hr 2.453 ns, lr 2.440 ns |
-| clk_core skew over every sink | under 0.6 ns | hr 0.333 ns, lr 0.333 ns | the same | 0.409 ns |
-| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.244 ns, lr 0.223 ns | the same | hr 0.226 ns, lr 0.240 ns |
-| SRAM clock pin lead over its capture registers | lag at most 0.35 ns, lead at most 0.40 ns | every pin within, leads -0.018 to +0.090 ns on the mean | the same | every pin within |
-| Narrowest clk_core pulse in a mode switch | 45% of the faster period | slow 3.829 / 3.689 ns, fast 3.789 / 3.729 ns, bound 3.383 ns | slow 3.403 / 3.263 ns, fast 3.363 / 3.303 ns, bound 3.000 ns | about the same |
-| Switch time | four cycles of each clock | at most 3.06 old and 3.02 new cycles; 12.75 from a stopped clock (bound 15) | at most 3.06 and 3.03; 13.09 from a stopped clock | about the same |
-| Outline | 4:1 die of at most 2,842,000 um2, fixed at RTL freeze | 3,371.52 x 842.94 um, 54.3% at the floorplan, 58.6% final | the same layout | 53.1% at the floorplan, 57.4% final |
+| clk_core insertion delay through the mux | under 2.7 ns | hr 2.456 ns, lr 2.494 ns | the same | hr 2.410 ns, lr 2.431 ns |
+| clk_core skew over every sink | under 0.6 ns | hr 0.342 ns, lr 0.342 ns | the same | 0.333 ns |
+| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.194 ns, lr 0.232 ns | the same | hr 0.244 ns, lr 0.223 ns |
+| SRAM clock pin lead over its capture registers | lag at most 0.35 ns, lead at most 0.40 ns | every pin within, leads -0.009 to +0.114 ns on the mean | the same | every pin within |
+| Narrowest clk_core pulse in a mode switch | 45% of the faster period | slow 3.829 / 3.689 ns, fast 3.789 / 3.729 ns, bound 3.383 ns | slow 3.403 / 3.263 ns, fast 3.363 / 3.303 ns, bound 3.000 ns | slow 3.829 / 3.689 ns at 133 MHz |
+| Switch time | four cycles of each clock | at most 3.06 old and 3.02 new cycles; 12.74 from a stopped clock (bound 15) | at most 3.06 and 3.03; 13.09 from a stopped clock | at most 3.06 old and 3.02 new cycles |
+| Outline | 4:1 die of at most 2,842,000 um2, fixed at RTL freeze | 3,371.52 x 842.94 um, 54.9% at the floorplan, 59.4% final | the same layout | 54.3% at the floorplan, 58.6% final |
 | Sweep of one hypothesis | at most 10,500 cycles | 10,230 cycles (SEARCH_CYCLES of the workload run 81,845) | 10,230 cycles | 10,230 cycles |
 | Hand-off constraint check, hr slow setup | positive slack in every mode, corner and grade | 18 of 18 files passed on the netlist | the same | 18 of 18 |
-| Power, typical corner, hr workload | (estimate for the supply budget) | 77.3 mW | 87.1 mW | 74.9 / 84.5 mW |
-| Static IR drop | under 2.5% per rail | 0.070% (0.84 mV) | 0.076% (0.92 mV) | 0.068% / 0.076% |
+| Power, typical corner, hr workload | (estimate for the supply budget) | 78.7 mW | 88.7 mW | 77.3 / 87.1 mW |
+| Static IR drop | under 2.5% per rail | 0.092% on VDD (1.10 mV), 0.080% on VSS | 0.104% on VDD (1.24 mV), 0.089% on VSS | 0.070% / 0.076% |
 | DRC, LVS, antennas | clean, no waiver | DRC: no marker (sign-off runs the kit's main deck; its extra rules and density are not run at this size); LVS 12 of 12 items; no antenna violation | the same layout | clean |
-| Size | about 32,000 cells | 33,612 logic cells, 40,439 in all in synthesis, 7 SRAMs, cell area 972,134 um2 | the same | 31,601 logic cells, cell area 937,354 um2 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 98.77% of lines, 97.14% of branches; 26 of 30, 20 of 20 | the same | 98.77% / 97.14%; 26 of 30, 20 of 20 |
+| Size | about 32,000 cells | 34,472 logic cells, 41,483 in all in synthesis, 7 SRAMs, cell area 993,823 um2 | the same | 33,612 logic cells, cell area 972,134 um2 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 98.82% of lines, 97.11% of branches; 26 of 30, 20 of 20 | the same | 98.77% / 97.14%; 26 of 30, 20 of 20 |
 | Chip-level read | each copy equal to the block alone | 54 of 54 sessions PASS | the same | 54 of 54 |
 
-## What changed since Release 2.1
+## What changed since Release 3.0
 
-- Each filter's magnitude is `max(A, A - A/8 + B/2)` of the larger and
-  smaller of `|I|` and `|Q|` in place of `|I| + |Q|`, whose 3 dB ripple
-  over the carrier phase exceeded the 0.9 dB roll-off between neighbouring
-  bins at the reset step ([doc/specification.rst](doc/specification.rst),
-  "Correlation and sums", "Known losses"). The magnitude takes two
-  registers, so SEARCH_CYCLES is P + 17 cycles longer than the sweeps. An
-  uplink without data is now handed over in its own Doppler bin at nearly
-  every carrier phase (1,998 of 2,000 in the reference model, the other
-  two with a bin within 5 units of step 0). With data, a transition costs
-  the own bin a whole segment but a neighbour only part of it, so the
-  search can still choose a neighbouring bin, in about half of the
-  searches with 64-chip symbols, a tenth at 256 chips and up to 3% at
-  1,023.
-- A hand-over more than half a bin off seldom locks half a cycle a
-  segment away with both flags set. CARRIER_LOCK needs at least half of
-  the strong segments coherent, so such a loop nearly always loses lock
-  and the search runs again, unless it is pulled in onto the uplink's
-  step ("Loops", "Lock detectors", "Bounds"). A hand-over one bin off at
-  the reset step ended in a loss in 47% of the unit test's runs and was
-  pulled in and locked in 52%.
-- Each bin's step is `DOPPLER_START + b * DOPPLER_STEP` from the registers
-  as the bin starts, and the hand-over carries the step with which the best
-  bin was swept, also after a write during the search ("Peak and
-  detection").
-- The tracking bounds are restated from the unit test's corner runs: both
-  flags within PULLIN_EPOCHS + 4 periods of a hand-over or else a loss of
-  lock within PULLIN_EPOCHS + LOSS_EPOCHS + 1, CARRIER_FREQ within 16 units
-  of the uplink's step in lock, and a row for hand-overs more than half a
-  bin off ("Bounds").
-- The interface document gives the WSTRB-0 responses, what the register
-  latency counts, the edge that orders a read and a write, when SEARCHES
-  counts, which samples still make beats after an ENABLE clear, the cycle
-  of a beat, the cycle STATE reads 3, and the `aresetn` length.
-- The block is laid out again from `rtl/`, which now holds Release 2.1's
-  ENABLE stop. The die keeps the outline fixed at RTL freeze. The tree
-  stage takes out the rebuffer chains that its setup repair leaves, and
-  global routing repairs without buffering.
-- The bench has the runs `search` and `stop`, and `reacquire` also checks
-  a hand-over more than 128 units off
+- CARRIER_LOCK judges each strong segment on its four quarters. A
+  segment is coherent when the quarter prompts, each turned to twice its
+  angle and weighted by its magnitude, reach 0.49 of their magnitude sum
+  and the prompt exceeds half of that sum. Above a level ratio of 128 the
+  lock counts only the segments that reach 0.69
+  ([doc/specification.rst](doc/specification.rst), "Lock detectors").
+  Doubling the angle removes the sign of the data, so segments that data
+  transitions cut no longer pass at half a cycle or a whole cycle a
+  segment, where the folded discriminators read no error. Release 3.0's
+  test compared the prompt with its two halves, which a transition near
+  the centre of a segment turns back into line.
+- The last row of "Bounds" holds without exception. In the tracking unit
+  test none of 9,930 hand-overs 64 to 512 units off locked away from the
+  uplink's step (Release 3.0: 10 of 5,430), and its off-range runs reach
+  512 units with symbols of 64 to 150 chips and fail on such a lock.
+- The bench's `reacquire` run ends with `halfseg`: alternating 64-chip
+  symbols with edges at the segment centres and bins 512 units apart, so
+  that the search hands over a neighbour one cycle a segment off. Release
+  3.0 read both flags there 513 units off; Release 3.1 loses lock 5.54
+  code periods after the hand-over and searches again
   ([doc/verification.rst](doc/verification.rst)).
-- All four sign-off configurations judge the one layout.
-  `signoff/tcr_enable_eco.toml` and `signoff/tcr150_enable_eco.toml` carry
-  the limits that bound crossings at one clk_hr period and sign the block
-  off; their names are those of their locked limits files.
+- The carrier frequency add of tracking adds its lower half a cycle ahead,
+  and 150 MHz setup slack is +0.371 ns (Release 3.0: +0.056 ns on that
+  add).
+- The block is laid out again from `rtl/` at the outline fixed at RTL
+  freeze, with Release 3.0's flow.
 - The ECO scripts and patches of Release 2.1 (`eco/`,
   `flow/eco_enable.tcl`, `scripts/eco_designs.py`,
   `tests/faults/enable_eco_release_2_0.patch`) stay in the tree but are not
@@ -111,17 +97,16 @@ one grade hold at both.
   signoff` rebuilds Release 2.0 and makes the ECO. Release 2.0's and 2.1's
   views are at that commit too.
 
-Closed since Release 2.1:
+Closed since Release 3.0:
 
-- The search's magnitude favours a neighbouring bin at some carrier
-  phases of an uplink without data.
-- Tracking locks falsely half a cycle a segment off with both flags set
-  after nearly every hand-over more than 128 units off (now rare, see
-  Open).
-- DOPPLER_START and DOPPLER_STEP written during a search are not used as
-  specified, and CARRIER_FREQ names a step that no bin swept.
-- The gaps in the interface document and the tracking bounds that did not
-  hold at their corner.
+- Tracking reports lock half a cycle or a whole cycle a segment off the
+  uplink's step, with both flags over wrong symbols, after some hand-overs
+  more than half a bin off (10 of 5,430 in the unit test, and every run of
+  `halfseg`).
+- The tracking unit test's off-range check fails on hand-overs that are
+  pulled in onto the uplink's step. It now fails only on a lock away from
+  the step, and checks a pulled-in lock against the lock bounds.
+- The 150 MHz setup margin of +0.056 ns on the carrier frequency add.
 
 Open:
 
@@ -130,46 +115,44 @@ Open:
   a lock, after which the search runs again. The frequency loop takes
   phases from segments that a data transition cuts and walks towards half
   a cycle a segment off, where the coherence test keeps CARRIER_LOCK
-  clear. Release 2.1's tracking locked falsely on the same cases
-  ([doc/specification.rst](doc/specification.rst), "Bounds").
+  clear ([doc/specification.rst](doc/specification.rst), "Bounds").
 - At amplitude 20 and noise scale 16 to 24 a lock flag can clear for one
-  code period in mid-lock without a loss, and 25 of 69,853 symbols after
-  lock were in error in the corner runs. Neither is bounded.
+  code period in mid-lock without a loss (10 of 2,829 locks in the corner
+  runs, 8 in Release 3.0), and 25 of 69,843 symbols after lock were in
+  error. With 64-chip symbols at amplitude 24 without noise (outside the
+  corner runs), a flag dropped in 36 of 105 locks
+  (`run_trk.py --corner 35 --seed 147 --chips 64 64 --amplitude 24 24
+  --noise 0 0`), on Release 3.0's tracking too. Neither is bounded.
 - With symbols shorter than a segment (19 and 32 chips, outside the
-  bounds), two of 200 random uplinks dropped a lock flag where Release
-  2.1's tracking held it, since two transitions in a segment can make it
-  incoherent.
-- After 10 of 5,430 hand-overs more than half a bin off in the tracking
-  unit test, lock was reported 164 to 257 units from the uplink's step,
-  for 1 to 6.7 code periods, and lock was lost only 7.4 to 9.2 periods
-  after the hand-over or not before the next one. Nine of the ten had
-  symbols of 127 chips or fewer. Not bounded ("Bounds").
+  bounds), two of 200 random uplinks dropped a lock flag on Release 3.0's
+  tracking. This was not measured again on Release 3.1's.
+- Below a level ratio of 128 the coherent count passes a loop up to about
+  160 units off the uplink's step without data. No such lock was seen in
+  the unit test's runs, but nothing bounds it. The doubled angles repeat at
+  1,024 units, where only the prompt ratio keeps the segments out.
 - Without data, the own bin's lead over a neighbour falls to about 0 dB
   at some carrier phases through the 3-bit samples and the mixer's
   rounding, and a neighbour within 4 units of step 0 took 71 of 400
   searches in the model ("Known losses").
-- Some hand-overs between 128 and 207 units off are pulled in onto
-  the uplink's own step. That is harmless, but the tracking unit test's
-  check that no lock is reported fails on them and stays in.
-- Setup slack at 150 MHz is +0.056 ns (Release 2.1: +0.203 ns) on the
-  carrier frequency add of tracking. The cause of the smaller margin was
-  not traced.
+- `halfseg` runs at PMF_COUNT 4 only, since the bench does not set
+  PMF_COUNT.
 - The `stop` run cannot see STATE 2 in the cycle after a clear on the
   hand-over cycle, and a variant of the ENABLE term without `acq_done`
   passed the bench. A clear that meets a loss of lock or a mode switch is
   not tried.
-- The twelve bench runs took 41 to 51 s together under load (37.0 s and
-  35.3 s of Verilator time at 133 and 150 MHz), over the 40 s that keeps
-  gatesim and mutants quick.
+- The twelve bench runs took 44 s together under load, over the 40 s that
+  keeps gatesim and mutants quick.
+- In the bench, the path of tracking where a segment's first three
+  quarters were not measured is never taken (`coverage/uncovered.txt`).
 - The abstract gives no figure for the block's own metal on a port net.
   Run the kit's antenna deck on the chip's GDS.
 - Two mutants survive for lack of a port-visible effect, and two more
-  have no effect at all, the same four as in Release 2.1
+  have no effect at all, the same four as in Release 3.0
   ([doc/verification.rst](doc/verification.rst), "Mutants").
 - The kit's density rules are not run, since metal fill is the chip's.
 - No chip has read the abstract or the timing models, and the models
   carry no derate. Figures of [doc/integration.rst](doc/integration.rst)
-  that name run 6 were not measured again on Release 3.0's views.
+  that name run 6 were not measured again on Release 3.1's views.
 
 ## What you need
 
@@ -220,10 +203,10 @@ FINAL=build SIGNOFF_133=tcr SIGNOFF_150=tcr150 ABSTRACT_ANTENNA=0`.
 
 The RTL was frozen at commit 82aac1f for Release 1.0. Commit 61b35c8
 changed it for Release 1.1 (STATE at the hand-over), Release 2.1's ENABLE
-stop came as an ECO, and Release 3.0 takes that stop into `rtl/` with the
-three repairs above. PMF_COUNT is 4. The outline stays the one fixed at
-the first freeze: die 3,371.52 x 842.94 um (4:1), core 3,344.64 x
-812.70 um, set in `flow/settings.tcl`. Later changes need a reason from a
+stop came as an ECO, Release 3.0 takes that stop into `rtl/` with three
+repairs, and Release 3.1 changes the lock detector of tracking. PMF_COUNT
+is 4. The outline stays the one fixed at the first freeze: die 3,371.52
+x 842.94 um (4:1), core 3,344.64 x 812.70 um, set in `flow/settings.tcl`. Later changes need a reason from a
 report, a review or a failing test.
 
 ## Documents
@@ -238,7 +221,7 @@ report, a review or a failing test.
 | [doc/verification.rst](doc/verification.rst) | testbench runs, uplink generator, own checks |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and what covers each |
 | [doc/integration.rst](doc/integration.rst) | hand-off views and integration rules |
-| [runs/runs.rst](runs/runs.rst) | every run, with [runs/08_release_3_0.rst](runs/08_release_3_0.rst) for Release 3.0 |
+| [runs/runs.rst](runs/runs.rst) | every run, with [runs/09_release_3_1.rst](runs/09_release_3_1.rst) for Release 3.1 |
 
 The block has one level, so flat timing across a hierarchy does not
 arise.
