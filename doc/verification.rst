@@ -388,7 +388,10 @@ registers     hr     none        Reset values, field masks, WSTRB on registers a
                                  cycle, AWVALID five cycles before WVALID, STATE 1
                                  read right after ENABLE is written, 160 random
                                  accesses against a copy, and STATE 0 with ENABLE
-                                 clear.
+                                 clear. Last, every bit of every field is written
+                                 away from its reset value (ENABLE left clear),
+                                 aresetn is pulsed alone, and each field must read
+                                 its reset value again.
 backpressure  hr     track       Random ``sym_ready`` for two marks with nothing
                                  lost, then ``sym_ready`` low: OVERFLOW clear after
                                  8 symbol times, set after 24. The 16 beats held
@@ -688,10 +691,18 @@ stop          3.8        3.6        3.48       3.08       pass
 search        5.2        4.9        4.71       4.17       pass
 ============  =========  =========  =========  =========  ==========================================
 
-The ``reacquire`` row is from before ``halfseg``, with which the run takes
-8.0 ms of simulated time at 133 MHz and 7.1 ms at 150 MHz in a hand
-build. In the sign-off runs of Release 3.1 the twelve runs took 44 s of
-processor time in all at 133 MHz.
+The ``registers`` row is from before its last part (``aresetn`` after
+every field is written away from its reset value), with which the run
+takes 0.159 ms of simulated time at 133 MHz and 0.141 ms at 150 MHz in
+``signoff run --only lock,design,bench,coverage,mutants`` of both release
+configurations on the RTL of Release 3.1. In those two runs, made side
+by side, the twelve runs took 119 s and 95 s of processor time, against
+44 s at 133 MHz in the sign-off runs of Release 3.1. ``modeswitch``,
+with the same stimulus and simulated time as in the table, took 17.9 s
+against 5.6 s at 133 MHz, so the processor time grew with the host and
+the load, not with the runs. The ``reacquire`` row is from before ``halfseg``,
+with which the run takes 8.0 ms of simulated time at 133 MHz and 7.1 ms
+at 150 MHz in a hand build.
 
 Before the rows of later blocks were compared, ``modeswitch`` failed at
 block 20 with ``BENCH FAIL: acquisition after the switch at phase 400
@@ -711,8 +722,9 @@ passed, since neither part takes 4 ms.
 Each sign-off fault, applied by hand to a copy of the project, fails its
 run. ``magnitude_sum_of_components.patch`` and
 ``bin_step_accumulated.patch`` fail ``search``, the second in its
-``midwrite`` part. ``lock_without_coherence.patch`` fails ``reacquire``, ``enable_stop_missing.patch`` fails ``stop``
-and ``state_idle_at_handover.patch`` fails ``state``.
+``midwrite`` part. ``lock_without_coherence.patch`` fails ``reacquire``, ``enable_stop_missing.patch`` fails ``stop``,
+``state_idle_at_handover.patch`` fails ``state`` and
+``control_code_reset_lost.patch`` fails ``registers`` in its last part.
 
 The ``state`` run came later. On the Release 1.0 RTL, which shows STATE
 0 in the hand-over cycle, it fails on its third read in hr:
@@ -923,6 +935,17 @@ with the SEARCH_CYCLES of four bins. The RTL passed, with SLVERR in the
 first cycle. With ``clk_sel`` left high while the testbench expected hr,
 the run failed on STATUS 0x31. The check does not catch the mutant
 without the reset of ``mode_lr``, which is listed below.
+
+The last part of ``registers`` writes every bit of every read-write
+field away from its reset value, with ENABLE clear, pulses ``aresetn``
+alone and reads each field back. ``resets`` pulses ``aresetn`` while
+CODE holds 0, the code of ``track``, every run writes CODE before a
+search, and Verilator starts a register without a reset at 0, the reset
+value of CODE. A lost reset of a field therefore shows only after the
+field has held another value. With the reset of CODE removed from
+``axi_regs`` (PMF_COUNT 4), the run failed with ``BENCH FAIL: read of
+0x004: 0x00000830 response 0, expected 0x00000800 response 0``, and it
+passes on the RTL.
 
 The survivors below change nothing that the ports show under the
 interface document's rules, or nothing that the documents give a value

@@ -30,6 +30,10 @@ fails = "bench:run/test=reacquire"
 patch = "tests/faults/bin_step_accumulated.patch"
 fails = "bench:run/test=search"
 
+[[fault]]
+patch = "tests/faults/control_code_reset_lost.patch"
+fails = "bench:run/test=registers"
+
 # Hand-off views that are committed, against the ones that make views builds
 [[rebuilt]]
 committed = "views/tcr_top.lef"

@@ -235,6 +235,28 @@ task automatic run_registers();
     read_status();
     if (status_state(status) != STATE_IDLE)
         bench_fail($sformatf("STATE %0d with ENABLE clear", status_state(status)));
+
+    // Every bit of every field inverted from its reset value, ENABLE aside so that the channel stays
+    // idle (the resets run clears ENABLE by aresetn during tracking), then aresetn alone: each field
+    // must read its reset value again, and not the value written before the reset
+    $display("[%0t] registers: aresetn after every field is written away from its reset value", $time);
+    for (int n = 0; n < RW_COUNT; n++) begin
+        data = ~rw_reset(n) & rw_mask(n);
+        if (n == 0)
+            data[0] = 0;
+        reg_write(rw_address(n), data);
+        read_expect(rw_address(n), data, OKAY);
+    end
+    @(negedge aclk);
+    assert_reset(0);
+    wait_aclk(8);
+    @(negedge aclk);
+    aresetn = 1;
+    for (int n = 0; n < RW_COUNT; n++)
+        read_expect(rw_address(n), rw_reset(n), OKAY);
+    wait_config_ready();
+    if (status !== 32'h0000_0020)
+        bench_fail($sformatf("STATUS 0x%08x after aresetn, expected idle", status));
 endtask
 
 
