@@ -760,7 +760,10 @@ On Release 3.1's RTL and bench, the coverage check of the 133 MHz
 release configuration (``--only lock,design,bench,coverage,mutants,
 faults``) reached 98.82% of the lines (1,589 of 1,608) and 97.11% of the
 branches (772 of 795), and the release runs passed ``gatesim`` (24 of 24
-items) and ``faults`` (5 of 5) at both grades. In tracking, the path of a segment whose first
+items) and ``faults`` (5 of 5) at both grades. The release runs at
+commit 0549a86, with the ``aresetn`` part of ``registers``, gave the same
+coverage and passed ``gatesim`` (24 of 24) and ``faults`` (6 of 6) at
+both grades. In tracking, the path of a segment whose first
 three quarters were not measured is never taken. On Release 3.0's RTL
 and bench the figures were 98.77% (1,525 of 1,544) and 97.14% (746 of
 768). On Release 2.0's RTL,

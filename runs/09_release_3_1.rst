@@ -161,8 +161,53 @@ Each passed ``faults`` (5 of 5), ``record`` (17 of 17 within 2%),
 logic, the same four survivors as Release 3.0), ``drc`` (the kit's main
 deck, density not checked) and ``lvs`` (12 of 12). The static drop was
 0.092% on VDD (1.10 mV) and 0.080% on VSS at 133 MHz, 0.104% and 0.089%
-at 150 MHz. The whole ``make signoff`` was not run again after commit
-22b4728.
+at 150 MHz.
+
+Release run at commit 0549a86
+-----------------------------
+
+Commit 0549a86 ends the bench's ``registers`` run with ``aresetn`` after
+every register field is written away from its reset value, and adds
+``tests/faults/control_code_reset_lost.patch`` to both configurations'
+faults. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5
+FLOW_THREADS=8`` at that commit, from an empty ``build/`` (a link to a
+new folder under ``/var/cache``), rebuilt the layout and the views and
+ran both configurations and the project checks, in 3 hours 35 minutes.
+The flow read the same figures as run 9 at global routing and after the
+ECO::
+
+    groute: wns -0.206 ns, tns -0.472 ns, hold 0.080 ns
+    eco: after the ECO, setup 0.353 ns, hold 0.050 ns, 0 slew and 0 capacitance misses
+
+Both configurations ended in SIGNOFF PASS::
+
+    tcr_enable_eco: SIGNOFF PASS tcr_enable_eco: 32 passed; not applicable: frozen, levels
+    tcr150_enable_eco: SIGNOFF PASS tcr150_enable_eco: 32 passed; not applicable: frozen, levels
+
+Each passed ``faults`` (6 of 6), ``record`` (17 of 17 within 2%),
+``gatesim`` (24 of 24), ``mutants`` (26 of 30 and 20 of 20, the same four
+survivors), ``drc`` and ``lvs`` (12 of 12). Setup slack (+1.197 and
++0.371 ns), hold slack (+0.052 ns), power (78.7 and 88.7 mW), static
+drop (0.092% and 0.104% on VDD), cell area (993,823 um2), wire length
+(2,402,460 um) and coverage (98.82% and 97.11%) equal run 9's. The bench
+runs took 80 s of processor time at 133 MHz and 83 s at 150 MHz. Every
+project check passed::
+
+    outline: starting utilization 54.9%, at most 55%, met
+    outline: final utilization 59.4%
+    reset xcheck: passed
+    scan_shift: 8 passed, 0 failed
+    clock report hr 133: PASS
+    clock report lr 133: PASS
+    clock report hr 150: PASS
+    clock report lr 150: PASS
+    mode switch 133 slow: narrowest high 3.829 ns, low 3.689 ns, switch 3.06 old and 3.02 new cycles, 12.74 new cycles from a stopped clock, PASS
+    mode switch 133 fast: narrowest high 3.789 ns, low 3.729 ns, switch 3.01 old and 3.01 new cycles, 12.62 new cycles from a stopped clock, PASS
+    mode switch 150 slow: narrowest high 3.403 ns, low 3.263 ns, switch 3.06 old and 3.03 new cycles, 13.09 new cycles from a stopped clock, PASS
+    mode switch 150 fast: narrowest high 3.363 ns, low 3.303 ns, switch 3.02 old and 3.01 new cycles, 12.66 new cycles from a stopped clock, PASS
+
+``make chip-read`` and ``scripts/hold_cells.tcl`` were not run on this
+build.
 
 
 =====================================  ===============  ===============

@@ -52,4 +52,9 @@ Run 9 is a full build of Release 3.1 at the fixed outline, with the
 quarter-segment coherence test of tracking, after four development builds
 that the record describes. At 133 MHz it had +1.197 ns. Its ``--release``
 runs of both configurations ended in SIGNOFF PASS (32 passed each). Run 9
-is the release run of Release 3.1.
+is the release run of Release 3.1. At commit 0549a86, with one more
+bench check and one more fault, ``make signoff`` rebuilt run 9's layout
+from an empty ``build/`` with the same slack, power, area and wire
+length, and both ``--release`` runs ended in SIGNOFF PASS again (32
+passed each), with every project check passed
+(``09_release_3_1.rst``, "Release run at commit 0549a86").

@@ -20,16 +20,17 @@ on the uplink's own step, or loses lock within PULLIN_EPOCHS +
 LOSS_EPOCHS + 1 code periods so that the search runs again. None of the
 tracking unit test's 9,930 such hand-overs locked elsewhere. The block is
 laid out again from `rtl/`.
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` on run 9's build at
-that commit ended in `SIGNOFF PASS tcr_enable_eco: 32 passed; not
-applicable: frozen, levels` and `SIGNOFF PASS tcr150_enable_eco: 32
-passed; not applicable: frozen, levels` (faults 5 of 5, record 17 of 17
-within 2%, gatesim 24 of 24). Of the project checks in that run, the
-mode-switch simulation failed at both grades because Icarus did not apply
-the SDF path of one SRAM clock pin, and every other check passed. Commit
-22b4728 mends the check's netlist (`scripts/mode_switch.py`), and `make
-mode-switch` then passed at both grades on the same build
-([runs/09_release_3_1.rst](runs/09_release_3_1.rst)). Both grades are
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 FLOW_THREADS=8`
+at commit 0549a86, whose bench adds an `aresetn` check of every register
+field to the `registers` run, rebuilt run 9's layout from an empty
+`build/`, with run 9's slack, power, cell area and wire length, and ended in `SIGNOFF PASS
+tcr_enable_eco: 32 passed; not applicable: frozen, levels` and `SIGNOFF
+PASS tcr150_enable_eco: 32 passed; not applicable: frozen, levels`
+(faults 6 of 6, record 17 of 17 within 2%, gatesim 24 of 24). Every
+project check of that run passed, the mode-switch simulation at both
+grades included
+([runs/09_release_3_1.rst](runs/09_release_3_1.rst), "Release run at
+commit 0549a86"). Both grades are
 signed off. Release 3.0 (commit 2b1e1ef, run 8) is the previous release.
 
 ## Targets and results
@@ -140,8 +141,9 @@ Open:
   hand-over cycle, and a variant of the ENABLE term without `acq_done`
   passed the bench. A clear that meets a loss of lock or a mode switch is
   not tried.
-- The twelve bench runs took 44 s together under load, over the 40 s that
-  keeps gatesim and mutants quick.
+- The twelve bench runs took 80 s together at 133 MHz and 83 s at
+  150 MHz in the release run at commit 0549a86 (44 s in run 9's, on
+  another host), over the 40 s that keeps gatesim and mutants quick.
 - In the bench, the path of tracking where a segment's first three
   quarters were not measured is never taken (`coverage/uncovered.txt`).
 - The abstract gives no figure for the block's own metal on a port net.
