@@ -1291,15 +1291,16 @@ CODE_LOCK where at least three quarters of the strong segments had a
 folded angle within 45 degrees and at least half of them were coherent,
 or clean when ``r`` is above 128.
 
-A segment is coherent when two tests on its quarters hold. ``Q1`` to
-``Q4`` are the prompt sums over the samples with ``t mod 128`` from 0, 32,
-64 and 96 on (``P = Q1 + Q2 + Q3 + Q4``), and ``m_k`` and ``a_k`` are the
-engine's magnitude and angle of ``Q_k / 4``:
+A segment is coherent when two tests hold. ``Q1`` to ``Q4`` are the prompt
+sums over the samples with ``t mod 128`` from 0, 32, 64 and 96 on
+(``P = Q1 + Q2 + Q3 + Q4``), ``m_k`` and ``a_k`` are the engine's magnitude
+and angle of ``Q_k / 4``, and ``F_k`` is the prompt sum over the first 16
+of the samples of ``Q_k``, the first eighth of the quarter:
 
 .. code-block:: text
 
    |sum of m_k exp(j 2 a_k)|  >=  0.49 (sum of m_k)
-   |P|                        >   0.5 (sum of |Q_k|)
+   |P|                        >   0.46 x 2 (sum of (|Re F_k| + |Im F_k|))
 
 Doubling each angle takes out the sign of the data, so a data transition
 at a quarter boundary leaves the first ratio at 1 and one inside a
@@ -1309,10 +1310,36 @@ doubled angles spread over ``x`` cycles. Without data the first ratio is
 then 0.65 at a quarter cycle a segment (128 units of 2^-16 cycle per
 sample), 0.43 at a third and 0 at half a cycle and at a whole cycle a
 segment, where the folded discriminators read no error. The threshold
-lies at about 0.31 cycle a segment, that is 160 units. The doubled angles
-repeat at two cycles a segment (1,024 units), where the second test
-fails, since without noise the prompt is then at most half of the
-quarters' sum.
+lies at about 0.31 cycle a segment, that is 160 units.
+
+The second test compares the prompt with the level of the segment's
+eighths, which a residual carrier does not cancel. On the uplink's own
+step the level is about ``|P|`` without data, and a transition at the
+fraction ``u`` of the segment leaves the prompt ``|1 - 2u|`` of it, so the
+test passes for a transition in the first or last quarter of the segment.
+The folded discriminators also read no error at two, three and four
+cycles a segment (1,024, 1,536 and 2,048 units). There the carrier turns
+inside each quarter, which the first test cannot see, and a segment cut by
+a transition can pass it: at two cycles a segment the doubled angles
+repeat, at three a transition inside a quarter lifts the first ratio to
+about 0.6, and at four a segment cut inside one quarter keeps that quarter
+alone. The prompt of such a segment stays at most 0.37 of the level at two
+cycles a segment, 0.27 at three and 0.23 at four, so the second test
+fails.
+
+``model/lock_ratios.py`` gives these figures for one segment without
+noise, with a transition at each of its 129 places or none, at nine
+carrier phases. In that model a segment passes both tests from a quarter
+cycle a segment up to 0.44, from 0.56 to 0.89 and from 1.11 to 1.13, where
+the folded discriminators read an error and the loop does not stay. None
+passes at half a cycle or a whole cycle a segment, nor from 1.14 cycles a
+segment up to six. On the uplink's own step a segment passes with its
+transition at 77 of the 129 places.
+
+Symbols shorter than 64 chips can cut a segment several times. Cuts in
+the middle of the quarters keep the prompt a small part of the level, as
+at four cycles a segment, so such segments are not counted, and short
+symbols need a stronger uplink ("Bounds").
 
 The engine finds each of the first three quarters' magnitude and angle
 as the quarter ends, and the last quarter's after the code loop's update.
@@ -1320,7 +1347,12 @@ It turns each magnitude by the doubled angle with the 64-entry table of
 "Carrier and replica", and takes the magnitude of the sum at 1/8 of its
 size, so the first compare is made at 1 / (5 x 0.41), which is 0.486.
 The test asks for only half of the strong segments because noise at the
-weakest uplink of "Bounds" lowers the first ratio.
+weakest uplink of "Bounds" lowers the first ratio. The level of each
+first eighth is taken as the quarter's second eighth begins, with the
+absolute values inverted rather than negated, and added up over the
+segment. The engine's prompt magnitude is 0.82 ``|P|``, so the second
+compare is made at 3 / (8 x 0.82), which is 0.456, when the prompt's
+magnitude is found.
 
 A coherent segment is clean when its first ratio reaches 0.69, which
 the engine compares at 1 / (3.5 x 0.41). Without noise the first ratio

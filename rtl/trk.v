@@ -89,6 +89,7 @@ module trk (
     reg  [10:0]        position_last;
     reg                segment_end;
     reg                quarter_end;
+    reg                eighth_end;
     reg                epoch_end;
     reg                chip_edge;
     reg                start_now;
@@ -108,7 +109,8 @@ module trk (
     reg  signed [15:0] split_sum_q;
 
     // prompt sum over each quarter of the segment, the prompt sum at the
-    // last quarter boundary, and the quarters' magnitudes and doubled angles
+    // last quarter boundary, the quarters' magnitudes and doubled angles,
+    // and the level of the first eighth of each quarter
     reg  signed [15:0] quarter_sum_i;
     reg  signed [15:0] quarter_sum_q;
     reg  signed [15:0] quarter_base_i;
@@ -130,7 +132,8 @@ module trk (
     reg  [10:0]        double_high_q;
     reg                double_carry_i;
     reg                double_carry_q;
-    reg  [15:0]        whole_magnitude;
+    reg  [15:0]        eighth_total;
+    reg                prompt_ok;
     reg                segment_strong;
 
     // lock and code loop inputs
@@ -177,7 +180,6 @@ module trk (
     reg  [15:0]        theta_last;
     reg  [11:0]        magnitude_average;
     reg                average_valid;
-    reg  signed [15:0] angle_error;
 
     wire [3:0]         fll_shift;
     wire [3:0]         pll_proportional_shift;
@@ -196,6 +198,8 @@ module trk (
     wire [8:0]         abs_sum;
     wire signed [15:0] split_projected_i;
     wire signed [15:0] split_projected_q;
+    wire signed [15:0] part_i;
+    wire signed [15:0] part_q;
     wire signed [9:0]  prompt_value;
     wire signed [5:0]  table_cosine;
     wire signed [5:0]  table_sine;
@@ -334,6 +338,7 @@ module trk (
             position_last <= 11'd0;
             segment_end   <= 1'b0;
             quarter_end   <= 1'b0;
+            eighth_end    <= 1'b0;
             epoch_end     <= 1'b0;
             chip_edge     <= 1'b0;
             start_now     <= 1'b0;
@@ -341,6 +346,7 @@ module trk (
             position_last <= position;
             segment_end   <= running & (position[10:7] != position_last[10:7]);
             quarter_end   <= running & (position[10:7] == position_last[10:7]) & (position[6:5] != position_last[6:5]);
+            eighth_end    <= running & (position[6:4] != position_last[6:4]) & (position[6:5] == position_last[6:5]);
             epoch_end     <= epoch_end_now;
             chip_edge     <= (position[10:1] != position_last[10:1]);
             start_now     <= start_known & ~running & (position == {start_segment, 7'd0});
@@ -443,6 +449,9 @@ module trk (
     // 32, 64 and 96 on) as the first sample of the next quarter comes, or at
     // the dump for the last quarter. Samples come at least 8 cycles apart,
     // so the sums hold every earlier sample by then.
+    assign part_i = prompt_sum_i - quarter_base_i;
+    assign part_q = prompt_sum_q - quarter_base_q;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quarter_sum_i  <= 16'sd0;
@@ -453,11 +462,23 @@ module trk (
             quarter_base_i <= 16'sd0;
             quarter_base_q <= 16'sd0;
         end else if ((stage[1] & quarter_end) | dump) begin
-            quarter_sum_i  <= prompt_sum_i - quarter_base_i;
-            quarter_sum_q  <= prompt_sum_q - quarter_base_q;
+            quarter_sum_i  <= part_i;
+            quarter_sum_q  <= part_q;
             quarter_base_i <= dump ? 16'sd0 : prompt_sum_i;
             quarter_base_q <= dump ? 16'sd0 : prompt_sum_q;
         end
+    end
+
+    // Add up |I| + |Q| of the first eighth of each quarter as its second
+    // eighth begins. An eighth of 16 samples fits 14 bits, and inverting
+    // rather than negating is at most one count off. The total is compared
+    // with the prompt magnitude long before the next segment's first
+    // quarter restarts it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            eighth_total <= 16'd0;
+        else if (stage[1] & eighth_end)
+            eighth_total <= ((position[6:5] == 2'd0) ? 16'd0 : eighth_total) + {2'd0, part_i[13:0] ^ {14{part_i[13]}}} + {2'd0, part_q[13:0] ^ {14{part_q[13]}}};
     end
 
     // Segment dump. The code discriminator projects early minus late on
@@ -627,8 +648,10 @@ module trk (
         if ((task_state == TASK_CARRIER_WAIT) & cordic_done) begin
             gain_load = 1'b1;
         end else if ((task_state == TASK_FREQUENCY) & gain_ready) begin
+            // The engine still holds the segment's angle, and the phase
+            // step is taken in track only, where the error is that angle.
             gain_load   = 1'b1;
-            gain_input  = angle_error;
+            gain_input  = folded_theta;
             gain_amount = {1'b0, pll_proportional_shift};
         end else if ((task_state == TASK_CODE_WAIT) & cordic_done) begin
             gain_load   = 1'b1;
@@ -729,19 +752,23 @@ module trk (
 
     // A segment is coherent when its four quarter prompts, each turned to
     // twice its angle and weighted by its magnitude, add up to at least 0.49
-    // of the sum of their magnitudes, and its prompt magnitude exceeds half
-    // of that sum. Doubling the angle takes out the sign of the data, so a
-    // data transition at a quarter boundary leaves the first ratio at 1. A
-    // residual carrier of r cycles a segment turns each quarter by r/4
-    // cycle, which the doubled angles spread over r cycles: the first ratio
-    // is 0 at half a cycle and at a whole cycle a segment, where the folded
-    // discriminators read no error, and 0.44 at a third. The second ratio
-    // is at most 1/2 at two cycles a segment, where the doubled angles
-    // repeat.
+    // of the sum of their magnitudes, and its prompt magnitude exceeds 0.46
+    // of the eighths' level, twice the sum of |I| + |Q| over the first
+    // eighth of each quarter. Doubling the angle takes out the sign of the
+    // data, so a data transition at a quarter boundary leaves the first
+    // ratio at 1. A residual carrier of r cycles a segment turns each
+    // quarter by r/4 cycle, which the doubled angles spread over r cycles:
+    // the first ratio is 0 at half a cycle and at a whole cycle a segment,
+    // where the folded discriminators read no error, and 0.44 at a third.
+    // The quarters do not see the carrier turn inside them, which lets a
+    // segment cut by a data transition pass the first test at two, three
+    // and four cycles a segment, where the discriminators read no error
+    // either. Its prompt then stays at most 0.37 of the eighths' level.
     // The doubled-angle sum is taken by the engine (gain 3.29) at 1/8 of
     // its size, so its magnitude is 0.41 times the sum's, and the first
-    // compare is made at a ratio of 1 / (5 x 0.41) = 0.49.
-    assign coherent = quarters_valid & ({cordic_magnitude, 2'b00} + {2'b00, cordic_magnitude} >= {2'b00, quarter_magnitude_sum}) & ({whole_magnitude, 1'b0} > {1'b0, quarter_magnitude_sum});
+    // compare is made at a ratio of 1 / (5 x 0.41) = 0.49. The prompt
+    // magnitude is 0.82 of |P|, so the second is made at 3 / (8 x 0.82).
+    assign coherent = quarters_valid & ({cordic_magnitude, 2'b00} + {2'b00, cordic_magnitude} >= {2'b00, quarter_magnitude_sum}) & prompt_ok;
 
     // Above a ratio r of 128 noise lowers the doubled-angle ratio little, so
     // the lock then counts the segments that reach 0.69 (3.5 x 0.41 = 1.44),
@@ -826,7 +853,6 @@ module trk (
             theta_last        <= 16'd0;
             magnitude_average <= 12'd0;
             average_valid     <= 1'b0;
-            angle_error       <= 16'sd0;
             magnitude_sum     <= 19'd0;
             strong_count      <= 5'd0;
             good_count        <= 5'd0;
@@ -837,7 +863,7 @@ module trk (
             quarter_count     <= 2'd0;
             quarters_valid    <= 1'b0;
             quarter_magnitude_sum <= 16'd0;
-            whole_magnitude   <= 16'd0;
+            prompt_ok         <= 1'b0;
             segment_strong    <= 1'b0;
             loss_count        <= 8'd0;
             carrier_lock      <= 1'b0;
@@ -891,7 +917,6 @@ module trk (
                     if (cordic_done) begin
                         prompt_strong     <= magnitude_strong;
                         carrier_enable    <= magnitude_strong & (loop_track | prompt_strong);
-                        angle_error       <= angle_next;
                         theta_last        <= cordic_z;
                         magnitude_average <= average_valid ? magnitude_average + {{3{average_difference[12]}}, average_difference[11:3]} : magnitude[15:4];
                         average_valid     <= 1'b1;
@@ -899,7 +924,7 @@ module trk (
                         strong_count      <= (segment_first ? 5'd0 : strong_count) + {4'd0, loop_track & magnitude_strong};
                         good_count        <= (segment_first ? 5'd0 : good_count) + {4'd0, loop_track & magnitude_strong & (folded_theta[15] ? folded_theta > -16'sd8192 : folded_theta < 16'sd8192)};
                         segment_strong    <= loop_track & magnitude_strong;
-                        whole_magnitude   <= magnitude;
+                        prompt_ok         <= {magnitude, 2'b00} > {1'b0, eighth_total, 1'b0} + {2'b00, eighth_total};
                         task_state        <= TASK_FREQUENCY;
                     end
                 end

@@ -262,7 +262,7 @@ module trk_tb;
         if (debug && dut_trk.task_state == 4'd7 && dut_trk.slip_allowed)
             $display("EVIDENCE %0d error %0d next %0d q %0d gain %h", sample_number, dut_trk.code_error, dut_trk.code_error_next, dut_trk.cordic_z, dut_trk.gain_value);
         if (debug && dut_trk.task_state == 4'd2)
-            $display("FREQUENCY %0d enable %0d error %0d step %0d", sample_number, dut_trk.carrier_enable, dut_trk.angle_error, dut_trk.gain_value);
+            $display("FREQUENCY %0d enable %0d error %0d step %0d", sample_number, dut_trk.carrier_enable, dut_trk.folded_theta, dut_trk.gain_value);
     end
 
     // report status changes and beats
