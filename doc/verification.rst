@@ -83,7 +83,9 @@ it repeated for the scenarios of ``ownbin``, ``falselock`` and
 ``midwrite``, added later still. Each search of ``ownbin`` and
 ``midwrite`` gives the model's row exactly, and each hand-over of
 ``falselock`` the model's phase. The samples of ``halfseg`` were
-compared when it was added, and they are equal.
+compared when it was added, and they are equal. Those of
+``threecycle`` were not compared, but its hand-over gives the model's
+row exactly.
 
 A scenario gives the code ``c`` (0 to 3), the code phase ``phi0``
 (0 to 2,045), the carrier step (32 bits, signed, in units of 2^-32 cycle
@@ -213,16 +215,18 @@ lockm250      0     1234   54, 0   137   1     dwell 1, level 4 then auto  ``rea
 mwstart       0     1234   50, 10  256   3     dwell 1, level 4 then auto  ``search``
 mwstep        3     321    50, 10  256   3     dwell 1, level 4 then auto  ``search``
 halfseg       3     841    54, 0   64    3     dwell 1, level 4 then auto  ``reacquire``
+threecycle    2     565    24, 0   64    1     dwell 1, level 4 then auto  ``reacquire``
 ============  ====  =====  ======  ====  ====  ==========================  ===============
 
-Each uplink but those of ``falselock`` sits at the centre of one bin.
-Except in ``halfseg``, whose search hands over a neighbouring bin, the
-Doppler error handed to tracking is then well under half a bin, and the
-tracking runs keep to the amplitude, noise and symbol length for which
-the specification gives its lock bounds. Every uplink but ``strong``,
-``halfseg`` and those of ``falselock`` is found in bin 1 or 2, so that a
-bin read as 0 cannot pass. ``strong`` and the ``lock`` scenarios have one
-bin, and the model puts block 1 of ``halfseg`` in bin 0. The automatic level shift is 4
+Each uplink but those of ``falselock`` and ``threecycle`` sits at the
+centre of one bin. Except in ``halfseg``, whose search hands over a
+neighbouring bin, the Doppler error handed to tracking is then well under
+half a bin, and the tracking runs keep to the amplitude, noise and symbol
+length for which the specification gives its lock bounds. Every uplink
+but ``strong``, ``halfseg``, ``threecycle`` and those of ``falselock``
+is found in bin 1 or 2, so that a bin read as 0 cannot pass. ``strong``,
+``threecycle`` and the ``lock`` scenarios have one bin, and the model
+puts block 1 of ``halfseg`` in bin 0. The automatic level shift is 4
 in ``workload`` and ``track`` and 1 in ``bankedge``, and ``track`` falls
 to 2 while its signal is removed, so both odd and even shifts are used.
 ``clean`` has no noise and no Doppler, so that its soft symbols can be
@@ -249,6 +253,13 @@ the uplink at 0x0803 in the centre of bin 1. Every segment of bin 1 then
 cancels in the search of block 1, while its neighbours, which turn a whole
 cycle over a segment, keep 2/pi of it, and the model hands the block over
 in bin 0.
+
+``threecycle`` has alternating data with an edge offset of 59 chips,
+which puts a symbol edge at chip 7 + 64m of the code period that begins
+in block 1. Its only bin is at 0x049C (1,180), and the uplink sits 1,536
+units below it at 0xFE9C, three cycles over a 128-sample segment. Like a
+whole cycle a segment, this is a step at which both folded discriminators
+read no error.
 
 Checks in every run
 -------------------
@@ -430,7 +441,7 @@ reacquire     hr     track,      Removes the signal (amplitude 0, noise goes on)
                                  the track must count by one and follow the
                                  uplink's code epochs. The bound is derived below.
                      halfseg     Last, the ``halfseg`` part after a core reset,
-                                 with three bins, THRESHOLD 0, TRACK and LOOP at
+                     threecycle  with three bins, THRESHOLD 0, TRACK and LOOP at
                                  their reset values and ENABLE set in the middle of
                                  block 0. The hand-over must come from block 1 with
                                  the model's row and the step of its bin, 512 units
@@ -445,7 +456,10 @@ reacquire     hr     track,      Removes the signal (amplitude 0, noise goes on)
                                  the track must count by one and follow the
                                  uplink's code epochs, and the next search must
                                  hand over the first block after the loss as the
-                                 model gives.
+                                 model gives. The part then does the same with
+                                 ``threecycle`` after another core reset, whose
+                                 only bin is 1,536 units above the uplink (three
+                                 cycles a segment).
 resets        hr     track       Two parts. In ``corereset``, ``rst_n`` alone
                                  three times. In track, during a THRESHOLD
                                  write, which must still respond OKAY.
@@ -749,7 +763,7 @@ and the bench must fail on it at each grade.
 
 ``modeswitch`` is the longest run without parts at about 4.7 ms of
 simulated time, which is why the watchdog's default is 6 ms for each
-part. ``reacquire`` takes 8.0 ms in three parts at 133 MHz. Every mark after a lock came
+part. ``reacquire`` takes 9.3 ms in three parts at 133 MHz. Every mark after a lock came
 10 cycles after the uplink's code epoch, in hr and in lr.
 
 The same build, run by hand with ``+seed`` of 2, 3 and 4, passed every
@@ -848,6 +862,36 @@ with these:
    BENCH FAIL: both lock flags read 5199 samples after the hand-over with CARRIER_FREQ 0x0602eb50, -513 units from the uplink's step, and 1 more above (at 7751235000 ps, sample 22274)
 
 The ``falselock`` part passed on that RTL.
+
+``threecycle`` was added to the ``halfseg`` part last. On the RTL of
+commit 22aff8d, ``signoff run signoff/tcr_enable_eco.toml --only bench
+-j 4`` failed ``reacquire`` in this scenario and passed the other eleven
+runs, and a hand build failed it in the same way at a ``+period_ns`` of
+7.518 and of 6.666. The search handed block 1 over in bin 0 at phase 565
+with the model's peak of 1,413, and track began 3,359 samples after the
+hand-over. Both lock flags were then read 5,430 samples (2.65 code
+periods) after the hand-over with CARRIER_FREQ three cycles a segment
+off, and they were still set at the bound. At 133 MHz the part ended
+with these lines:
+
+.. code-block:: text
+
+   CHECK FAIL: both lock flags read 5430 samples after the hand-over with CARRIER_FREQ 0x049bb8a0, 1535 units from the uplink's step
+   CARRIER_FREQ 0x049ce530, 1536 units from the uplink's step, 473 reads of both flags further than 16 units
+   CHECK FAIL: lock not lost within 7 code periods of the hand-over (PULLIN_EPOCHS 2 + LOSS_EPOCHS 4 + 1), STATUS 0x0000012b
+   BENCH FAIL: both lock flags read 5430 samples after the hand-over with CARRIER_FREQ 0x049bb8a0, 1535 units from the uplink's step, and 1 more above (at 9185955000 ps, sample 19723)
+
+With a tracking RTL that takes the coherence test over eighths of a
+segment in place of quarters, not yet in ``rtl/``, the same sign-off
+command passed all twelve runs, and the hand build passed ``reacquire``
+at both periods. In ``threecycle`` both lock flags were never read
+together, CARRIER_FREQ stayed 1,536 units from the uplink's step
+(0x049C9290), lock was lost 11,570 samples (5.65 code periods) after the
+hand-over, and the next search handed block 9 over at phase 566 as the
+model gives. The ``halfseg`` scenario gave the figures above. In that
+sign-off run ``reacquire`` ended at 9.31 ms of simulated time with 21.1 s
+of Verilator's processor time, and the twelve runs took 98 s in all. At
+150 MHz the run ended at 8.25 ms.
 
 Mutants
 ~~~~~~~
@@ -1048,10 +1092,11 @@ What is not covered
 - ``falselock`` is noise-free with symbols of 137 chips, and checks the
   bound on a loss of lock only for a lock that is never held. A hand-over
   from 128 to 140 units off is not tried.
-- ``halfseg`` is noise-free, at one carrier phase and one placement of the
-  symbol edges. The run accepts a lock pulled in onto the uplink's step
-  in place of the loss, and then checks the symbols of the lock, but no
-  run has shown such a lock.
+- ``halfseg`` and ``threecycle`` are noise-free, each at one carrier
+  phase and one placement of the symbol edges, so only one and three
+  cycles a segment are tried. The part accepts a lock pulled in onto the
+  uplink's step in place of the loss, and then checks the symbols of the
+  lock, but no run has shown such a lock.
 
 The ENABLE stop
 ---------------

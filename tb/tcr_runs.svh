@@ -1586,8 +1586,9 @@ endfunction
 // Half-segment edges: alternating data with an edge at the centre of every code segment of the
 // searched block, which cancels nearly every segment of the uplink's own bin, so the search hands
 // over a neighbour 512 units off. That is a whole cycle a segment, where the frequency discriminator
-// reads no error. Both lock flags may only be read with CARRIER_FREQ[31:16] within 16 units of the
-// uplink's step, and without such a lock, lock must be lost within the bound that falselock derives.
+// reads no error. A scenario with one bin hands over further off, such as three cycles a segment.
+// Both lock flags may only be read with CARRIER_FREQ[31:16] within 16 units of the uplink's step, and
+// without such a lock, lock must be lost within the bound that falselock derives.
 task automatic halfseg_case(input string name);
     logic [31:0] value;
     int bin_step;
@@ -1618,12 +1619,13 @@ task automatic halfseg_case(input string name);
     threshold = 0;
     read_expect(SET_HR + LOOP, 32'h0000_4622, OKAY);
 
-    // the uplink at the centre of bin 1, and the model's hand-over of block 1 more than half a bin off
+    // the uplink at the centre of bin 1 or off the only bin, and the model's hand-over of block 1 more
+    // than half a bin off
     bin_step = (sc_dopp_start + row_bin(1) * sc_dopp_step) & 16'hffff;
     distance = step_distance(32'(bin_step) << 16);
-    if (!up_alternate || up_noise != 0 || sc_bins != 3 || sc_dwell != 1 ||
-        up_step != step_of((sc_dopp_start + sc_dopp_step) & 16'hffff))
-        bench_fail($sformatf("scenario %s is not a noise-free uplink with alternating data at the centre of bin 1 of 3",
+    if (!up_alternate || up_noise != 0 || sc_dwell != 1 ||
+        !(sc_bins == 1 || (sc_bins == 3 && up_step == step_of((sc_dopp_start + sc_dopp_step) & 16'hffff))))
+        bench_fail($sformatf("scenario %s is not a noise-free uplink with alternating data, with one bin or at the centre of bin 1 of 3",
                              name));
     if (distance >= -64 && distance <= 64)
         bench_fail($sformatf("scenario %s: the model hands block 1 over in bin %0d, %0d units from the uplink", name,
@@ -1740,6 +1742,7 @@ endtask
 // The third part of reacquire, after falselock and a core reset
 task automatic run_halfseg();
     halfseg_case("halfseg");
+    halfseg_case("threecycle");
 endtask
 
 // Mid-search writes: DOPPLER_START, then DOPPLER_STEP, written so that each reaches the core in bin 1
