@@ -17,6 +17,7 @@ import uplink  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "unit", "trk")
 BLOCK = 2046
+SEGMENT_CHIPS = 64
 SAMPLE_LIMIT = 262144
 SOURCES = ["rtl/trk.v", "rtl/code_generator.v", "rtl/cordic.v", "rtl/sine_table.v",
            "rtl/out_unit.v", "rtl/symbol_fifo.v", "tests/unit/trk/trk_tb.v"]
@@ -128,7 +129,7 @@ def corner_scenarios(count, seed, amplitudes, noises, lengths, drift):
     return scenarios
 
 
-def offbin_scenarios(count, seed, amplitudes, noises, lengths, offsets):
+def offbin_scenarios(count, seed, amplitudes, noises, lengths, offsets, alternate):
     generator = np.random.default_rng(seed)
     scenarios = []
     for number in range(count):
@@ -141,6 +142,13 @@ def offbin_scenarios(count, seed, amplitudes, noises, lengths, offsets):
             handovers.append((2 + index * (FALSE_LOSS_EPOCHS + 2) + late, int(generator.integers(-1, 2)),
                               int(round(units + offset))))
         extra = {"handovers": handovers, "offbin": True, "period": int(generator.integers(8, 17))}
+
+        # Step the symbol edge by one chip from uplink to uplink rather than
+        # draw it, so that any 64 uplinks of a seed put it on every chip of a
+        # segment at each hand-over.
+        if alternate:
+            extra["alternate"] = True
+            extra["edge"] = (seed + number) % SEGMENT_CHIPS
         scenarios.append((f"offbin{seed}_{number}", code, phi0, units, phase0, amplitude, noise, chips,
                           data_seed, noise_seed, 2 + 3 * (FALSE_LOSS_EPOCHS + 2), 0, extra))
     return scenarios
@@ -181,7 +189,9 @@ def make_samples(scenario, path):
     step = step - 2**32 if step >= 2**31 else step
     values = [code, phi0, step, phase0, amplitude, noise, chips, data_seed, noise_seed, 1, 0, 128, 1, 0, 4]
     drift = extra.get("drift", 0)
-    signal = uplink.Scenario(name, values, drift)
+    edge = extra.get("edge", 0)
+    alternate = extra.get("alternate", False)
+    signal = uplink.Scenario(name, values, drift, edge, alternate)
     count = periods * BLOCK
     if count > SAMPLE_LIMIT:
         raise SystemExit(f"FAIL {name}: {count} samples, the testbench holds {SAMPLE_LIMIT}")
@@ -191,7 +201,7 @@ def make_samples(scenario, path):
     # replace the uplink by its noise alone, or by zeros, over each removal span
     for first, last, quiet_noise in extra.get("remove", []):
         quiet_values = values[:4] + [0, noise if quiet_noise is None else quiet_noise] + values[6:]
-        i0, q0 = uplink.samples(uplink.Scenario(name, quiet_values, drift), codes[code], count)
+        i0, q0 = uplink.samples(uplink.Scenario(name, quiet_values, drift, edge, alternate), codes[code], count)
         i[first * BLOCK:last * BLOCK] = i0[first * BLOCK:last * BLOCK]
         q[first * BLOCK:last * BLOCK] = q0[first * BLOCK:last * BLOCK]
 
@@ -263,6 +273,11 @@ def frequency_at(frequencies, k):
     return before[-1] if before else 0
 
 
+def edge_chip(signal, k):
+    """Chip of a segment at which symbols start, in the code period of sample k."""
+    return (int(k - signal.phi0) // BLOCK + 1 - signal.edge) % SEGMENT_CHIPS
+
+
 def symbol_kind(agreement):
     errors, _ = polarity_errors(agreement)
     if len(agreement) < 4:
@@ -295,6 +310,8 @@ def check_offbin(scenario, signal, events, data, start, end, handed_phase, corru
         held = [value - units for k, value in frequencies if away[0][0] < k < away[-1][1]]
         farthest = max([offset] + held, key=abs)
         kind = symbol_kind(np.multiply(*symbol_signs(made, signal, data, lock, release)))
+        if signal.alternate:
+            kind += f", symbol edges at chip {edge_chip(signal, lock)} of the segments"
         if lost_at is not None:
             outcome = f"lost {(lost_at - start) / BLOCK:.2f} code periods after the hand-over"
         else:
@@ -581,11 +598,14 @@ def main():
                         help="run N uplinks with three hand-overs off the pull-in range each")
     parser.add_argument("--amplitude", type=int, nargs=2, default=[20, 60], metavar=("LOW", "HIGH"))
     parser.add_argument("--noise", type=int, nargs=2, default=[0, 24], metavar=("LOW", "HIGH"))
-    parser.add_argument("--chips", type=int, nargs=2, default=[64, 1023], metavar=("LOW", "HIGH"),
-                        help="symbol length range of the corner and off-range runs")
+    parser.add_argument("--chips", type=int, nargs=2, default=None, metavar=("LOW", "HIGH"),
+                        help="symbol length range of the corner and off-range runs (64 to 1023 by default)")
     parser.add_argument("--offset", type=float, nargs=2, default=[140.0, 250.0], metavar=("LOW", "HIGH"),
                         help="Doppler error of an off-range hand-over in units of 2^-16 cycle per sample "
-                             "(up to 512)")
+                             "(up to 2048)")
+    parser.add_argument("--alternate", action="store_true",
+                        help="alternating data in 64-chip symbols for the off-range runs, the symbol edge "
+                             "stepped by one chip from uplink to uplink")
     parser.add_argument("--drift", type=float, default=0.0, metavar="RATE",
                         help="code drift of the corner runs in samples per code period, either sign")
     parser.add_argument("--seed", type=int, default=1)
@@ -594,10 +614,14 @@ def main():
                              "and off-range runs, by default)")
     parser.add_argument("--verbose", action="store_true")
     options = parser.parse_args()
+    if options.alternate and (options.chips or not options.offbin):
+        parser.error("--alternate goes with --offbin and without --chips")
+    if options.chips is None:
+        options.chips = [SEGMENT_CHIPS] * 2 if options.alternate else [64, 1023]
     if not 16 <= options.chips[0] <= options.chips[1] <= 1023:
         parser.error("--chips needs 16 <= LOW <= HIGH <= 1023")
-    if not 0 <= options.offset[0] <= options.offset[1] <= 512:
-        parser.error("--offset needs 0 <= LOW <= HIGH <= 512")
+    if not 0 <= options.offset[0] <= options.offset[1] <= 2048:
+        parser.error("--offset needs 0 <= LOW <= HIGH <= 2048")
 
     os.makedirs(BUILD, exist_ok=True)
     binary = build(options.verbose)
@@ -609,7 +633,7 @@ def main():
                                     options.drift)
     elif options.offbin:
         selected = offbin_scenarios(options.offbin, options.seed, options.amplitude, options.noise, options.chips,
-                                    options.offset)
+                                    options.offset, options.alternate)
     else:
         selected = [s for s in SCENARIOS if not options.names or s[0] in options.names]
     stats = {"lock": [], "loss": [], "false_loss": [], "frequency": [], "code": [], "symbols": 0, "errors": 0,
@@ -619,8 +643,9 @@ def main():
     for scenario in selected:
         extra = scenario[12]
         drift = f", drift {extra['drift']:+.3f} samples per code period" if extra.get("drift") else ""
+        data = f", alternating data, edge offset {extra['edge']} chips" if extra.get("alternate") else ""
         print(f"run {scenario[0]}: amplitude {scenario[5]}, noise {scenario[6]}, "
-              f"{scenario[7]} chips per symbol, {scenario[3]} units of Doppler{drift}")
+              f"{scenario[7]} chips per symbol{data}, {scenario[3]} units of Doppler{drift}")
         failures, seconds = run(binary, scenario, options.corrupt, options.period, stats)
         for failure in failures:
             print(f"  FAIL {failure}")
