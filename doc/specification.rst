@@ -1347,12 +1347,16 @@ It turns each magnitude by the doubled angle with the 64-entry table of
 "Carrier and replica", and takes the magnitude of the sum at 1/8 of its
 size, so the first compare is made at 1 / (5 x 0.41), which is 0.486.
 The test asks for only half of the strong segments because noise at the
-weakest uplink of "Bounds" lowers the first ratio. The level of each
-first eighth is taken as the quarter's second eighth begins, with the
-absolute values inverted rather than negated, and added up over the
-segment. The engine's prompt magnitude is 0.82 ``|P|``, so the second
-compare is made at 3 / (8 x 0.82), which is 0.456, when the prompt's
-magnitude is found.
+weakest uplink of "Bounds" lowers the first ratio. The first eighth of
+each quarter passes through the quarter's register as the second eighth
+begins, and its level is added up a cycle later, with the absolute values
+inverted rather than negated. The engine's prompt magnitude is 0.82
+``|P|``, so the second compare is made at 3 / (8 x 0.82), which is 0.456,
+when the prompt's magnitude is found. A quarter that the engine has not
+taken when the next quarter's first eighth ends is dropped, and its
+segment is left out of the count. That needs loop updates longer than an
+eighth, which shifts of LOOP above their reset values can give with a
+sample every 8 cycles.
 
 A coherent segment is clean when its first ratio reaches 0.69, which
 the engine compares at 1 / (3.5 x 0.41). Without noise the first ratio
@@ -1560,10 +1564,8 @@ code period, its beat comes before the mark. EPOCHS keeps its value after
 a loss of lock until the next track begins. From the eighth symbol after
 CARRIER_LOCK and CODE_LOCK are both set, within the bounds of the tracking
 section, the signs of the soft symbols follow the data, or its inverse
-throughout one lock. Over the unit-test runs listed under "Bounds", 25 of
-69,853 such symbols were in error, 17 of them under a code drift faster
-than one sample in two code periods. The rate of such errors is not
-bounded.
+throughout one lock. Isolated errors occur, as "Bounds" lists, and their
+rate is not bounded.
 
 Queue
 ~~~~~

@@ -863,16 +863,10 @@ with these:
 
 The ``falselock`` part passed on that RTL.
 
-``threecycle`` was added to the ``halfseg`` part last. On the RTL of
-commit 22aff8d, ``signoff run signoff/tcr_enable_eco.toml --only bench
--j 4`` failed ``reacquire`` in this scenario and passed the other eleven
-runs, and a hand build failed it in the same way at a ``+period_ns`` of
-7.518 and of 6.666. The search handed block 1 over in bin 0 at phase 565
-with the model's peak of 1,413, and track began 3,359 samples after the
-hand-over. Both lock flags were then read 5,430 samples (2.65 code
-periods) after the hand-over with CARRIER_FREQ three cycles a segment
-off, and they were still set at the bound. At 133 MHz the part ended
-with these lines:
+``threecycle`` fails on Release 3.1's tracking (commit 22aff8d): both
+lock flags were read 5,430 samples (2.65 code periods) after the
+hand-over with CARRIER_FREQ three cycles a segment off, and they were
+still set at the bound. At 133 MHz the part ended with these lines:
 
 .. code-block:: text
 
@@ -881,17 +875,15 @@ with these lines:
    CHECK FAIL: lock not lost within 7 code periods of the hand-over (PULLIN_EPOCHS 2 + LOSS_EPOCHS 4 + 1), STATUS 0x0000012b
    BENCH FAIL: both lock flags read 5430 samples after the hand-over with CARRIER_FREQ 0x049bb8a0, 1535 units from the uplink's step, and 1 more above (at 9185955000 ps, sample 19723)
 
-With a tracking RTL that takes the coherence test over eighths of a
-segment in place of quarters, not yet in ``rtl/``, the same sign-off
-command passed all twelve runs, and the hand build passed ``reacquire``
-at both periods. In ``threecycle`` both lock flags were never read
-together, CARRIER_FREQ stayed 1,536 units from the uplink's step
+On the RTL of commit ae038ed, ``signoff run signoff/tcr_enable_eco.toml
+--only bench,faults -j 3`` passed all twelve runs. The search handed
+block 1 over in bin 0 at phase 565 with the model's peak of 1,413, and
+track began 3,359 samples after the hand-over. Both lock flags were never
+read together, CARRIER_FREQ stayed 1,536 units from the uplink's step
 (0x049C9290), lock was lost 11,570 samples (5.65 code periods) after the
 hand-over, and the next search handed block 9 over at phase 566 as the
-model gives. The ``halfseg`` scenario gave the figures above. In that
-sign-off run ``reacquire`` ended at 9.31 ms of simulated time with 21.1 s
-of Verilator's processor time, and the twelve runs took 98 s in all. At
-150 MHz the run ended at 8.25 ms.
+model gives. ``reacquire`` ended at 9.31 ms of simulated time with 29.0 s
+of Verilator's processor time, and the twelve runs took 110 s in all.
 
 Mutants
 ~~~~~~~

@@ -198,8 +198,6 @@ module trk (
     wire [8:0]         abs_sum;
     wire signed [15:0] split_projected_i;
     wire signed [15:0] split_projected_q;
-    wire signed [15:0] part_i;
-    wire signed [15:0] part_q;
     wire signed [9:0]  prompt_value;
     wire signed [5:0]  table_cosine;
     wire signed [5:0]  table_sine;
@@ -447,11 +445,9 @@ module trk (
 
     // Take the prompt sum of each quarter of the segment (t mod 128 from 0,
     // 32, 64 and 96 on) as the first sample of the next quarter comes, or at
-    // the dump for the last quarter. Samples come at least 8 cycles apart,
-    // so the sums hold every earlier sample by then.
-    assign part_i = prompt_sum_i - quarter_base_i;
-    assign part_q = prompt_sum_q - quarter_base_q;
-
+    // the dump for the last quarter, and that of the quarter's first eighth
+    // as its second eighth begins. Samples come at least 8 cycles apart, so
+    // the sums hold every earlier sample by then.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quarter_sum_i  <= 16'sd0;
@@ -461,24 +457,26 @@ module trk (
         end else if (~running) begin
             quarter_base_i <= 16'sd0;
             quarter_base_q <= 16'sd0;
-        end else if ((stage[1] & quarter_end) | dump) begin
-            quarter_sum_i  <= part_i;
-            quarter_sum_q  <= part_q;
-            quarter_base_i <= dump ? 16'sd0 : prompt_sum_i;
-            quarter_base_q <= dump ? 16'sd0 : prompt_sum_q;
+        end else if ((stage[1] & (quarter_end | eighth_end)) | dump) begin
+            quarter_sum_i <= prompt_sum_i - quarter_base_i;
+            quarter_sum_q <= prompt_sum_q - quarter_base_q;
+            if (~eighth_end) begin
+                quarter_base_i <= dump ? 16'sd0 : prompt_sum_i;
+                quarter_base_q <= dump ? 16'sd0 : prompt_sum_q;
+            end
         end
     end
 
-    // Add up |I| + |Q| of the first eighth of each quarter as its second
-    // eighth begins. An eighth of 16 samples fits 14 bits, and inverting
-    // rather than negating is at most one count off. The total is compared
-    // with the prompt magnitude long before the next segment's first
-    // quarter restarts it.
+    // Add up |I| + |Q| of the first eighth of each quarter a cycle after it
+    // is taken. An eighth of 16 samples fits 14 bits, and inverting rather
+    // than negating is at most one count off. The total is compared with the
+    // prompt magnitude long before the next segment's first quarter restarts
+    // it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             eighth_total <= 16'd0;
-        else if (stage[1] & eighth_end)
-            eighth_total <= ((position[6:5] == 2'd0) ? 16'd0 : eighth_total) + {2'd0, part_i[13:0] ^ {14{part_i[13]}}} + {2'd0, part_q[13:0] ^ {14{part_q[13]}}};
+        else if (stage[2] & eighth_end)
+            eighth_total <= ((position[6:5] == 2'd0) ? 16'd0 : eighth_total) + {2'd0, quarter_sum_i[13:0] ^ {14{quarter_sum_i[13]}}} + {2'd0, quarter_sum_q[13:0] ^ {14{quarter_sum_q[13]}}};
     end
 
     // Segment dump. The code discriminator projects early minus late on
@@ -1054,6 +1052,15 @@ module trk (
                 quarter_request <= 1'b1;
             if (dump)
                 quarter_request <= 1'b0;
+
+            // The first eighth of a quarter takes the quarter's register. A
+            // quarter that the engine has not taken by then, which loop
+            // updates longer than an eighth can cause, is dropped, and its
+            // segment is left out of the lock count.
+            if (stage[1] & eighth_end)
+                quarter_request <= 1'b0;
+            if (stage[1] & eighth_end & (task_state != TASK_IDLE) & ~task_state[3])
+                quarters_valid <= 1'b0;
             if (~track_enable) begin
                 carrier_lock <= 1'b0;
                 code_lock    <= 1'b0;
