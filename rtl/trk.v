@@ -132,7 +132,7 @@ module trk (
     reg  [10:0]        double_high_q;
     reg                double_carry_i;
     reg                double_carry_q;
-    reg  [15:0]        eighth_total;
+    reg  [14:0]        eighth_total;
     reg                prompt_ok;
     reg                segment_strong;
 
@@ -198,6 +198,7 @@ module trk (
     wire [8:0]         abs_sum;
     wire signed [15:0] split_projected_i;
     wire signed [15:0] split_projected_q;
+    wire [13:0]        eighth_part;
     wire signed [9:0]  prompt_value;
     wire signed [5:0]  table_cosine;
     wire signed [5:0]  table_sine;
@@ -467,16 +468,18 @@ module trk (
         end
     end
 
-    // Add up |I| + |Q| of the first eighth of each quarter a cycle after it
-    // is taken. An eighth of 16 samples fits 14 bits, and inverting rather
-    // than negating is at most one count off. The total is compared with the
-    // prompt magnitude long before the next segment's first quarter restarts
-    // it.
+    // Add up |I| then |Q| of the first eighth of each quarter in the two
+    // cycles after it is taken. An eighth of 16 samples fits 14 bits and
+    // its |I| + |Q| is at most 4,096, and inverting rather than negating is
+    // at most one count off. The total is compared with the prompt
+    // magnitude long before the next segment's first quarter restarts it.
+    assign eighth_part = stage[2] ? quarter_sum_i[13:0] : quarter_sum_q[13:0];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            eighth_total <= 16'd0;
-        else if (stage[2] & eighth_end)
-            eighth_total <= ((position[6:5] == 2'd0) ? 16'd0 : eighth_total) + {2'd0, quarter_sum_i[13:0] ^ {14{quarter_sum_i[13]}}} + {2'd0, quarter_sum_q[13:0] ^ {14{quarter_sum_q[13]}}};
+            eighth_total <= 15'd0;
+        else if ((stage[2] | stage[3]) & eighth_end)
+            eighth_total <= ((stage[2] & (position[6:5] == 2'd0)) ? 15'd0 : eighth_total) + {1'b0, eighth_part ^ {14{eighth_part[13]}}};
     end
 
     // Segment dump. The code discriminator projects early minus late on
@@ -922,7 +925,7 @@ module trk (
                         strong_count      <= (segment_first ? 5'd0 : strong_count) + {4'd0, loop_track & magnitude_strong};
                         good_count        <= (segment_first ? 5'd0 : good_count) + {4'd0, loop_track & magnitude_strong & (folded_theta[15] ? folded_theta > -16'sd8192 : folded_theta < 16'sd8192)};
                         segment_strong    <= loop_track & magnitude_strong;
-                        prompt_ok         <= {magnitude, 2'b00} > {1'b0, eighth_total, 1'b0} + {2'b00, eighth_total};
+                        prompt_ok         <= {magnitude, 2'b00} > {2'b00, eighth_total, 1'b0} + {3'b000, eighth_total};
                         task_state        <= TASK_FREQUENCY;
                     end
                 end
