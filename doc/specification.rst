@@ -1300,7 +1300,7 @@ of the samples of ``Q_k``, the first eighth of the quarter:
 .. code-block:: text
 
    |sum of m_k exp(j 2 a_k)|  >=  0.49 (sum of m_k)
-   |P|                        >   0.46 x 2 (sum of (|Re F_k| + |Im F_k|))
+   |P|                        >   0.41 x 2 (sum of (|Re F_k| + |Im F_k|))
 
 Doubling each angle takes out the sign of the data, so a data transition
 at a quarter boundary leaves the first ratio at 1 and one inside a
@@ -1351,7 +1351,7 @@ weakest uplink of "Bounds" lowers the first ratio. The first eighth of
 each quarter passes through the quarter's register as the second eighth
 begins, and its level is added up a cycle later, with the absolute values
 inverted rather than negated. The engine's prompt magnitude is 0.82
-``|P|``, so the second compare is made at 3 / (8 x 0.82), which is 0.456,
+``|P|``, so the second compare is made at 2 / (3 x 0.82), which is 0.405,
 when the prompt's magnitude is found. A quarter that the engine has not
 taken when the next quarter's first eighth ends is dropped, and its
 segment is left out of the count. That needs loop updates longer than an
