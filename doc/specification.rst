@@ -1316,7 +1316,7 @@ The second test compares the prompt with the level of the segment's
 eighths, which a residual carrier does not cancel. On the uplink's own
 step the level is about ``|P|`` without data, and a transition at the
 fraction ``u`` of the segment leaves the prompt ``|1 - 2u|`` of it, so the
-test passes for a transition in the first or last quarter of the segment.
+test passes for a transition in the first or last 30% of the segment.
 The folded discriminators also read no error at two, three and four
 cycles a segment (1,024, 1,536 and 2,048 units). There the carrier turns
 inside each quarter, which the first test cannot see, and a segment cut by
@@ -1330,11 +1330,11 @@ fails.
 ``model/lock_ratios.py`` gives these figures for one segment without
 noise, with a transition at each of its 129 places or none, at nine
 carrier phases. In that model a segment passes both tests from a quarter
-cycle a segment up to 0.44, from 0.56 to 0.89 and from 1.11 to 1.13, where
+cycle a segment up to 0.44, from 0.56 to 0.89 and from 1.11 to 1.20, where
 the folded discriminators read an error and the loop does not stay. None
-passes at half a cycle or a whole cycle a segment, nor from 1.14 cycles a
+passes at half a cycle or a whole cycle a segment, nor from 1.22 cycles a
 segment up to six. On the uplink's own step a segment passes with its
-transition at 77 of the 129 places.
+transition at 82 of the 129 places.
 
 Symbols shorter than 64 chips can cut a segment several times. Cuts in
 the middle of the quarters keep the prompt a small part of the level, as
@@ -1351,8 +1351,9 @@ weakest uplink of "Bounds" lowers the first ratio. The first eighth of
 each quarter passes through the quarter's register as the second eighth
 begins, and its level is added up a cycle later, with the absolute values
 inverted rather than negated. The engine's prompt magnitude is 0.82
-``|P|``, so the second compare is made at 2 / (3 x 0.82), which is 0.405,
-when the prompt's magnitude is found. A quarter that the engine has not
+``|P|``, so the second compare, of the prompt with the sum of the four
+first eighths' ``|I| + |Q|``, is made at 2 / (3 x 0.82), which is 0.81 or
+0.405 of the level, when the prompt's magnitude is found. A quarter that the engine has not
 taken when the next quarter's first eighth ends is dropped, and its
 segment is left out of the count. That needs loop updates longer than an
 eighth, which shifts of LOOP above their reset values can give with a
