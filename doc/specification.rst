@@ -1300,7 +1300,7 @@ of the samples of ``Q_k``, the first eighth of the quarter:
 .. code-block:: text
 
    |sum of m_k exp(j 2 a_k)|  >=  0.49 (sum of m_k)
-   |P|                        >   0.41 x 2 (sum of (|Re F_k| + |Im F_k|))
+   |P|                        >   0.43 x 2 (sum of (|Re F_k| + |Im F_k|))
 
 Doubling each angle takes out the sign of the data, so a data transition
 at a quarter boundary leaves the first ratio at 1 and one inside a
@@ -1352,8 +1352,8 @@ each quarter passes through the quarter's register as the second eighth
 begins, and its level is added up a cycle later, with the absolute values
 inverted rather than negated. The engine's prompt magnitude is 0.82
 ``|P|``, so the second compare, of the prompt with the sum of the four
-first eighths' ``|I| + |Q|``, is made at 2 / (3 x 0.82), which is 0.81 or
-0.405 of the level, when the prompt's magnitude is found. A quarter that the engine has not
+first eighths' ``|I| + |Q|``, is made at 5 / (7 x 0.82), which is 0.87 or
+0.434 of the level, when the prompt's magnitude is found. A quarter that the engine has not
 taken when the next quarter's first eighth ends is dropped, and its
 segment is left out of the count. That needs loop updates longer than an
 eighth, which shifts of LOOP above their reset values can give with a

@@ -7,7 +7,7 @@ import numpy as np
 
 SEGMENT = 128
 FIRST = 1 / (5 * 0.411)
-SECOND = 1 / (3 * 0.8225)
+SECOND = 5 / (14 * 0.8225)
 PHASES = np.linspace(0.0, np.pi / 2, 9)
 
 

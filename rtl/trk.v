@@ -753,7 +753,7 @@ module trk (
 
     // A segment is coherent when its four quarter prompts, each turned to
     // twice its angle and weighted by its magnitude, add up to at least 0.49
-    // of the sum of their magnitudes, and its prompt magnitude exceeds 0.41
+    // of the sum of their magnitudes, and its prompt magnitude exceeds 0.43
     // of the eighths' level, twice the sum of |I| + |Q| over the first
     // eighth of each quarter. Doubling the angle takes out the sign of the
     // data, so a data transition at a quarter boundary leaves the first
@@ -768,7 +768,7 @@ module trk (
     // The doubled-angle sum is taken by the engine (gain 3.29) at 1/8 of
     // its size, so its magnitude is 0.41 times the sum's, and the first
     // compare is made at a ratio of 1 / (5 x 0.41) = 0.49. The prompt
-    // magnitude is 0.82 of |P|, so the second is made at 2 / (3 x 0.82).
+    // magnitude is 0.82 of |P|, so the second is made at 5 / (7 x 0.82).
     assign coherent = quarters_valid & ({cordic_magnitude, 2'b00} + {2'b00, cordic_magnitude} >= {2'b00, quarter_magnitude_sum}) & prompt_ok;
 
     // Above a ratio r of 128 noise lowers the doubled-angle ratio little, so
@@ -925,7 +925,7 @@ module trk (
                         strong_count      <= (segment_first ? 5'd0 : strong_count) + {4'd0, loop_track & magnitude_strong};
                         good_count        <= (segment_first ? 5'd0 : good_count) + {4'd0, loop_track & magnitude_strong & (folded_theta[15] ? folded_theta > -16'sd8192 : folded_theta < 16'sd8192)};
                         segment_strong    <= loop_track & magnitude_strong;
-                        prompt_ok         <= {1'b0, magnitude, 1'b0} + {2'b00, magnitude} > {2'b00, eighth_total, 1'b0};
+                        prompt_ok         <= {magnitude, 3'b000} - {3'b000, magnitude} > {1'b0, eighth_total, 2'b00} + {3'b000, eighth_total};
                         task_state        <= TASK_FREQUENCY;
                     end
                 end
