@@ -1316,7 +1316,7 @@ The second test compares the prompt with the level of the segment's
 eighths, which a residual carrier does not cancel. On the uplink's own
 step the level is about ``|P|`` without data, and a transition at the
 fraction ``u`` of the segment leaves the prompt ``|1 - 2u|`` of it, so the
-test passes for a transition in the first or last 30% of the segment.
+test passes for a transition in the first or last 28% of the segment.
 The folded discriminators also read no error at two, three and four
 cycles a segment (1,024, 1,536 and 2,048 units). There the carrier turns
 inside each quarter, which the first test cannot see, and a segment cut by
@@ -1330,34 +1330,34 @@ fails.
 ``model/lock_ratios.py`` gives these figures for one segment without
 noise, with a transition at each of its 129 places or none, at nine
 carrier phases. In that model a segment passes both tests from a quarter
-cycle a segment up to 0.44, from 0.56 to 0.89 and from 1.11 to 1.20, where
+cycle a segment up to 0.44, from 0.56 to 0.89 and from 1.11 to 1.16, where
 the folded discriminators read an error and the loop does not stay. None
-passes at half a cycle or a whole cycle a segment, nor from 1.22 cycles a
+passes at half a cycle or a whole cycle a segment, nor from 1.17 cycles a
 segment up to six. On the uplink's own step a segment passes with its
-transition at 82 of the 129 places.
+transition at 79 of the 129 places.
 
 Symbols shorter than 64 chips can cut a segment several times. Cuts in
 the middle of the quarters keep the prompt a small part of the level, as
 at four cycles a segment, so such segments are not counted, and short
 symbols need a stronger uplink ("Bounds").
 
-The engine finds each of the first three quarters' magnitude and angle
-as the quarter ends, and the last quarter's after the code loop's update.
-It turns each magnitude by the doubled angle with the 64-entry table of
+The engine finds each of the first three quarters' magnitude and angle as
+the quarter ends, and the last quarter's after the code loop's update. It
+turns each magnitude by the doubled angle with the 64-entry table of
 "Carrier and replica", and takes the magnitude of the sum at 1/8 of its
-size, so the first compare is made at 1 / (5 x 0.41), which is 0.486.
-The test asks for only half of the strong segments because noise at the
+size, so the first compare is made at 1 / (5 x 0.41), which is 0.486. The
+test asks for only half of the strong segments because noise at the
 weakest uplink of "Bounds" lowers the first ratio. The first eighth of
 each quarter passes through the quarter's register as the second eighth
-begins, and its level is added up a cycle later, with the absolute values
+begins, and its ``|I|`` and ``|Q|`` are added up in the next two cycles,
 inverted rather than negated. The engine's prompt magnitude is 0.82
 ``|P|``, so the second compare, of the prompt with the sum of the four
 first eighths' ``|I| + |Q|``, is made at 5 / (7 x 0.82), which is 0.87 or
-0.434 of the level, when the prompt's magnitude is found. A quarter that the engine has not
-taken when the next quarter's first eighth ends is dropped, and its
-segment is left out of the count. That needs loop updates longer than an
-eighth, which shifts of LOOP above their reset values can give with a
-sample every 8 cycles.
+0.434 of the level, when the prompt's magnitude is found. A quarter that
+the engine has not taken when the next quarter's first eighth ends is
+dropped, and its segment is left out of the count. That needs loop updates
+longer than an eighth, which shifts of LOOP above their reset values can
+give with a sample every 8 cycles.
 
 A coherent segment is clean when its first ratio reaches 0.69, which
 the engine compares at 1 / (3.5 x 0.41). Without noise the first ratio
@@ -1421,11 +1421,11 @@ hand-over more than 64 units off     both flags set only with
 
 At the reset values of TRACK (PULLIN_EPOCHS 2, LOSS_EPOCHS 4) a hand-over
 thus gives both flags within 6 code periods or a loss within 7. The loss
-in place of the lock was seen only at amplitude 20 with the handed code
-phase one sample off, in 18 of 1,143 such hand-overs (12 of 272 at a noise
-scale of 24), 5.1 to 6.0 code periods after the hand-over. It was not seen
-in the 1,033 hand-overs at the exact phase, nor in the 1,071 at amplitude
-21 to 60. A hand-over more than 64 units off is mostly pulled in onto the
+in place of the lock was seen only at amplitude 20, 5.1 to 6.0 code
+periods after the hand-over: in 12 of the 1,143 hand-overs with the
+handed code phase one sample off (9 of 272 at a noise scale of 24) and in
+6 of the 633 at the exact phase (3 of 148). It was not seen in the 1,071
+hand-overs at amplitude 21 to 60. A hand-over more than 64 units off is mostly pulled in onto the
 uplink's own step and locks there up to 128 units off, in about half of
 the runs at 128 units and now and then further out, in the runs below up
 to 256 units off.
@@ -1434,8 +1434,10 @@ The unit test (``tests/unit/trk/run_trk.py``) gave the figures below, with
 the options and seeds shown. Lock is the latest lock in code periods after
 a hand-over, loss the latest loss of lock after the uplink stopped, and
 step the largest distance of CARRIER_FREQ[31:16] from the uplink's step in
-lock, in units of 2^-16 cycle per sample. The 12 fixed scenarios, run
-without options, all pass.
+lock, in units of 2^-16 cycle per sample. Of the 14 fixed scenarios, run
+without options, 13 pass. In ``backpressure``, whose 16-chip symbols cut
+the quarters in their middle, CARRIER_LOCK clears for one code period at
+sample 17,592 with the uplink there.
 
 ==================  ======================================  ==========  ======  ====  ====  ====
 Uplink              Options and seeds                       Hand-overs  Locked  Lock  Loss  Step
@@ -1491,14 +1493,30 @@ Doppler error (units)  Options and seeds                        Hand-overs  Lost
                        256 256``, seeds 139 to 141
 512                    ``--offbin 100 --chips 64 150 --offset          900    900         6.13          0    0
                        512 512``, seeds 142 to 144
+1,024 to 2,048         ``--offbin 100 --noise 0 0 --alternate          900    900         6.13          0    0
+                       --offset 1024 2048``, seeds 210, 211
+                       and 217
+1,024                  ``--offbin 100 --noise 0 0 --alternate          300    300         6.13          0    0
+                       --offset 1024 1024``, seed 212
+1,536                  ``--offbin 100 --noise 0 0 --alternate          300    300         6.13          0    0
+                       --offset 1536 1536``, seed 213
+2,048                  ``--offbin 100 --noise 0 0 --alternate          300    300         6.13          0    0
+                       --offset 2048 2048``, seed 214
+1,024 to 2,048         ``--offbin 100 --alternate --offset 1024        300    300         6.13          0    0
+                       2048``, seed 218
+1,024 to 2,048         ``--offbin 100 --noise 0 0 --chips 64 150       600    600         6.13          0    0
+                       --offset 1024 2048``, seeds 215 and 216
 =====================  =======================================  ==========  =====  ===========  =========  ===
 
 Lost counts the hand-overs that ended in a loss of lock without both
 flags, and the latest loss is in code periods after the hand-over. Pulled
 in counts the locks with CARRIER_FREQ[31:16] within 16 units of the
 uplink's step, and Off those further from it, which the unit test fails.
-The last five rows have symbols of 64 to 150 chips.
-Lock was reported away from the uplink's step in none of the 9,930
+Rows with ``--chips 64 150`` have symbols of 64 to 150 chips. Rows with
+``--alternate`` have 64-chip symbols that change sign every time, and
+their edges fall at every chip of a segment over the uplinks of a seed.
+On Release 3.1's tracking the noise-free ``--alternate`` rows locked away
+from the step in 230 of their 1,800 hand-overs. Lock was reported away from the uplink's step in none of the 12,630
 hand-overs, and every pulled-in lock kept CARRIER_FREQ within 16 units
 and its symbols on the data. A hand-over 128 units off is what a search
 makes when it chooses a neighbour of an uplink on a bin centre at the
@@ -1510,11 +1528,11 @@ that hands over a neighbouring bin gives the 512-unit row.
 
 Two weaknesses are not bounded. At amplitude 20 and a noise scale of 16 to
 24, CARRIER_LOCK, sometimes with CODE_LOCK, cleared for one code period in
-mid-lock without a loss of lock, in 10 of the 2,829 locks (seeds 12, 13,
-14, 34 and 72, and seeds 54 and 75 under a drift). Symbols from the ninth
-after the lock were in error in 10 locks, 25 errors in 69,843 symbols
-(seed 11, seeds 54 and 95 under a drift of 0.5 and seeds 56, 81 and 82
-under a drift of 0.75 or 1).
+mid-lock without a loss of lock, in 17 of the 2,829 locks (seeds 12, 13,
+14, 34 and 72, and seeds 54, 75 and 76 under a drift of 0.5). Symbols from
+the ninth after the lock were in error in 10 locks, 25 errors in 69,819
+symbols (seed 11, seeds 54 and 95 under a drift of 0.5 and seeds 56, 81
+and 82 under a drift of 0.75 or 1).
 
 Output unit
 -----------
