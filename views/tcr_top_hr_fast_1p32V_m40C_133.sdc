@@ -43,33 +43,33 @@ set_max_transition 2.5074 [current_design]
 set_propagated_clock [all_clocks]
 
 # North edge and sym_ready
-# Delays on clk_core count from its mean arrival at the registers, 0.961 ns.
-# The timer adds the 0.159 ns at which clk_core leaves its own pin, so the
-# numbers below hold the difference, 0.802 ns.
+# Delays on clk_core count from its mean arrival at the registers, 0.942 ns.
+# The timer adds the 0.163 ns at which clk_core leaves its own pin, so the
+# numbers below hold the difference, 0.780 ns.
 set north_inputs [get_ports {smp_* sym_ready}]
-set_input_delay -clock clk_core -max 4.202 $north_inputs
-set_input_delay -clock clk_core -min 0.802 $north_inputs
+set_input_delay -clock clk_core -max 4.180 $north_inputs
+set_input_delay -clock clk_core -min 0.780 $north_inputs
 
 # South edge
 set south_outputs [get_ports {sym_data* sym_mark sym_valid}]
-set_output_delay -clock clk_core -max 2.198 $south_outputs
-set_output_delay -clock clk_core -min -0.802 $south_outputs
+set_output_delay -clock clk_core -max 2.220 $south_outputs
+set_output_delay -clock clk_core -min -0.780 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 0.952 ns.
+# Delays on aclk count from its mean arrival at the registers, 0.982 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 8.452 $axi_inputs
-set_input_delay -clock aclk -min 0.952 $axi_inputs
-set_output_delay -clock aclk -max 6.548 $axi_outputs
-set_output_delay -clock aclk -min -0.952 $axi_outputs
+set_input_delay -clock aclk -max 8.482 $axi_inputs
+set_input_delay -clock aclk -min 0.982 $axi_inputs
+set_output_delay -clock aclk -max 6.518 $axi_outputs
+set_output_delay -clock aclk -min -0.982 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay -clock clk_core 0.802 $scan_inputs
-set_output_delay -clock clk_core -0.802 $scan_outputs
+set_input_delay -clock clk_core 0.780 $scan_inputs
+set_output_delay -clock clk_core -0.780 $scan_outputs
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 

@@ -43,33 +43,33 @@ set_max_transition 2.5074 [current_design]
 set_propagated_clock [all_clocks]
 
 # North edge and sym_ready
-# Delays on clk_core count from its mean arrival at the registers, 2.254 ns.
-# The timer adds the 0.380 ns at which clk_core leaves its own pin, so the
-# numbers below hold the difference, 1.874 ns.
+# Delays on clk_core count from its mean arrival at the registers, 2.205 ns.
+# The timer adds the 0.392 ns at which clk_core leaves its own pin, so the
+# numbers below hold the difference, 1.813 ns.
 set north_inputs [get_ports {smp_* sym_ready}]
-set_input_delay -clock clk_core -max 5.274 $north_inputs
-set_input_delay -clock clk_core -min 1.874 $north_inputs
+set_input_delay -clock clk_core -max 5.213 $north_inputs
+set_input_delay -clock clk_core -min 1.813 $north_inputs
 
 # South edge
 set south_outputs [get_ports {sym_data* sym_mark sym_valid}]
-set_output_delay -clock clk_core -max 1.126 $south_outputs
-set_output_delay -clock clk_core -min -1.874 $south_outputs
+set_output_delay -clock clk_core -max 1.187 $south_outputs
+set_output_delay -clock clk_core -min -1.813 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 2.196 ns.
+# Delays on aclk count from its mean arrival at the registers, 2.269 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 9.696 $axi_inputs
-set_input_delay -clock aclk -min 2.196 $axi_inputs
-set_output_delay -clock aclk -max 5.304 $axi_outputs
-set_output_delay -clock aclk -min -2.196 $axi_outputs
+set_input_delay -clock aclk -max 9.769 $axi_inputs
+set_input_delay -clock aclk -min 2.269 $axi_inputs
+set_output_delay -clock aclk -max 5.231 $axi_outputs
+set_output_delay -clock aclk -min -2.269 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay -clock clk_core 1.874 $scan_inputs
-set_output_delay -clock clk_core -1.874 $scan_outputs
+set_input_delay -clock clk_core 1.813 $scan_inputs
+set_output_delay -clock clk_core -1.813 $scan_outputs
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 

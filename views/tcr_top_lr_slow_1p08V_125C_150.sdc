@@ -43,33 +43,33 @@ set_max_transition 2.5074 [current_design]
 set_propagated_clock [all_clocks]
 
 # North edge and sym_ready
-# Delays on clk_core count from its mean arrival at the registers, 2.283 ns.
-# The timer adds the 0.409 ns at which clk_core leaves its own pin, so the
-# numbers below hold the difference, 1.874 ns.
+# Delays on clk_core count from its mean arrival at the registers, 2.210 ns.
+# The timer adds the 0.396 ns at which clk_core leaves its own pin, so the
+# numbers below hold the difference, 1.813 ns.
 set north_inputs [get_ports {smp_* sym_ready}]
-set_input_delay -clock clk_core -max 6.374 $north_inputs
-set_input_delay -clock clk_core -min 1.874 $north_inputs
+set_input_delay -clock clk_core -max 6.313 $north_inputs
+set_input_delay -clock clk_core -min 1.813 $north_inputs
 
 # South edge
 set south_outputs [get_ports {sym_data* sym_mark sym_valid}]
-set_output_delay -clock clk_core -max 2.126 $south_outputs
-set_output_delay -clock clk_core -min -1.874 $south_outputs
+set_output_delay -clock clk_core -max 2.187 $south_outputs
+set_output_delay -clock clk_core -min -1.813 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 2.196 ns.
+# Delays on aclk count from its mean arrival at the registers, 2.269 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 12.196 $axi_inputs
-set_input_delay -clock aclk -min 2.196 $axi_inputs
-set_output_delay -clock aclk -max 7.804 $axi_outputs
-set_output_delay -clock aclk -min -2.196 $axi_outputs
+set_input_delay -clock aclk -max 12.269 $axi_inputs
+set_input_delay -clock aclk -min 2.269 $axi_inputs
+set_output_delay -clock aclk -max 7.731 $axi_outputs
+set_output_delay -clock aclk -min -2.269 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay -clock clk_core 1.874 $scan_inputs
-set_output_delay -clock clk_core -1.874 $scan_outputs
+set_input_delay -clock clk_core 1.813 $scan_inputs
+set_output_delay -clock clk_core -1.813 $scan_outputs
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 

@@ -43,33 +43,33 @@ set_max_transition 2.5074 [current_design]
 set_propagated_clock [all_clocks]
 
 # North edge and sym_ready
-# Delays on clk_core count from its mean arrival at the registers, 1.437 ns.
-# The timer adds the 0.251 ns at which clk_core leaves its own pin, so the
-# numbers below hold the difference, 1.186 ns.
+# Delays on clk_core count from its mean arrival at the registers, 1.393 ns.
+# The timer adds the 0.244 ns at which clk_core leaves its own pin, so the
+# numbers below hold the difference, 1.149 ns.
 set north_inputs [get_ports {smp_* sym_ready}]
-set_input_delay -clock clk_core -max 5.686 $north_inputs
-set_input_delay -clock clk_core -min 1.186 $north_inputs
+set_input_delay -clock clk_core -max 5.649 $north_inputs
+set_input_delay -clock clk_core -min 1.149 $north_inputs
 
 # South edge
 set south_outputs [get_ports {sym_data* sym_mark sym_valid}]
-set_output_delay -clock clk_core -max 2.814 $south_outputs
-set_output_delay -clock clk_core -min -1.186 $south_outputs
+set_output_delay -clock clk_core -max 2.851 $south_outputs
+set_output_delay -clock clk_core -min -1.149 $south_outputs
 
 # West edge
-# Delays on aclk count from its mean arrival at the registers, 1.392 ns.
+# Delays on aclk count from its mean arrival at the registers, 1.438 ns.
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay -clock aclk -max 11.392 $axi_inputs
-set_input_delay -clock aclk -min 1.392 $axi_inputs
-set_output_delay -clock aclk -max 8.608 $axi_outputs
-set_output_delay -clock aclk -min -1.392 $axi_outputs
+set_input_delay -clock aclk -max 11.438 $axi_inputs
+set_input_delay -clock aclk -min 1.438 $axi_inputs
+set_output_delay -clock aclk -max 8.562 $axi_outputs
+set_output_delay -clock aclk -min -1.438 $axi_outputs
 
 # East edge. The chain ports carry nothing while scan_en is low, and shift
 # mode times them, so they get zero delays on clk_core and a false path.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay -clock clk_core 1.186 $scan_inputs
-set_output_delay -clock clk_core -1.186 $scan_outputs
+set_input_delay -clock clk_core 1.149 $scan_inputs
+set_output_delay -clock clk_core -1.149 $scan_outputs
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
 

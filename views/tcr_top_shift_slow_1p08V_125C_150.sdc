@@ -40,13 +40,13 @@ set_max_transition 2.5074 [current_design]
 set_propagated_clock [all_clocks]
 
 # Every data port at the scan budget
-# Delays on scan_clk count from its mean arrival at the registers, 2.262 ns.
+# Delays on scan_clk count from its mean arrival at the registers, 2.209 ns.
 set data_inputs [get_ports {scan_in* smp_* sym_ready s_axi_*} -filter "direction == input"]
 set data_outputs [get_ports {scan_out* sym_* s_axi_*} -filter "direction == output"]
-set_input_delay -clock scan_clk -max 12.262 $data_inputs
-set_input_delay -clock scan_clk -min 2.262 $data_inputs
-set_output_delay -clock scan_clk -max 7.738 $data_outputs
-set_output_delay -clock scan_clk -min -2.262 $data_outputs
+set_input_delay -clock scan_clk -max 12.209 $data_inputs
+set_input_delay -clock scan_clk -min 2.209 $data_inputs
+set_output_delay -clock scan_clk -max 7.791 $data_outputs
+set_output_delay -clock scan_clk -min -2.209 $data_outputs
 
 # Asynchronous inputs enter through two-stage synchronizers or as
 # asynchronous clears. Bound them to one clk_hr period, so that every
