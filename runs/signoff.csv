@@ -29,33 +29,33 @@ tcr150,setup_slack_ns,0.202893
 tcr150,synth_cells,37853
 tcr150,timed_endpoints,59958
 tcr150,wire_length_um,2.25144e+06
-tcr150_enable_eco,bench_search_cycles,81844
+tcr150_enable_eco,bench_search_cycles,81845
 tcr150_enable_eco,bench_sweep_cycles,10230
-tcr150_enable_eco,cell_area_um2,993823
+tcr150_enable_eco,cell_area_um2,994837
 tcr150_enable_eco,core_area_um2,2.71819e+06
 tcr150_enable_eco,die_area_um2,2.84199e+06
-tcr150_enable_eco,excepted_endpoints,4842
+tcr150_enable_eco,excepted_endpoints,4772
 tcr150_enable_eco,exceptions,32
-tcr150_enable_eco,hold_slack_ns,0.052493
+tcr150_enable_eco,hold_slack_ns,0.047741
 tcr150_enable_eco,max_delays_ns,6.666
 tcr150_enable_eco,period_ns,6.666
-tcr150_enable_eco,power_mw,88.7336
-tcr150_enable_eco,setup_slack_ns,0.371132
-tcr150_enable_eco,synth_cells,41483
-tcr150_enable_eco,timed_endpoints,63574
-tcr150_enable_eco,wire_length_um,2.40246e+06
-tcr_enable_eco,bench_search_cycles,81844
+tcr150_enable_eco,power_mw,87.6838
+tcr150_enable_eco,setup_slack_ns,0.302687
+tcr150_enable_eco,synth_cells,41807
+tcr150_enable_eco,timed_endpoints,63264
+tcr150_enable_eco,wire_length_um,2.40293e+06
+tcr_enable_eco,bench_search_cycles,81845
 tcr_enable_eco,bench_sweep_cycles,10230
-tcr_enable_eco,cell_area_um2,993823
+tcr_enable_eco,cell_area_um2,994837
 tcr_enable_eco,core_area_um2,2.71819e+06
 tcr_enable_eco,die_area_um2,2.84199e+06
-tcr_enable_eco,excepted_endpoints,4842
+tcr_enable_eco,excepted_endpoints,4772
 tcr_enable_eco,exceptions,32
-tcr_enable_eco,hold_slack_ns,0.052493
+tcr_enable_eco,hold_slack_ns,0.047741
 tcr_enable_eco,max_delays_ns,7.518
 tcr_enable_eco,period_ns,7.518
-tcr_enable_eco,power_mw,78.6993
-tcr_enable_eco,setup_slack_ns,1.19713
-tcr_enable_eco,synth_cells,41483
-tcr_enable_eco,timed_endpoints,63574
-tcr_enable_eco,wire_length_um,2.40246e+06
+tcr_enable_eco,power_mw,77.7695
+tcr_enable_eco,setup_slack_ns,1.12869
+tcr_enable_eco,synth_cells,41807
+tcr_enable_eco,timed_endpoints,63264
+tcr_enable_eco,wire_length_um,2.40293e+06
