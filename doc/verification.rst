@@ -875,15 +875,16 @@ still set at the bound. At 133 MHz the part ended with these lines:
    CHECK FAIL: lock not lost within 7 code periods of the hand-over (PULLIN_EPOCHS 2 + LOSS_EPOCHS 4 + 1), STATUS 0x0000012b
    BENCH FAIL: both lock flags read 5430 samples after the hand-over with CARRIER_FREQ 0x049bb8a0, 1535 units from the uplink's step, and 1 more above (at 9185955000 ps, sample 19723)
 
-On the RTL of commit ae038ed, ``signoff run signoff/tcr_enable_eco.toml
---only bench,faults -j 3`` passed all twelve runs. The search handed
-block 1 over in bin 0 at phase 565 with the model's peak of 1,413, and
-track began 3,359 samples after the hand-over. Both lock flags were never
-read together, CARRIER_FREQ stayed 1,536 units from the uplink's step
-(0x049C9290), lock was lost 11,570 samples (5.65 code periods) after the
-hand-over, and the next search handed block 9 over at phase 566 as the
-model gives. ``reacquire`` ended at 9.31 ms of simulated time with 29.0 s
-of Verilator's processor time, and the twelve runs took 110 s in all.
+In the release run of commit 3ffdc08 (``make signoff
+SIGNOFF_FLAGS=--release``) the bench passed all twelve runs at both
+grades. The search handed block 1 over in bin 0 at phase 565 with the
+model's peak of 1,413, and track began 3,359 samples after the hand-over.
+Both lock flags were never read together, CARRIER_FREQ stayed 1,536 units
+from the uplink's step (0x049C9290), lock was lost 11,570 samples (5.65
+code periods) after the hand-over, and the next search handed block 9 over
+at phase 566 as the model gives. ``reacquire`` ended at 9.31 ms of
+simulated time with 20.8 s of Verilator's processor time at 133 MHz, and
+the twelve runs took 81 s in all (78 s at 150 MHz).
 
 Mutants
 ~~~~~~~

@@ -26,6 +26,7 @@ Run  Commit   Stage      WNS hr (ns)  TNS hr (ns)  Hold (ns)          Overflow  
 7    ef223d0  ECO, GDS   +0.203 *     0.000 *      +0.021 fast        0         0 router, 0 deck    937,354          07_enable_eco.rst
 8    2b1e1ef  GDS        +0.056 *     0.000 *      +0.045 fast        0         0 router, 0 deck    972,134          08_release_3_0.rst
 9    b8f920a  GDS        +0.371 *     0.000 *      +0.052 fast        0         0 router, 0 deck    993,823          09_release_3_1.rst
+10   3ffdc08  GDS        +0.303 *     0.000 *      +0.048 fast        0         0 router, 0 deck    994,837          10_release_3_2.rst
 ===  =======  =========  ===========  ===========  =================  ========  ==================  ===============  ======================
 
 Run 5 rebuilt run 4's layout and made a functional ECO on it, so its
@@ -58,3 +59,10 @@ from an empty ``build/`` with the same slack, power, area and wire
 length, and both ``--release`` runs ended in SIGNOFF PASS again (32
 passed each), with every project check passed
 (``09_release_3_1.rst``, "Release run at commit 0549a86").
+Run 10 is a full build of Release 3.2 at the fixed outline, with the
+eighth-level prompt test of tracking, after three development builds that
+the record describes. At 133 MHz it had +1.129 ns. In its ``make signoff
+SIGNOFF_FLAGS=--release`` every check of both configurations passed but
+``rebuilt``, whose committed views were still run 9's, and ``faults``, one
+of whose patches no longer applied, so Release 3.2 is not signed off
+(``10_release_3_2.rst``, "Release run").

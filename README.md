@@ -11,86 +11,89 @@ is hardened flat in IHP SG13G2: about 33,600 logic cells and seven SRAMs in
 a 4:1 bar, with full scan and clock gating, and the modes hr, lr and shift
 on one layout.
 
-![Layout of Release 3.1 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
+![Layout of Release 3.2 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
 
-**Status: Release 3.1, commit b8f920a (run 9).** After a hand-over
-more than half a bin off, including a neighbouring bin half a cycle or a
-whole cycle a segment away, tracking either pulls the error in and locks
-on the uplink's own step, or loses lock within PULLIN_EPOCHS +
-LOSS_EPOCHS + 1 code periods so that the search runs again. None of the
-tracking unit test's 9,930 such hand-overs locked elsewhere. The block is
+**Status: Release 3.2, RTL of commit 3ffdc08 (run 10), not yet signed off.** After a hand-over
+more than half a bin off, tracking either pulls the error in and locks on
+the uplink's own step, or loses lock within PULLIN_EPOCHS + LOSS_EPOCHS +
+1 code periods so that the search runs again. This now holds two, three
+and four cycles a segment off too, where data transitions shape the strong
+segments. None of the tracking unit test's 12,630 off-range hand-overs,
+2,700 of them 1,024 to 2,048 units off, locked elsewhere. The block is
 laid out again from `rtl/`.
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 FLOW_THREADS=8`
-at commit 0549a86, whose bench adds an `aresetn` check of every register
-field to the `registers` run, rebuilt run 9's layout from an empty
-`build/`, with run 9's slack, power, cell area and wire length, and ended in `SIGNOFF PASS
-tcr_enable_eco: 32 passed; not applicable: frozen, levels` and `SIGNOFF
-PASS tcr150_enable_eco: 32 passed; not applicable: frozen, levels`
-(faults 6 of 6, record 17 of 17 within 2%, gatesim 24 of 24). Every
-project check of that run passed, the mode-switch simulation at both
-grades included
-([runs/09_release_3_1.rst](runs/09_release_3_1.rst), "Release run at
-commit 0549a86"). Both grades are
-signed off. Release 3.0 (commit 2b1e1ef, run 8) is the previous release.
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 FLOW_THREADS=8` at
+commit 3ffdc08 built the layout and the views from the RTL, and every
+project check passed. Both configurations passed 30 checks and failed
+two, so **Release 3.2 is not signed off**: `rebuilt`, because the
+committed views were still Release 3.1's, and `faults`, because
+`tests/faults/enable_stop_missing.patch` no longer applied to `trk.v`.
+Commit 6196fcb commits the new views, after which `signoff run --only
+rebuilt` passed 28 of 28 items in both configurations, and the fault patch
+was written again against the new `trk.v`
+([runs/10_release_3_2.rst](runs/10_release_3_2.rst), "Release run"). A
+whole `make signoff` at the final commit is still to run. Release 3.1
+(commit b8f920a, run 9) is the last signed-off release.
 
 ## Targets and results
 
-Figures come from run 9 ([runs/09_release_3_1.rst](runs/09_release_3_1.rst)),
-the full build of Release 3.1. Release 3.0's are run 8's. Rows that name
-one grade hold at both.
+Figures come from run 10 ([runs/10_release_3_2.rst](runs/10_release_3_2.rst)),
+the full build of Release 3.2, and Release 3.1's from run 9. Rows that
+name one grade hold at both.
 
-| Target | Specification | 133 MHz | 150 MHz | Release 3.0 (133 / 150 MHz) |
+| Target | Specification | 133 MHz | 150 MHz | Release 3.1 (133 / 150 MHz) |
 |---|---|---|---|---|
-| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +1.197 ns, lr +2.471 ns, shift +1.981 ns | hr +0.371 ns, lr +2.071 ns, shift +1.129 ns | hr +0.882 / +0.056 ns, lr +2.447 / +2.047 ns, shift +2.447 / +2.047 ns |
-| Hold at the slow and fast corners | slack at least 0 | +0.052 ns at fast in every mode, +0.198 ns at slow | the same | +0.045 ns at fast, +0.181 ns at slow |
-| Hold cells near the setup limit | none within 0.5 ns at 150 MHz | 1,704 delay cells, none within 0.5 ns | the same | none within 0.5 ns |
+| Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +1.129 ns, lr +2.460 ns, shift +1.802 ns | hr +0.303 ns, lr +2.060 ns, shift +0.950 ns | hr +1.197 / +0.371 ns, lr +2.471 / +2.071 ns, shift +1.981 / +1.129 ns |
+| Hold at the slow and fast corners | slack at least 0 | +0.048 ns at fast in every mode, +0.195 ns at slow | the same | +0.052 ns at fast, +0.198 ns at slow |
+| Hold cells near the setup limit | none within 0.5 ns at 150 MHz | not run on run 10 | not run on run 10 | 1,704 delay cells, none within 0.5 ns |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.226 ns on clk_hr, 0.452 ns on aclk in hr | 0.200 ns, 0.400 ns | the same |
 | Bound on crossings and asynchronous inputs | one clk_hr period | 7.518 ns | 6.666 ns | the same |
 | North inputs, south outputs, AXI | 3.4 / 4.5, 3.0 / 4.0, 7.5 / 10.0 ns (hr / lr) | budgets met from the mean clock arrival (sign-off `clocks` and `sdc`) | the same nanoseconds, met | met |
-| clk_core insertion delay through the mux | under 2.7 ns | hr 2.456 ns, lr 2.494 ns | the same | hr 2.410 ns, lr 2.431 ns |
-| clk_core skew over every sink | under 0.6 ns | hr 0.342 ns, lr 0.342 ns | the same | 0.333 ns |
-| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.194 ns, lr 0.232 ns | the same | hr 0.244 ns, lr 0.223 ns |
-| SRAM clock pin lead over its capture registers | lag at most 0.35 ns, lead at most 0.40 ns | every pin within, leads -0.009 to +0.114 ns on the mean | the same | every pin within |
-| Narrowest clk_core pulse in a mode switch | 45% of the faster period | slow 3.829 / 3.689 ns, fast 3.789 / 3.729 ns, bound 3.383 ns | slow 3.403 / 3.263 ns, fast 3.363 / 3.303 ns, bound 3.000 ns | slow 3.829 / 3.689 ns at 133 MHz |
-| Switch time | four cycles of each clock | at most 3.06 old and 3.02 new cycles; 12.74 from a stopped clock (bound 15) | at most 3.06 and 3.03; 13.09 from a stopped clock | at most 3.06 old and 3.02 new cycles |
-| Outline | 4:1 die of at most 2,842,000 um2, fixed at RTL freeze | 3,371.52 x 842.94 um, 54.9% at the floorplan, 59.4% final | the same layout | 54.3% at the floorplan, 58.6% final |
+| clk_core insertion delay through the mux | under 2.7 ns | hr 2.403 ns, lr 2.413 ns | the same | hr 2.456 ns, lr 2.494 ns |
+| clk_core skew over every sink | under 0.6 ns | hr 0.351 ns, lr 0.351 ns | the same | 0.342 ns |
+| clk_core to aclk skew at the crossing | under 0.5 ns | hr 0.190 ns, lr 0.180 ns | the same | hr 0.194 ns, lr 0.232 ns |
+| SRAM clock pin lead over its capture registers | lag at most 0.35 ns, lead at most 0.40 ns | every pin within (sign-off `clocks`, 21 of 21) | the same | every pin within |
+| Narrowest clk_core pulse in a mode switch | 45% of the faster period | slow 3.829 / 3.689 ns, fast 3.779 / 3.739 ns, bound 3.383 ns | slow 3.403 / 3.263 ns, fast 3.353 / 3.313 ns, bound 3.000 ns | slow 3.829 / 3.689 ns, fast 3.789 / 3.729 ns at 133 MHz |
+| Switch time | four cycles of each clock | at most 3.06 old and 3.02 new cycles; 12.75 from a stopped clock (bound 15) | at most 3.07 and 3.01; 13.33 from a stopped clock | at most 3.06 old and 3.02 new cycles |
+| Outline | 4:1 die of at most 2,842,000 um2, fixed at RTL freeze | 3,371.52 x 842.94 um, 55.0% at the floorplan (limit 55%), 59.5% final | the same layout | 54.9% at the floorplan, 59.4% final |
 | Sweep of one hypothesis | at most 10,500 cycles | 10,230 cycles (SEARCH_CYCLES of the workload run 81,845) | 10,230 cycles | 10,230 cycles |
 | Hand-off constraint check, hr slow setup | positive slack in every mode, corner and grade | 18 of 18 files passed on the netlist | the same | 18 of 18 |
-| Power, typical corner, hr workload | (estimate for the supply budget) | 78.7 mW | 88.7 mW | 77.3 / 87.1 mW |
-| Static IR drop | under 2.5% per rail | 0.092% on VDD (1.10 mV), 0.080% on VSS | 0.104% on VDD (1.24 mV), 0.089% on VSS | 0.070% / 0.076% |
+| Power, typical corner, hr workload | (estimate for the supply budget) | 77.8 mW | 87.7 mW | 78.7 / 88.7 mW |
+| Static IR drop | under 2.5% per rail | 0.054% on VDD (0.65 mV), 0.052% on VSS | 0.061% on VDD (0.73 mV), 0.059% on VSS | 0.092% / 0.104% on VDD |
 | DRC, LVS, antennas | clean, no waiver | DRC: no marker (sign-off runs the kit's main deck; its extra rules and density are not run at this size); LVS 12 of 12 items; no antenna violation | the same layout | clean |
-| Size | about 32,000 cells | 34,472 logic cells, 41,483 in all in synthesis, 7 SRAMs, cell area 993,823 um2 | the same | 33,612 logic cells, cell area 972,134 um2 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 98.82% of lines, 97.11% of branches; 26 of 30, 20 of 20 | the same | 98.77% / 97.14%; 26 of 30, 20 of 20 |
-| Chip-level read | each copy equal to the block alone | 54 of 54 sessions PASS | the same | 54 of 54 |
+| Size | about 32,000 cells | 34,672 logic cells, 41,807 in all in sign-off's synthesis, 7 SRAMs, cell area 994,837 um2 | the same | 34,472 logic cells, cell area 993,823 um2 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 98.70% of lines, 97.02% of branches; 26 of 30, 20 of 20 | the same | 98.82% / 97.11%; 26 of 30, 20 of 20 |
+| Chip-level read | each copy equal to the block alone | not run on run 10 | not run on run 10 | 54 of 54 sessions PASS |
 
-## What changed since Release 3.0
+## What changed since Release 3.1
 
-- CARRIER_LOCK judges each strong segment on its four quarters. A
-  segment is coherent when the quarter prompts, each turned to twice its
-  angle and weighted by its magnitude, reach 0.49 of their magnitude sum
-  and the prompt exceeds half of that sum. Above a level ratio of 128 the
-  lock counts only the segments that reach 0.69
+- CARRIER_LOCK's prompt test compares a segment's prompt with the level
+  of its eighths, twice the sum of |I| + |Q| over the first eighth of
+  each quarter, at 0.434, in place of half of the quarters' magnitude
+  sum. The quarter test on doubled angles and the clean count above a
+  level ratio of 128 are as before
   ([doc/specification.rst](doc/specification.rst), "Lock detectors").
-  Doubling the angle removes the sign of the data, so segments that data
-  transitions cut no longer pass at half a cycle or a whole cycle a
-  segment, where the folded discriminators read no error. Release 3.0's
-  test compared the prompt with its two halves, which a transition near
-  the centre of a segment turns back into line.
-- The last row of "Bounds" holds without exception. In the tracking unit
-  test none of 9,930 hand-overs 64 to 512 units off locked away from the
-  uplink's step (Release 3.0: 10 of 5,430), and its off-range runs reach
-  512 units with symbols of 64 to 150 chips and fail on such a lock.
-- The bench's `reacquire` run ends with `halfseg`: alternating 64-chip
-  symbols with edges at the segment centres and bins 512 units apart, so
-  that the search hands over a neighbour one cycle a segment off. Release
-  3.0 read both flags there 513 units off; Release 3.1 loses lock 5.54
-  code periods after the hand-over and searches again
+  At two, three and four cycles a segment off the uplink's step the
+  folded discriminators read no error, the carrier turns inside each
+  quarter, and a segment cut by a data transition passed both quarter
+  tests. Its prompt now stays at most 0.37 of the eighths' level without
+  noise (`model/lock_ratios.py`).
+- The last row of "Bounds" holds at these steps too. In the tracking unit
+  test none of 12,630 hand-overs 64 to 2,048 units off locked away from
+  the uplink's step (Release 3.1 locked off the step in 230 of the 1,800
+  noise-free hand-overs with alternating data at 1,024 to 2,048 units).
+  `run_trk.py --offset` reaches 2,048 units, and `--alternate` gives
+  alternating 64-chip symbols whose edges fall at every chip of a segment.
+- The bench's `reacquire` run adds `threecycle` to its `halfseg` part: one
+  bin 1,536 units above the uplink and alternating 64-chip symbols.
+  Release 3.1 read both flags there 1,535 units off; Release 3.2 loses
+  lock 5.65 code periods after the hand-over and searches again
   ([doc/verification.rst](doc/verification.rst)).
-- The carrier frequency add of tracking adds its lower half a cycle ahead,
-  and 150 MHz setup slack is +0.371 ns (Release 3.0: +0.056 ns on that
-  add).
+- The proportional carrier step takes the engine's held angle, which is
+  the angle of the segment in track, where the step is used, in place of
+  a copy. With the held prompt magnitude also gone, the floorplan starts
+  at 54.99%, under the 55% limit.
 - The block is laid out again from `rtl/` at the outline fixed at RTL
-  freeze, with Release 3.0's flow.
+  freeze, with Release 3.1's flow.
 - The ECO scripts and patches of Release 2.1 (`eco/`,
   `flow/eco_enable.tcl`, `scripts/eco_designs.py`,
   `tests/faults/enable_eco_release_2_0.patch`) stay in the tree but are not
@@ -98,52 +101,65 @@ one grade hold at both.
   signoff` rebuilds Release 2.0 and makes the ECO. Release 2.0's and 2.1's
   views are at that commit too.
 
-Closed since Release 3.0:
+Closed since Release 3.1:
 
-- Tracking reports lock half a cycle or a whole cycle a segment off the
-  uplink's step, with both flags over wrong symbols, after some hand-overs
-  more than half a bin off (10 of 5,430 in the unit test, and every run of
-  `halfseg`).
-- The tracking unit test's off-range check fails on hand-overs that are
-  pulled in onto the uplink's step. It now fails only on a lock away from
-  the step, and checks a pulled-in lock against the lock bounds.
-- The 150 MHz setup margin of +0.056 ns on the carrier frequency add.
+- Tracking reports lock two and three cycles a segment away from the
+  uplink's step, with both flags set over wrong symbols, after a
+  hand-over 1,024 or 1,536 units off with alternating 64-chip symbols.
+- The symbol errors after lock of the tracking unit test were given in
+  two places with two totals. "Bounds" gives them once.
 
 Open:
 
-- At amplitude 20 with a handed code phase one sample off, 18 of 1,143
-  hand-overs in the tracking unit test ended in a loss of lock instead of
-  a lock, after which the search runs again. The frequency loop takes
-  phases from segments that a data transition cuts and walks towards half
-  a cycle a segment off, where the coherence test keeps CARRIER_LOCK
-  clear ([doc/specification.rst](doc/specification.rst), "Bounds").
+- Release 3.2 is not signed off. Its release run failed `rebuilt` and
+  `faults` for the committed views and a fault patch that had not
+  followed the RTL; both are mended, and a whole `make signoff
+  SIGNOFF_FLAGS=--release` at the final commit has not run.
+- At amplitude 20, 18 of the 1,776 hand-overs in the tracking unit test's
+  corner runs ended in a loss of lock instead of a lock, after which the
+  search runs again: 12 of 1,143 with the handed code phase one sample off
+  (Release 3.1: 18) and 6 of 633 at the exact phase (Release 3.1: none).
+  The frequency loop takes phases from segments that a data transition
+  cuts and walks towards half a cycle a segment off, where the quarter
+  test keeps CARRIER_LOCK clear ([doc/specification.rst](doc/specification.rst), "Bounds").
 - At amplitude 20 and noise scale 16 to 24 a lock flag can clear for one
-  code period in mid-lock without a loss (10 of 2,829 locks in the corner
-  runs, 8 in Release 3.0), and 25 of 69,843 symbols after lock were in
-  error. With 64-chip symbols at amplitude 24 without noise (outside the
-  corner runs), a flag dropped in 36 of 105 locks
+  code period in mid-lock without a loss, in 17 of 2,829 locks of the
+  corner runs (Release 3.1: 10), 9 of them under a code drift of 0.5.
+  Symbols after lock were in error as "Bounds" lists. With 64-chip symbols
+  at amplitude 24 without noise (outside the corner runs), a flag dropped
+  in 36 of 105 locks on Release 3.1's tracking
   (`run_trk.py --corner 35 --seed 147 --chips 64 64 --amplitude 24 24
-  --noise 0 0`), on Release 3.0's tracking too. Neither is bounded.
-- With symbols shorter than a segment (19 and 32 chips, outside the
-  bounds), two of 200 random uplinks dropped a lock flag on Release 3.0's
-  tracking. This was not measured again on Release 3.1's.
+  --noise 0 0`), which was not run again on Release 3.2's. None of this is
+  bounded.
+- Symbols shorter than 64 chips (outside the bounds) fare worse. With 16
+  to 32-chip symbols at amplitude 40 to 60 (`run_trk.py --corner 20
+  --chips 16 32 --amplitude 40 60 --noise 0 16`, seeds 201 and 202), 112
+  of 120 hand-overs locked and a flag dropped in 45 locks (Release 3.1:
+  117 and 40). The fixed scenario `backpressure`, with 16-chip symbols,
+  drops CARRIER_LOCK for one code period and fails the unit test, which
+  Release 3.1 passed.
 - Below a level ratio of 128 the coherent count passes a loop up to about
   160 units off the uplink's step without data. No such lock was seen in
-  the unit test's runs, but nothing bounds it. The doubled angles repeat at
-  1,024 units, where only the prompt ratio keeps the segments out.
+  the unit test's runs, but nothing bounds it. The quarters' doubled
+  angles repeat at 1,024 and 2,048 units, where only the eighth-level test
+  keeps cut segments out, at 0.365 against 0.434 in the model without
+  noise.
 - Without data, the own bin's lead over a neighbour falls to about 0 dB
   at some carrier phases through the 3-bit samples and the mixer's
   rounding, and a neighbour within 4 units of step 0 took 71 of 400
   searches in the model ("Known losses").
-- `halfseg` runs at PMF_COUNT 4 only, since the bench does not set
-  PMF_COUNT.
+- `halfseg` and `threecycle` run at PMF_COUNT 4 only, since the bench
+  does not set PMF_COUNT.
 - The `stop` run cannot see STATE 2 in the cycle after a clear on the
   hand-over cycle, and a variant of the ENABLE term without `acq_done`
   passed the bench. A clear that meets a loss of lock or a mode switch is
   not tried.
-- The twelve bench runs took 80 s together at 133 MHz and 83 s at
-  150 MHz in the release run at commit 0549a86 (44 s in run 9's, on
-  another host), over the 40 s that keeps gatesim and mutants quick.
+- The twelve bench runs took 81 s together at 133 MHz and 78 s at
+  150 MHz in run 10's release run, over the 40 s that keeps gatesim and
+  mutants quick.
+- In the bench, a quarter is never dropped for coming too late to the
+  engine, which needs shifts of LOOP above their reset values with a
+  sample every 8 cycles, so that path of tracking is not taken.
 - In the bench, the path of tracking where a segment's first three
   quarters were not measured is never taken (`coverage/uncovered.txt`).
 - The abstract gives no figure for the block's own metal on a port net.
@@ -154,7 +170,7 @@ Open:
 - The kit's density rules are not run, since metal fill is the chip's.
 - No chip has read the abstract or the timing models, and the models
   carry no derate. Figures of [doc/integration.rst](doc/integration.rst)
-  that name run 6 were not measured again on Release 3.1's views.
+  that name run 6 were not measured again on Release 3.2's views.
 
 ## What you need
 
@@ -206,7 +222,7 @@ FINAL=build SIGNOFF_133=tcr SIGNOFF_150=tcr150 ABSTRACT_ANTENNA=0`.
 The RTL was frozen at commit 82aac1f for Release 1.0. Commit 61b35c8
 changed it for Release 1.1 (STATE at the hand-over), Release 2.1's ENABLE
 stop came as an ECO, Release 3.0 takes that stop into `rtl/` with three
-repairs, and Release 3.1 changes the lock detector of tracking. PMF_COUNT
+repairs, and Releases 3.1 and 3.2 change the lock detector of tracking. PMF_COUNT
 is 4. The outline stays the one fixed at the first freeze: die 3,371.52
 x 842.94 um (4:1), core 3,344.64 x 812.70 um, set in `flow/settings.tcl`. Later changes need a reason from a
 report, a review or a failing test.
@@ -223,7 +239,7 @@ report, a review or a failing test.
 | [doc/verification.rst](doc/verification.rst) | testbench runs, uplink generator, own checks |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and what covers each |
 | [doc/integration.rst](doc/integration.rst) | hand-off views and integration rules |
-| [runs/runs.rst](runs/runs.rst) | every run, with [runs/09_release_3_1.rst](runs/09_release_3_1.rst) for Release 3.1 |
+| [runs/runs.rst](runs/runs.rst) | every run, with [runs/10_release_3_2.rst](runs/10_release_3_2.rst) for Release 3.2 |
 
 The block has one level, so flat timing across a hierarchy does not
 arise.
