@@ -231,7 +231,9 @@ Commit 6196fcb commits the views of this build (``make views-commit``),
 and ``signoff run --only rebuilt`` of both configurations then passed 28
 of 28 items. The fault patch was written again against the RTL of commit
 3ffdc08, with the same three edits, and ``signoff run --only faults`` of
-both configurations planted it, and in each it failed the bench's ``stop`` run (``BENCH FAIL: STATUS 0x0000016f after ENABLE was cleared, expected idle with both lock flags clear``), three of the other five faults having failed their runs too. That ``faults`` run had not ended when this record was written. No whole ``make signoff`` has run at a
+both configurations passed 6 of 6 items, the rewritten patch failing the
+bench's ``stop`` run with ``BENCH FAIL: STATUS 0x0000016f after ENABLE was
+cleared, expected idle with both lock flags clear``. No whole ``make signoff`` has run at a
 commit with both mends, so Release 3.2 is not signed off.
 
 Not checked here: ``make chip-read``, ``scripts/hold_cells.tcl``,

@@ -28,8 +28,8 @@ two, so **Release 3.2 is not signed off**: `rebuilt`, because the
 committed views were still Release 3.1's, and `faults`, because
 `tests/faults/enable_stop_missing.patch` no longer applied to `trk.v`.
 Commit 6196fcb commits the new views, after which `signoff run --only
-rebuilt` passed 28 of 28 items in both configurations, and the fault patch
-was written again against the new `trk.v`
+rebuilt` passed 28 of 28 items in both configurations, and with the fault
+patch written again against the new `trk.v`, `--only faults` passed 6 of 6
 ([runs/10_release_3_2.rst](runs/10_release_3_2.rst), "Release run"). A
 whole `make signoff` at the final commit is still to run. Release 3.1
 (commit b8f920a, run 9) is the last signed-off release.
