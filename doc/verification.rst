@@ -1266,21 +1266,23 @@ Hold cells near the setup limit
 ``scripts/hold_cells.tcl`` lists the hold repair's delay cells that sit
 on a path close to the setup limit, as the two on the partial-sum carry
 chain of Release 1.0 did. It reads a database in hr at both corners with
-the constraints of the grade whose variables you give it, on the SPEF
-named by ``SPEF`` or else on parasitics estimated from the global routes.
+the constraints of the grade whose variables you give it, on the SPEF of
+each corner named by ``SPEF_SLOW`` and ``SPEF_FAST``, or else, when either
+is missing, on parasitics estimated from the global routes.
 It looks at every cell of the endpoint repair (``hold_*``) and every
 delay cell that the ECO stage adds for lr and shift (``eco_hold*``). For
 each whose output has less setup slack than ``REACH_NS`` (0.5 ns unless
 you set it), it prints the cell, its type, the setup slack through it and
 the hold slack of every endpoint that it serves, and it ends with a
 count. The listing judges nothing and has no make target. On a final
-database at 150 MHz, after ``make clock-report-150`` has written its
-extraction, you run it as follows:
+database at 150 MHz, after ``make signoff`` has written the sign-off
+parasitics of each corner, you run it as follows:
 
 .. code-block:: text
 
+   P=build/signoff/tcr150_enable_eco/parasitics
    env $(python3 flow/grade.py signoff/tcr150.toml hr) FLOW_THREADS=4 \
-       IN=build/final.odb SPEF=build/final_hr_150.spef \
+       IN=build/final.odb SPEF_SLOW=$P/slow_1p08V_125C.spef SPEF_FAST=$P/fast_1p32V_m40C.spef \
        openroad -exit -no_init -threads 4 scripts/hold_cells.tcl
 
 ``scripts/path_classes.tcl`` takes the same variables, with

@@ -200,8 +200,8 @@ and every one passed::
     mode switch 150 slow: narrowest high 3.403 ns, low 3.263 ns, switch 3.07 old and 3.01 new cycles, 10.45 new cycles from a stopped clock, PASS
     mode switch 150 fast: narrowest high 3.353 ns, low 3.313 ns, switch 3.02 old and 3.01 new cycles, 13.33 new cycles from a stopped clock, PASS
 
-``make chip-read`` and ``scripts/hold_cells.tcl`` were not run on this
-build.
+``make chip-read`` and ``scripts/hold_cells.tcl`` ran on this build after
+the release run at commit f69e9f4 (below).
 
 Release run
 -----------
@@ -233,10 +233,45 @@ of 28 items. The fault patch was written again against the RTL of commit
 3ffdc08, with the same three edits, and ``signoff run --only faults`` of
 both configurations passed 6 of 6 items, the rewritten patch failing the
 bench's ``stop`` run with ``BENCH FAIL: STATUS 0x0000016f after ENABLE was
-cleared, expected idle with both lock flags clear``. No whole ``make signoff`` has run at a
-commit with both mends, so Release 3.2 is not signed off.
+cleared, expected idle with both lock flags clear``.
 
-Not checked here: ``make chip-read``, ``scripts/hold_cells.tcl``,
+Release run at commit f69e9f4
+-----------------------------
+
+Commit f69e9f4 holds both mends. ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=5 FLOW_THREADS=8`` ran there in the same ``build/``. Every
+layout stage and view read the same inputs as at commit 3ffdc08, so none
+was rebuilt. The sign-off commands took 100 minutes, and both
+configurations ended in SIGNOFF PASS::
+
+    tcr150_enable_eco: SIGNOFF PASS tcr150_enable_eco: 32 passed; not applicable: frozen, levels
+    tcr_enable_eco: SIGNOFF PASS tcr_enable_eco: 32 passed; not applicable: frozen, levels
+    make: signoff passed
+
+The figures equal those of the first release run. ``rebuilt`` passed 28
+of 28 and ``faults`` 6 of 6. ``record`` passed 17 of 17 within 2%, and
+``gatesim`` 24 of 24. ``mutants`` passed with the same four survivors, and
+``lvs`` 12 of 12. ``bench`` passed 18 of 18, with the sweep at 10,230
+cycles. Setup slack was hr +1.129 ns at 133 MHz and +0.303 ns at 150 MHz,
+hold +0.048 ns at the fast corner, power 77.8 mW and 87.7 mW, and the
+static drop 0.054% and 0.061% on VDD. The project checks gave the lines
+of "Project checks" above again. Among them are the clock reports of lr
+at 133 MHz (insertion 2.413 ns, skew 0.351 ns, clk_core to aclk 0.180 ns)
+and scan shift (8 passed, 0 failed).
+
+On the same build, and on sign-off's parasitics of each grade,
+``scripts/hold_cells.tcl`` found this::
+
+    hold cells: 1927 delay cells, 0 on a path within 0.50 ns of the setup limit
+
+It gave this line at 133 MHz and again at 150 MHz. The hold repair of
+Release 3.2 added 223 delay cells more than Release 3.1's (1,704).
+``make chip-read`` passed 54 of 54 sessions. With one chip SPEF of both
+copies (``flat``), each copy's worst slacks equalled the block alone's to
+0.0001 ns. With the block's SPEF read once for each copy (``path``), which
+only measures, the differences ranged from -0.043 ns to +0.155 ns.
+
+Not checked here:
 ``threecycle`` at PMF_COUNT 3 or 5, the kit's density rules, a chip read
 of the abstract and the timing models, and the figures of
 doc/integration.rst that name run 6.

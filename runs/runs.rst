@@ -64,5 +64,9 @@ eighth-level prompt test of tracking, after three development builds that
 the record describes. At 133 MHz it had +1.129 ns. In its ``make signoff
 SIGNOFF_FLAGS=--release`` every check of both configurations passed but
 ``rebuilt``, whose committed views were still run 9's, and ``faults``, one
-of whose patches no longer applied, so Release 3.2 is not signed off
-(``10_release_3_2.rst``, "Release run").
+of whose patches no longer applied (``10_release_3_2.rst``, "Release
+run"). With the views committed and the patch written again, ``make
+signoff SIGNOFF_FLAGS=--release`` at commit f69e9f4 ended in SIGNOFF PASS
+in both configurations (32 passed each) on the same layout, so Release
+3.2 is signed off (``10_release_3_2.rst``, "Release run at commit
+f69e9f4").

@@ -13,7 +13,8 @@ on one layout.
 
 ![Layout of Release 3.2 without routing: sample buffers and code store in the north row, the four partial-sum banks in the south row, cells between them, the clk_core trunk along the middle, and the pin windows on the edges](doc/images/tcr_layout.png)
 
-**Status: Release 3.2, RTL of commit 3ffdc08 (run 10), not yet signed off.** After a hand-over
+**Status: Release 3.2, RTL of commit 3ffdc08 (run 10), signed off at 133
+and 150 MHz.** After a hand-over
 more than half a bin off, tracking either pulls the error in and locks on
 the uplink's own step, or loses lock within PULLIN_EPOCHS + LOSS_EPOCHS +
 1 code periods so that the search runs again. This now holds two, three
@@ -22,17 +23,11 @@ segments. None of the tracking unit test's 12,630 off-range hand-overs,
 2,700 of them 1,024 to 2,048 units off, locked elsewhere. The block is
 laid out again from `rtl/`.
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 FLOW_THREADS=8` at
-commit 3ffdc08 built the layout and the views from the RTL, and every
-project check passed. Both configurations passed 30 checks and failed
-two, so **Release 3.2 is not signed off**: `rebuilt`, because the
-committed views were still Release 3.1's, and `faults`, because
-`tests/faults/enable_stop_missing.patch` no longer applied to `trk.v`.
-Commit 6196fcb commits the new views, after which `signoff run --only
-rebuilt` passed 28 of 28 items in both configurations, and with the fault
-patch written again against the new `trk.v`, `--only faults` passed 6 of 6
-([runs/10_release_3_2.rst](runs/10_release_3_2.rst), "Release run"). A
-whole `make signoff` at the final commit is still to run. Release 3.1
-(commit b8f920a, run 9) is the last signed-off release.
+commit f69e9f4, on the layout and views that the same command built from
+the RTL at commit 3ffdc08, ended in **SIGNOFF PASS** in both
+configurations (32 passed each), and every project check passed
+([runs/10_release_3_2.rst](runs/10_release_3_2.rst), "Release run at
+commit f69e9f4"). Commits after it change documents only.
 
 ## Targets and results
 
@@ -44,7 +39,7 @@ name one grade hold at both.
 |---|---|---|---|---|
 | Setup at the slow corner (1.08 V, 125 C) | slack at least 0 | hr +1.129 ns, lr +2.460 ns, shift +1.802 ns | hr +0.303 ns, lr +2.060 ns, shift +0.950 ns | hr +1.197 / +0.371 ns, lr +2.471 / +2.071 ns, shift +1.981 / +1.129 ns |
 | Hold at the slow and fast corners | slack at least 0 | +0.048 ns at fast in every mode, +0.195 ns at slow | the same | +0.052 ns at fast, +0.198 ns at slow |
-| Hold cells near the setup limit | none within 0.5 ns at 150 MHz | not run on run 10 | not run on run 10 | 1,704 delay cells, none within 0.5 ns |
+| Hold cells near the setup limit | none within 0.5 ns at 150 MHz | 1,927 delay cells, none within 0.5 ns | 1,927 delay cells, none within 0.5 ns | 1,704 delay cells, none within 0.5 ns |
 | Uncertainty | setup 3% of each period, hold 50 ps | 0.226 ns on clk_hr, 0.452 ns on aclk in hr | 0.200 ns, 0.400 ns | the same |
 | Bound on crossings and asynchronous inputs | one clk_hr period | 7.518 ns | 6.666 ns | the same |
 | North inputs, south outputs, AXI | 3.4 / 4.5, 3.0 / 4.0, 7.5 / 10.0 ns (hr / lr) | budgets met from the mean clock arrival (sign-off `clocks` and `sdc`) | the same nanoseconds, met | met |
@@ -62,7 +57,7 @@ name one grade hold at both.
 | DRC, LVS, antennas | clean, no waiver | DRC: no marker (sign-off runs the kit's main deck; its extra rules and density are not run at this size); LVS 12 of 12 items; no antenna violation | the same layout | clean |
 | Size | about 32,000 cells | 34,672 logic cells, 41,807 in all in sign-off's synthesis, 7 SRAMs, cell area 994,837 um2 | the same | 34,472 logic cells, cell area 993,823 um2 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 98.70% of lines, 97.02% of branches; 26 of 30, 20 of 20 | the same | 98.82% / 97.11%; 26 of 30, 20 of 20 |
-| Chip-level read | each copy equal to the block alone | not run on run 10 | not run on run 10 | 54 of 54 sessions PASS |
+| Chip-level read | each copy equal to the block alone | 54 of 54 sessions PASS, with both grades' files | the same | 54 of 54 sessions PASS |
 
 ## What changed since Release 3.1
 
@@ -111,10 +106,6 @@ Closed since Release 3.1:
 
 Open:
 
-- Release 3.2 is not signed off. Its release run failed `rebuilt` and
-  `faults` for the committed views and a fault patch that had not
-  followed the RTL; both are mended, and a whole `make signoff
-  SIGNOFF_FLAGS=--release` at the final commit has not run.
 - At amplitude 20, 18 of the 1,776 hand-overs in the tracking unit test's
   corner runs ended in a loss of lock instead of a lock, after which the
   search runs again: 12 of 1,143 with the handed code phase one sample off
